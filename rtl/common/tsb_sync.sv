@@ -1,0 +1,31 @@
+// ---------------------------------------------------------------------------
+// tsb_sync.sv  Multi-stage synchronizer for level signals
+// ---------------------------------------------------------------------------
+module tsb_sync #(
+  parameter int STAGES = 2,
+  parameter int WIDTH  = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule

@@ -1,0 +1,36 @@
+// ---------------------------------------------------------------------------
+// fakeregfile_64x64.sv  Simulation model with the macro's LEF pins
+// ---------------------------------------------------------------------------
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the word written at the same edge returns the old word inverted,
+  // standing in for the undefined result so that any use of it fails a test.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in) && (wmask_in != '0)) begin
+        rdata_out <= ~memory[raddr_in];
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
