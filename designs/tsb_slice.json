@@ -1,0 +1,79 @@
+{
+  "top": "tsb_slice",
+  "files": [
+    "rtl/common/tsb_pkg.sv",
+    "rtl/common/tsb_clock_gate.sv",
+    "rtl/common/tsb_sync.sv",
+    "rtl/common/tsb_sram.sv",
+    "rtl/slice/tsb_slice_rows.sv",
+    "rtl/slice/tsb_slice_age.sv",
+    "rtl/slice/tsb_slice_store.sv",
+    "rtl/slice/tsb_slice_load.sv",
+    "rtl/slice/tsb_slice_drain.sv",
+    "rtl/slice/tsb_slice_data.sv",
+    "rtl/slice/tsb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tsb_tb",
+    "files": [
+      "rtl/common/tsb_pkg.sv",
+      "rtl/common/tsb_clock_gate.sv",
+      "rtl/common/tsb_sync.sv",
+      "rtl/common/tsb_sram.sv",
+      "rtl/top/tsb_reset.sv",
+      "rtl/top/tsb_config.sv",
+      "rtl/top/tsb_load_port.sv",
+      "rtl/top/tsb_store_port.sv",
+      "rtl/top/tsb_verdict.sv",
+      "rtl/top/tsb_drain.sv",
+      "rtl/top/tsb_forward_buffer.sv",
+      "rtl/top/tsb_fill_merge.sv",
+      "rtl/top/tsb_pass_bus.sv",
+      "rtl/top/tsb.sv",
+      "tb/tsb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tsb_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tsb_slice/config.mk",
+    "sdc": [
+      "constraints/tsb_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
