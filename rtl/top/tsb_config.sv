@@ -1,0 +1,189 @@
+// ---------------------------------------------------------------------------
+// tsb_config.sv  Configuration port, register file and status
+// ---------------------------------------------------------------------------
+module tsb_config
+  import tsb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   core_rst_n,
+  input  logic                   cfg_core_rst_n,
+  input  logic                   cfg_clk,
+  input  logic                   cfg_port_rst_n,
+
+  // Request and acknowledge port
+  input  logic                   cfg_req,
+  output logic                   cfg_ack,
+  input  logic                   cfg_write,
+  input  logic [CFG_ADDR_W-1:0]  cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [CFG_DATA_W-1:0]  cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [CFG_DATA_W-1:0]  cfg_rdata,
+
+  // Static controls
+  output logic                   forward_enable,
+  output logic                   drain_enable,
+  output logic                   flush,
+  output logic [5:0]             watermark,
+  output logic [AGE_W-1:0]       age_limit,
+
+  // Status and error events
+  input  logic [SLICES-1:0][5:0] occupancy,
+  input  logic                   fill_not_pending,
+  input  logic                   load_tag_pending
+);
+
+  // ---------------------------------------------------------------------------
+  // Core side of the handshake
+  // ---------------------------------------------------------------------------
+  logic                  handshake_rst_n;
+  logic                  request;
+  logic                  core_ack;
+  logic                  access;
+  logic                  write_access;
+  logic [CFG_DATA_W-1:0] read_value;
+  logic [CFG_DATA_W-1:0] core_rdata;
+
+  assign handshake_rst_n = core_rst_n & cfg_core_rst_n;
+
+  tsb_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (cfg_req),
+    .q     (request)
+  );
+
+  // Address and write data are held by the requester while cfg_req is high,
+  // so they are sampled directly once the synchronized request is seen.
+  assign access = request & ~core_ack;
+  assign write_access = access & cfg_write;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      core_ack <= 1'b0;
+    end else if (access) begin
+      core_ack <= 1'b1;
+    end else if (!request) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_rdata <= '0;
+    end else if (access) begin
+      core_rdata <= read_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port side of the handshake
+  // ---------------------------------------------------------------------------
+  tsb_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_ack_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_port_rst_n),
+    .d     (core_ack),
+    .q     (cfg_ack)
+  );
+
+  // Read data follows the core register while cfg_ack is low and freezes at
+  // the edge at which cfg_ack rises. The core register has then been stable
+  // for at least one cfg_clk cycle.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_port_rst_n) begin
+      cfg_rdata <= '0;
+    end else if (!cfg_ack) begin
+      cfg_rdata <= core_rdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register file
+  // ---------------------------------------------------------------------------
+  logic [1:0]             error;
+  logic [SLICES-1:0][5:0] occupancy_status;
+
+  // Control, watermark and age limit
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      forward_enable <= FORWARD_ENABLE_RESET;
+      drain_enable <= DRAIN_ENABLE_RESET;
+      flush <= 1'b0;
+      watermark <= WATERMARK_RESET;
+      age_limit <= AGE_LIMIT_RESET;
+    end else if (write_access) begin
+      case (cfg_addr)
+        CFG_CTRL: begin
+          forward_enable <= cfg_wdata[0];
+          drain_enable <= cfg_wdata[1];
+          flush <= cfg_wdata[2];
+        end
+        CFG_WATERMARK: begin
+          watermark <= cfg_wdata[5:0];
+        end
+        CFG_AGE_LIMIT: begin
+          age_limit <= cfg_wdata[AGE_W-1:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Sticky errors, write one to clear
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      error <= '0;
+    end else if (write_access && cfg_addr == CFG_ERROR) begin
+      error <= (error & ~cfg_wdata[1:0]) | {load_tag_pending, fill_not_pending};
+    end else begin
+      error <= error | {load_tag_pending, fill_not_pending};
+    end
+  end
+
+  // Occupancy status
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      occupancy_status <= '0;
+    end else begin
+      occupancy_status <= occupancy;
+    end
+  end
+
+  // Read multiplexer
+  always_comb begin
+    read_value = '0;
+    case (cfg_addr)
+      CFG_CTRL: begin
+        read_value[2:0] = {flush, drain_enable, forward_enable};
+      end
+      CFG_WATERMARK: begin
+        read_value[5:0] = watermark;
+      end
+      CFG_AGE_LIMIT: begin
+        read_value[AGE_W-1:0] = age_limit;
+      end
+      CFG_OCCUPANCY: begin
+        for (int s = 0; s < SLICES; s++) begin
+          read_value[8*s +: 6] = occupancy_status[s];
+        end
+      end
+      CFG_ERROR: begin
+        read_value[1:0] = error;
+      end
+      CFG_PARAMS: begin
+        read_value[5:0] = 6'(PENDING_ROWS);
+        read_value[11:8] = 4'(DRAIN_FIFO_DEPTH);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+endmodule

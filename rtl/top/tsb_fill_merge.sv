@@ -1,0 +1,276 @@
+// ---------------------------------------------------------------------------
+// tsb_fill_merge.sv  Fill input, forward buffer read and merge
+// ---------------------------------------------------------------------------
+module tsb_fill_merge
+  import tsb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Fill pins
+  input  logic              fill_valid,
+  output logic              fill_ready,
+  input  logic [TAG_W-1:0]  fill_tag,
+  input  logic [DATA_W-1:0] fill_data,
+
+  // Merged row pins
+  output logic              merged_valid,
+  input  logic              merged_ready,
+  output logic [TAG_W-1:0]  merged_tag,
+  output logic [DATA_W-1:0] merged_data,
+
+  // Forward register and buffer
+  input  logic              forward_valid,
+  input  logic [TAG_W-1:0]  forward_tag,
+  input  logic              forward_replay,
+  input  logic [TAGS-1:0]   tag_pending,
+  input  logic [TAGS-1:0]   tag_written,
+  input  logic [TAGS-1:0]   tag_replay,
+  output logic              tag_clear_valid,
+  output logic [TAG_W-1:0]  tag_clear,
+  output logic              tag_drop_valid,
+  output logic [TAG_W-1:0]  tag_drop,
+  output logic              read_enable,
+  output logic [TAG_W-1:0]  read_tag,
+  input  logic [MASK_W-1:0] read_mask,
+  input  logic [DATA_W-1:0] read_data,
+
+  // Sticky error event
+  output logic              fill_not_pending
+);
+
+  // ---------------------------------------------------------------------------
+  // F1, fill input register and skid entry (west)
+  // ---------------------------------------------------------------------------
+  logic              f1_valid;
+  logic [TAG_W-1:0]  f1_tag;
+  logic [DATA_W-1:0] f1_data;
+  logic              f1_skid_valid;
+  logic [TAG_W-1:0]  f1_skid_tag;
+  logic [DATA_W-1:0] f1_skid_data;
+
+  logic              f2_valid;
+  logic              f3_skid_valid;
+
+  logic              fill_fire;
+  logic              pending;
+  logic              written;
+  logic              replayed;
+  logic              f1_wait;
+  logic              f1_drop;
+  logic              f2_room;
+  logic              f1_advance;
+  logic              f1_leave;
+  logic              f1_free;
+  logic              f1_load;
+  logic              f1_skid_load;
+  logic              f1_skid_next;
+  logic              f1_clk;
+  logic              f1_skid_clk;
+
+  logic              accept_written;
+  logic              accept_replay;
+  logic              accept_drop;
+  logic              fill_keep;
+
+  assign fill_fire = fill_valid & fill_ready;
+
+  // Replayed fill at the handshake
+  // The retried load may reuse the tag in the next cycle, so a fill whose
+  // entry already holds a replay verdict is dropped and clears its tag at the
+  // handshake. The entry written at this edge is taken from the forward
+  // register.
+  assign accept_written = tag_written[fill_tag] | (forward_valid && forward_tag == fill_tag);
+  assign accept_replay = tag_written[fill_tag] ? tag_replay[fill_tag] : forward_replay;
+  assign accept_drop = fill_fire & tag_pending[fill_tag] & accept_written & accept_replay;
+  assign fill_keep = fill_fire & ~accept_drop;
+  assign tag_drop_valid = accept_drop;
+  assign tag_drop = fill_tag;
+
+  // Flags of the tag in F1
+  assign pending = tag_pending[f1_tag];
+  assign written = tag_written[f1_tag];
+  assign replayed = tag_replay[f1_tag];
+
+  // A fill of a pending tag waits for its entry. A fill that arrived before a
+  // replay verdict was written is dropped here instead.
+  // When a reused tag has its entry written at the next edge, the read would
+  // collide with the write, so the fill waits one cycle and takes the newer
+  // entry.
+  assign f1_wait = pending & (~written | (forward_valid && forward_tag == f1_tag));
+  assign f1_drop = f1_valid & pending & written & replayed;
+
+  // Room in F2 is judged from registered east-side state only, so that
+  // merged_ready never reaches the west column in the same cycle.
+  assign f2_room = ~f2_valid | ~merged_valid | ~f3_skid_valid;
+  assign f1_advance = f1_valid & ~f1_wait & ~f1_drop & f2_room;
+  assign f1_leave = f1_advance | f1_drop;
+  assign f1_free = ~f1_valid | f1_leave;
+
+  // F1 takes the skid entry first, then the pins
+  assign f1_load = f1_free & (f1_skid_valid | fill_keep);
+  assign f1_skid_load = fill_keep & ~f1_free;
+
+  always_comb begin
+    if (f1_free) begin
+      f1_skid_next = f1_skid_valid & fill_keep;
+    end else begin
+      f1_skid_next = f1_skid_valid | fill_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f1_skid_valid <= 1'b0;
+      fill_ready <= 1'b0;
+    end else begin
+      f1_valid <= ~f1_free | f1_skid_valid | fill_keep;
+      f1_skid_valid <= f1_skid_next;
+      fill_ready <= ~f1_skid_next;
+    end
+  end
+
+  tsb_clock_gate u_f1_gate (
+    .clk         (clk),
+    .enable      (f1_load),
+    .test_enable (scan_en),
+    .gated_clk   (f1_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
+    if (f1_skid_valid) begin
+      f1_tag <= f1_skid_tag;
+      f1_data <= f1_skid_data;
+    end else begin
+      f1_tag <= fill_tag;
+      f1_data <= fill_data;
+    end
+  end
+
+  tsb_clock_gate u_f1_skid_gate (
+    .clk         (clk),
+    .enable      (f1_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (f1_skid_clk)
+  );
+
+  always_ff @(posedge f1_skid_clk) begin
+    f1_skid_tag <= fill_tag;
+    f1_skid_data <= fill_data;
+  end
+
+  // Tag clear, entry read and error
+  assign tag_clear_valid = f1_leave;
+  assign tag_clear = f1_tag;
+  assign read_enable = f1_advance & pending;
+  assign read_tag = f1_tag;
+  assign fill_not_pending = f1_advance & ~pending;
+
+  // ---------------------------------------------------------------------------
+  // F2, crossing stage and forward buffer read (east)
+  // ---------------------------------------------------------------------------
+  logic              f2_use_entry;
+  logic [TAG_W-1:0]  f2_tag;
+  logic [DATA_W-1:0] f2_data;
+  logic [DATA_W-1:0] f2_merged;
+  logic              f2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f2_valid <= 1'b0;
+    end else if (f1_advance) begin
+      f2_valid <= 1'b1;
+    end else if (merged_ready || !merged_valid || !f3_skid_valid) begin
+      f2_valid <= 1'b0;
+    end
+  end
+
+  tsb_clock_gate u_f2_gate (
+    .clk         (clk),
+    .enable      (f1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (f2_clk)
+  );
+
+  always_ff @(posedge f2_clk) begin
+    f2_use_entry <= pending;
+    f2_tag <= f1_tag;
+    f2_data <= f1_data;
+  end
+
+  // Merge by byte
+  always_comb begin
+    for (int b = 0; b < MASK_W; b++) begin
+      if (f2_use_entry && read_mask[b]) begin
+        f2_merged[8*b +: 8] = read_data[8*b +: 8];
+      end else begin
+        f2_merged[8*b +: 8] = f2_data[8*b +: 8];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // F3, merged output register and skid entry (east)
+  // ---------------------------------------------------------------------------
+  logic [TAG_W-1:0]  f3_skid_tag;
+  logic [DATA_W-1:0] f3_skid_data;
+  logic              f3_free;
+  logic              f3_load;
+  logic              f3_skid_load;
+  logic              f3_clk;
+  logic              f3_skid_clk;
+
+  // The skid entry is older than F2, so it goes out first. F2 moves into the
+  // skid entry whenever it cannot move into F3.
+  assign f3_free = ~merged_valid | merged_ready;
+  assign f3_load = f3_free & (f3_skid_valid | f2_valid);
+  assign f3_skid_load = f2_valid & (f3_free ? f3_skid_valid : ~f3_skid_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merged_valid <= 1'b0;
+      f3_skid_valid <= 1'b0;
+    end else begin
+      if (f3_free) begin
+        merged_valid <= f3_skid_valid | f2_valid;
+      end
+      if (f3_skid_load) begin
+        f3_skid_valid <= 1'b1;
+      end else if (f3_free) begin
+        f3_skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  tsb_clock_gate u_f3_gate (
+    .clk         (clk),
+    .enable      (f3_load),
+    .test_enable (scan_en),
+    .gated_clk   (f3_clk)
+  );
+
+  always_ff @(posedge f3_clk) begin
+    if (f3_skid_valid) begin
+      merged_tag <= f3_skid_tag;
+      merged_data <= f3_skid_data;
+    end else begin
+      merged_tag <= f2_tag;
+      merged_data <= f2_merged;
+    end
+  end
+
+  tsb_clock_gate u_f3_skid_gate (
+    .clk         (clk),
+    .enable      (f3_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (f3_skid_clk)
+  );
+
+  always_ff @(posedge f3_skid_clk) begin
+    f3_skid_tag <= f2_tag;
+    f3_skid_data <= f2_merged;
+  end
+
+endmodule
