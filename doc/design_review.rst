@@ -11,8 +11,8 @@ Before design work the architecture was reviewed by working concrete cases
 through it.
 Each row below is a fault shown by a failing case, with its severity, the fix
 that the specification now carries, and the test or run that covers it.
-DR-1 to DR-10 come from the first pass and DR-11 to DR-15 from a second pass
-over the same architecture. Edges are counted as in the specification. The tests and
+DR-1 to DR-10 come from the first pass, DR-11 to DR-15 from a second pass
+over the same architecture, and DR-16 from writing the top RTL. Edges are counted as in the specification. The tests and
 runs listed have not been run yet.
 
 .. list-table::
@@ -170,3 +170,16 @@ runs listed have not been run yet.
        strap drop near 0.2%.
      - signoff ``ir`` of the slice with sources at the landings, and of the
        top.
+   * - DR-16
+     - high
+     - A single drain FIFO behind one 4-to-1 crossbar takes one row per edge,
+       but each slice reads its closed row whenever its own load stage leaves
+       the read port free, so two slices can deliver rows at the same edge and
+       one of them is lost. A directed simulation of the top against a
+       behavioural slice lost rows in this way.
+     - The FIFO is split into four banks of two entries, one bank for each
+       slice and written only by it. A grant needs a free entry in its
+       slice's bank. A stream whose rows all fold to one slice then drains at
+       most 0.33 rows per cycle, which is stated in the specification.
+     - Bench workload ``store_rows_per_cycle`` figure, and the bench case of
+       sustained draining from all four slices.

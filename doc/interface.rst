@@ -166,8 +166,10 @@ not pending                                 one merged row with ``merged_data`` 
                                             ``fill_data`` at once, ``ERROR`` bit 0 set
 ==========================================  ==========================================
 
-The load pipeline still presents the fill of a replayed load, and reuses a tag
-only after its fill has been accepted. A load whose tag is still pending sets
+The load pipeline still presents the fill of a replayed load. It reuses the tag
+of a replayed load once that fill has been accepted, and the tag of any other
+load once its merged row has been taken, because a fill held in the input stage
+keeps its tag pending. A load whose tag is still pending sets
 ``ERROR`` bit 1 and overwrites the entry, and T stays pending. The merged rows
 for T are then not specified until T is no longer pending, and every other tag
 is unaffected.

@@ -227,16 +227,25 @@ Drain FIFO and grants
 ---------------------
 
 The top grants at most one slice read per cycle, in round-robin order among
-slices that assert ``drain_eligible``, have fewer than ``GRANTS_PER_SLICE`` = 4
-grants outstanding, and find a free FIFO entry. Free entries are
-``DRAIN_FIFO_DEPTH`` less the entries stored and reserved, and a grant reserves
-one. Every grant is answered exactly once and in grant order, by ``drain_valid``
-with a row or by ``drain_empty``, which releases the reservation (DR-12).
+slices that assert ``drain_eligible`` and have a free entry in their own bank of
+the drain FIFO. Free entries of a bank are its ``DRAIN_FIFO_DEPTH`` / 4 = 2
+entries less the entries stored and reserved, and a grant reserves one. Every
+grant is answered exactly once and in grant order, by ``drain_valid`` with a row
+or by ``drain_empty``, which releases the reservation (DR-12).
 ``drain_eligible`` is registered and lags a close by a few cycles, so grants
-that find no row are expected.
+that find no row are expected. A slice answers one grant at a time, so two of
+its closes are at least two edges apart and its registered candidate is never
+stale.
 
-The FIFO has ``DRAIN_FIFO_DEPTH`` = 8 entries of 625 bits (address 42, mask 64,
-data 512, slice 2, slot 5) and drives the ``drain_*`` outputs from its head.
+Each slice owns two entries because two slices can deliver rows at the same
+edge. Each slice reads its closed row when its own load stage leaves the read
+port free, so arrivals from different slices are not aligned, and a bank written
+by one slice needs no input multiplexer (DR-16).
+
+The FIFO has ``DRAIN_FIFO_DEPTH`` = 8 entries of 623 bits (address 42, mask 64,
+data 512, slot 5) in four banks. The banks take turns, round-robin among those holding a row, and
+the head row of the bank in turn drives the ``drain_*`` outputs through an 8-to-1
+multiplexer. ``drain_valid`` is registered.
 Data bytes outside ``drain_mask`` are 0. At the drain handshake edge X the top
 registers ``drain_done`` and ``drain_done_slot`` for the slice of the row, the
 slice registers them at X+1, and it frees the row at X+2, clearing the blocked
@@ -401,7 +410,7 @@ Parameter                     Value    Meaning
 ``CFG_ADDR_W``                6        configuration address width
 ``CFG_DATA_W``                32       configuration data width
 ``DRAIN_FIFO_DEPTH``          8        drain FIFO entries
-``GRANTS_PER_SLICE``          4        outstanding drain grants per slice
+``GRANTS_PER_SLICE``          4        bound of the per-slice grant counters
 ``STORE_SPACE_MIN``           4        free rows below which ``store_space`` falls
 ``PRESSURE_ROWS``             6        free rows below which the slice is under
                                        pressure
@@ -635,13 +644,14 @@ Drain FIFO depth
 
 An entry is reserved at the grant (edge 1), its row arrives at edge 6, and the
 earliest drain handshake is at edge 7. An entry is therefore busy for at least
-6 cycles, and a FIFO of *N* entries drains at most *N*/6 rows per cycle. One
-store per cycle to distinct rows needs one drained row per cycle, so at least 6
-entries are needed. Eight entries give 8/6 = 1.33 rows per cycle, which leaves
-on average 2 cycles per entry for reads that wait behind loads for the read
-port (DR-14).
+6 cycles, and a bank of 2 entries drains at most 2/6 = 0.33 rows per cycle. One
+store per cycle to distinct rows spread over the four slices needs 0.25 drained
+rows per cycle from each slice, and the four banks give 1.33 rows per cycle in
+all. A stream whose rows all fold to one slice is limited to 0.33 rows per cycle
+(DR-16). The slice itself closes at most one row every two cycles, which is not
+the binding limit.
 
-Each entry holds 625 bits. The FIFO is about 8 x 625 = 5,000 flops and about
+Each entry holds 623 bits. The FIFO is about 8 x 623 = 5,000 flops and about
 2,500 cells of head multiplexer and control, about 2,100 um² of the 12,768 um²
 west column. This is 2,500 flops and about 1,250 cells more than the four
 entries of the first estimate.
