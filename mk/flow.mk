@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------------------
+# flow.mk  Slice flow to placement, checks and abstract
+# ---------------------------------------------------------------------------
+FLOW_HOME     ?= /opt/orfs/flow
+SLICE_CONFIG  := flow/tsb_slice/config.mk
+SLICE_BUILD   := $(CURDIR)/build/tsb_slice
+SLICE_RESULTS := $(SLICE_BUILD)/results
+SLICE_STAMPS  := $(SLICE_BUILD)/stamps
+SLICE_CORES   := 6
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin, and without it every flop maps to DFFHQN.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	WORK_HOME=$(SLICE_BUILD) \
+	RESULTS_DIR=$(SLICE_RESULTS) \
+	LOG_DIR=$(SLICE_BUILD)/logs \
+	REPORTS_DIR=$(SLICE_BUILD)/reports \
+	OBJECTS_DIR=$(SLICE_BUILD)/objects \
+	NUM_CORES=$(SLICE_CORES) \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tsb_slice.json'))['files']))")
+
+# ===========================================================================
+# Stage inputs
+# ===========================================================================
+# Each section of the configuration is copied to a stamp when it changes, so
+# that an edit restarts only the stage that reads it.
+define slice_section
+$(shell mkdir -p $(SLICE_STAMPS) && \
+	awk -v want=$(1) '/^# =+$$/ {rule = 1; next} rule && /^# / {section = $$2} {rule = 0} section == want' \
+	$(SLICE_CONFIG) > $(SLICE_STAMPS)/$(1).new && \
+	(cmp -s $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg || cp $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg))
+endef
+$(foreach section,Design Corners Synthesis Floorplan Placement Routing,$(eval $(call slice_section,$(section))))
+
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/tsb_slice.func.sdc \
+	$(addprefix $(SLICE_STAMPS)/,Design.cfg Corners.cfg Synthesis.cfg)
+SLICE_FLOORPLAN_INPUTS := $(SLICE_RESULTS)/1_synth.odb \
+	flow/scripts/slice_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_pdn.tcl \
+	$(addprefix $(SLICE_STAMPS)/,Floorplan.cfg Routing.cfg)
+SLICE_PLACE_INPUTS := $(SLICE_RESULTS)/2_floorplan.odb \
+	flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl \
+	$(SLICE_STAMPS)/Placement.cfg
+
+# ===========================================================================
+# Stages
+# ===========================================================================
+.PHONY: slice-synth slice-floorplan slice-place
+
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH_INPUTS)
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_FLOORPLAN_INPUTS)
+	$(SLICE_ORFS) do-floorplan
+
+slice-place: $(SLICE_RESULTS)/3_place.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_PLACE_INPUTS)
+	$(SLICE_ORFS) do-place
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+.PHONY: slice-check slice-check-bad slice-early
+
+slice-check: $(SLICE_RESULTS)/3_place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+		--odb $(SLICE_RESULTS)/3_place.odb --config $(SLICE_CONFIG)
+
+# The check must also be seen to fail. --break plants faults in memory, and
+# only a run that ends with its count of failures passes here.
+slice-check-bad: $(SLICE_RESULTS)/3_place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+		--odb $(SLICE_RESULTS)/3_place.odb --config $(SLICE_CONFIG) --break \
+		| tee $(SLICE_BUILD)/reports/check_floorplan_bad.txt; \
+	grep -q '^[0-9]* failures$$' $(SLICE_BUILD)/reports/check_floorplan_bad.txt
+
+slice-early: $(SLICE_RESULTS)/3_place.odb
+	signoff run signoff/tsb_slice.toml --early $(SLICE_RESULTS)/3_place.odb \
+		--out build/signoff/tsb_slice.early
+
+# ===========================================================================
+# Abstract for the top
+# ===========================================================================
+# The newest of the placed and floorplan databases serves until the slice is
+# routed. Each corner's Liberty is written in a session of its own, because
+# with both corners loaded the fast view gets the slow clock to output.
+SLICE_ABSTRACT       := $(SLICE_BUILD)/abstract
+SLICE_ABSTRACT_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/3_place.odb),3_place,2_floorplan)
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
+	mkdir -p $(SLICE_ABSTRACT)
+	rm -f $(SLICE_ABSTRACT)/tsb_slice.lef $(SLICE_ABSTRACT)/tsb_slice_*.lib
+	$(foreach view,lef slow fast,$(SLICE_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(view) \
+		ABSTRACT_ODB=$< ABSTRACT_VIEW=$(view) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+		ABSTRACT_SDC=$(CURDIR)/constraints/tsb_slice.func.sdc &&) true
+	test -s $(SLICE_ABSTRACT)/tsb_slice.lef
+	test -s $(SLICE_ABSTRACT)/tsb_slice_slow.lib
+	test -s $(SLICE_ABSTRACT)/tsb_slice_fast.lib
+
+# ===========================================================================
+# Timing report and picture
+# ===========================================================================
+.PHONY: slice-timing slice-image
+
+slice-timing: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+		TIMING_ODB=$< TIMING_SDC=$(CURDIR)/constraints/tsb_slice.func.sdc
+
+SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+slice-image: $(SLICE_RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $(SLICE_BUILD)/objects/3_place.def > $(SLICE_BUILD)/objects/write_def.tcl
+	openroad -no_init -no_splash -exit $(SLICE_BUILD)/objects/write_def.tcl
+	klayout -zz -r flow/scripts/slice_image.py -rd layout=$(SLICE_BUILD)/objects/3_place.def \
+		-rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/tsb_slice_placed.png
