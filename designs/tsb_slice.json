@@ -43,16 +43,30 @@
       "rtl/top/tsb_fill_merge.sv",
       "rtl/top/tsb_pass_bus.sv",
       "rtl/top/tsb.sv",
+      "tb/tsb_tb_pkg.sv",
       "tb/tsb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random,reuse +seed=3 +reuse=tight",
+      "+test=directed",
+      "+test=stride",
+      "+test=backpressure",
+      "+test=pressure",
+      "+test=config",
+      "+test=reset",
+      "+test=cfg_transfer",
+      "+test=start +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },

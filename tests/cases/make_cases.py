@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# make_cases.py  Writes the directed case files of the testbench
+# ---------------------------------------------------------------------------
+"""Writes the directed cases in tests/cases as 256-bit records, one a line.
+
+Every expected verdict below is written out by hand from the interface
+rules, not computed. The testbench plays the records on the design and the
+reference model plays them on itself (model/tsb_model.py --self-test).
+"""
+
+import pathlib
+
+FOLDER = pathlib.Path(__file__).resolve().parent
+OPERATIONS = dict(END=0x00, STORE=0x01, LOAD=0x02, FILL=0x03, CLOSE=0x04, DRAIN=0x05, RELEASE=0x06,
+                  CFG=0x07, WAIT=0x08, ERRORS=0x09, FLUSH=0x0A, HOLD=0x0B)
+FILL_AT_VERDICT = 0xFF
+FILL_BY_CASE = 0xFE
+EXPECT_REPLAY = 0x01
+EXPECT_EXACT = 0x02
+
+
+def record(operation, delay=0, addr=0, tag=0, mask=0, seed=0, expect=0, fill=0, flags=0, spare=0, note=""):
+    text = (f"{OPERATIONS[operation]:02x}_{delay:04x}_{addr:012x}_{tag:02x}_{mask:016x}_{seed:04x}"
+            f"_{expect:016x}_{fill:02x}_{flags:02x}_{spare:04x}")
+    return text + (f"  // {note}" if note else "")
+
+
+def store(delay, addr, mask, seed, note=""):
+    return record("STORE", delay, addr, mask=mask, seed=seed, note=note)
+
+
+def load(delay, addr, tag, expect=None, replay=False, fill=FILL_AT_VERDICT, note=""):
+    flags = EXPECT_EXACT if expect is not None or replay else 0
+    flags |= EXPECT_REPLAY if replay else 0
+    return record("LOAD", delay, addr, tag, expect=expect or 0, fill=fill, flags=flags, note=note)
+
+
+def fill(delay, tag, seed=0, note=""):
+    return record("FILL", delay, tag=tag, seed=seed, note=note)
+
+
+def close(delay, note=""):
+    return record("CLOSE", delay, note=note)
+
+
+def drain(delay, addr, note=""):
+    return record("DRAIN", delay, addr, note=note)
+
+
+def release(delay, note=""):
+    return record("RELEASE", delay, note=note)
+
+
+def configure(delay, register, value, note=""):
+    return record("CFG", delay, register, mask=value, note=note)
+
+
+def errors(delay, value, note=""):
+    return record("ERRORS", delay, mask=value, note=note)
+
+
+def flush(delay, note=""):
+    return record("FLUSH", delay, note=note)
+
+
+def hold(delay, cycles, note=""):
+    return record("HOLD", delay, spare=cycles, note=note)
+
+
+# ---------------------------------------------------------------------------
+# Per-granule source and replay
+# ---------------------------------------------------------------------------
+def granule_sources():
+    a, b = 0x0000_1234_5000, 0x0000_1234_5041
+    draining = 0x00FF_0000_180F_000F
+    opened = 0x0000_0100_3CFF_F000
+    forwarded = 0x00FF_0100_3CFF_F00F
+    open_alone = 0x0000_0100_3CFF_F010
+    return "Per-granule source and replay causes", [
+        "// Row A gets a draining row D and an open row O whose granules meet every",
+        "// rule of the source table: g0 D only, g1 O only, g2 and g3 D inside O,",
+        "// g4 neither, g5 O only, g6 D only, g7 neither.",
+        store(0, a, draining, 1, "row of A, to be closed"),
+        close(1, "A's row is draining and held on the drain link"),
+        store(1, a, opened, 2, "new open row of A, blocked"),
+        load(4, a, 1, forwarded, note="g0 g6 from D, g1 g2 g3 g5 from O"),
+        load(1, b, 2, 0, note="nothing pending"),
+        store(4, a, 0x10, 3, "byte 4 into O: g0 now needs both rows"),
+        load(4, a, 3, replay=True, note="g0 needs both rows"),
+        load(8, a, 3, replay=True, note="same tag again after the fill of the replay"),
+        drain(10, a, "D leaves at edge X"),
+        load(0, a, 4, replay=True, note="at X, D is still seen"),
+        load(1, a, 5, open_alone, note="at X+1 only O is seen, D's bytes come with the fill"),
+        load(1, a, 6, open_alone, note="X+2"),
+        configure(10, 0x00, 0x2, "FORWARD_ENABLE 0"),
+        load(1, a, 7, replay=True, note="forwarding disabled and A has data"),
+        load(1, b, 8, 0, note="forwarding disabled, nothing pending"),
+        configure(10, 0x00, 0x3, "FORWARD_ENABLE 1"),
+        load(1, a, 9, open_alone, note="forwarding again"),
+        flush(10, "everything drains, L1 compared with the stores"),
+    ]
+
+
+# ---------------------------------------------------------------------------
+# Same-edge store and load (DR-1)
+# ---------------------------------------------------------------------------
+def same_edge_block(title, addr, seed, tag, distance, follow, drain_at):
+    """S2 at t and L0 at t+distance, L1 and S3 at L0+follow, R0's drain at L0+drain_at."""
+    lines = [
+        f"// {title}",
+        store(1, addr, 0xFFFF, seed, "R0"),
+        close(1),
+        store(1, addr, 0x00FF_FF00, seed + 1, "R1, blocked by R0"),
+        store(4, addr, 0x00FF_0000, seed + 2, "S2 into g2 of R1 at t"),
+    ]
+    if distance == 0:
+        lines.append(load(0, addr, tag, replay=True, note="L0 at t, reads g2 of R1 as S2 writes it"))
+    else:
+        lines.append(load(distance, addr, tag, 0x00FF_FFFF, note=f"L0 at t+{distance}, sees S2"))
+    events = sorted([(drain_at, 0), (follow, 1)])
+    now = 0
+    for offset, kind in events:
+        delay, now = offset - now, offset
+        if kind == 0:
+            lines.append(drain(delay, addr, f"R0 handshake at L0+{offset}"))
+        elif offset <= drain_at:
+            lines.append(load(delay, addr, tag + 1, 0x00FF_FFFF, note=f"L1 at L0+{offset}, R0 still seen"))
+            lines.append(store(0, addr, 0x0F, seed + 3, "S3 into g0 of R1 with L1"))
+        else:
+            lines.append(load(delay, addr, tag + 1, 0x00FF_FF00, note=f"L1 at L0+{offset}, R0 gone, its bytes in the fill"))
+            lines.append(store(0, addr, 0x0F, seed + 3, "S3 into g0 of R1 with L1"))
+    after = max(follow, drain_at) + 1
+    lines += [
+        load(after - now, addr, tag + 2, 0x00FF_FF0F, note="L2 sees S3 in R1 and no R0"),
+        load(1, addr, tag + 3, replay=True, note="L3 forwards g0 from R1 as S4 writes it"),
+        store(0, addr, 0xF0, seed + 4, "S4 into g0 of R1 with L3"),
+        load(1, addr, tag + 4, 0x00FF_FFFF, note="L4 sees S4"),
+        store(1, addr, 0x0100_0000_0000_0000, seed + 5, "S5 after L4, not seen by it"),
+        close(4, "R1 is now free to close"),
+        drain(1, addr, "R1 leaves"),
+    ]
+    return lines
+
+
+def same_edge():
+    lines = [
+        "// Each block gives row A a draining row R0 (g0 g1) and an open row R1",
+        "// (g1 g2), then store S2 writes g2 of R1 at edge t and load L0 reads A at",
+        "// t+d. At d = 0 L0 reads g2 of R1 at the edge at which S2 writes it and is",
+        "// replayed. A load L1, a store S3 into g0 of R1 and the drain handshake of R0",
+        "// follow, then L2 after the drain. S3 writes g0 of R1 while L1 reads g0 of",
+        "// R0, another slot, so L1 is not replayed.",
+    ]
+    lines += same_edge_block("Block 1: S2 and L0 at distance 0, drain of R0 at the same edge", 0x0000_0010_2000, 0x10, 0, 0, 1, 0)
+    lines += same_edge_block("Block 2: distance 0, L1, S3 and the drain one cycle later", 0x0000_0010_3001, 0x20, 8, 0, 1, 1)
+    lines += same_edge_block("Block 3: distance 0, L1, S3 and the drain two cycles later", 0x0000_0010_4002, 0x30, 16, 0, 2, 2)
+    lines += same_edge_block("Block 4: S2 then L0 at distance 1", 0x0000_0010_5003, 0x40, 24, 1, 1, 1)
+    lines += same_edge_block("Block 5: S2 then L0 at distance 2", 0x0000_0010_6010, 0x50, 32, 2, 1, 1)
+    lines += same_edge_block("Block 6: distance 0, drain before L1", 0x0000_0010_7021, 0x60, 40, 0, 2, 1)
+    return "Same-edge store and load with a following drain", lines
+
+
+# ---------------------------------------------------------------------------
+# Back-to-back coalescing
+# ---------------------------------------------------------------------------
+def coalesce():
+    a = 0x0000_00AB_C0D4
+    lines = [
+        "// Store i writes granule i mod 8 of row A in cycle t+i, and a load in the",
+        "// same cycle sees the stores before it. Until every granule has been",
+        "// written the store of the cycle writes a granule that the load does not",
+        "// read. From store 8 on it rewrites a granule that the load forwards from",
+        "// the open row, so the load is replayed (DR-1).",
+    ]
+    for index in range(16):
+        granule = index % 8
+        lines.append(store(4 if index == 0 else 1, a, 0xFF << (8 * granule), 0x70 + index, f"store {index}, granule {granule}"))
+        if index == 0:
+            lines.append(load(0, a, 0, 0, note="nothing stored before it"))
+        elif index < 8:
+            lines.append(load(0, a, index, (1 << (8 * index)) - 1, note=f"granules 0 to {index - 1}"))
+        else:
+            lines.append(load(0, a, index, replay=True, note=f"store {index} rewrites granule {granule} as it is read"))
+    lines += [
+        load(1, a, 16, 0xFFFF_FFFF_FFFF_FFFF, note="every granule, youngest bytes"),
+        "// Partial bytes of one granule from three stores, then close the row and",
+        "// store again: the new open row holds only the new bytes.",
+        store(1, a, 0x0300_0000_0000_0000, 0x90, "bytes 56 57"),
+        store(1, a, 0x0600_0000_0000_0000, 0x91, "bytes 57 58"),
+        store(1, a, 0x8000_0000_0000_0000, 0x92, "byte 63"),
+        load(1, a, 17, 0xFFFF_FFFF_FFFF_FFFF, note="all bytes, three younger in granule 7"),
+        close(1, "the whole row is draining"),
+        store(1, a, 0x0000_0000_0000_0F00, 0x93, "bytes 8 to 11 into a new open row"),
+        load(2, a, 18, replay=True, note="granule 1 needs both rows"),
+        load(1, a, 19, replay=True),
+        store(1, a, 0x0000_0000_0000_F000, 0x94, "bytes 12 to 15 complete granule 1"),
+        load(1, a, 20, 0xFFFF_FFFF_FFFF_FFFF, note="granule 1 from the open row, the rest from the draining row"),
+        release(2, "the draining row leaves"),
+        load(1, a, 21, 0x0000_0000_0000_FF00, note="only the open row remains"),
+    ]
+    return "Back-to-back coalescing on one row", lines
+
+
+# ---------------------------------------------------------------------------
+# Tags
+# ---------------------------------------------------------------------------
+def tag_reuse():
+    a, b = 0x0000_0300_0005, 0x0000_0300_0146
+    return "Tag reuse and fills of replayed loads", [
+        "// Tag reuse and fills that find no pending tag (DR-2), and the fill of a",
+        "// replayed load (DR-11).",
+        store(1, a, 0x0000_FFFF_0000_FFFF, 0xA0, "row of A"),
+        load(4, a, 5, 0x0000_FFFF_0000_FFFF, fill=FILL_BY_CASE, note="tag 5, its fill held back"),
+        load(2, b, 5, 0, fill=FILL_BY_CASE, note="tag 5 again while pending: ERROR bit 1, entry overwritten"),
+        fill(12, 5, note="first fill of tag 5: merged row not specified, tag no longer pending"),
+        fill(6, 5, note="second fill: tag not pending, merged at once with the fill data, ERROR bit 0"),
+        fill(6, 33, 0xA1, "fill for a tag never loaded"),
+        errors(10, 0x3, "both sticky bits, then cleared"),
+        flush(1, "A drains"),
+        "// A granule that needs both rows replays the load. Its fill is accepted",
+        "// without a merged row, and the tag is reused in the cycle after the fill.",
+        store(1, b, 0x0F, 0xA2, "bytes 0 to 3 of B"),
+        close(1),
+        store(1, b, 0x10, 0xA3, "byte 4 into a new open row: granule 0 needs both"),
+        load(4, b, 6, replay=True, fill=6, note="replayed, fill at its verdict"),
+        load(7, b, 6, replay=True, fill=6, note="tag 6 again one cycle after the fill"),
+        load(7, b, 6, replay=True, fill=6, note="and again"),
+        drain(7, b, "the draining row leaves"),
+        load(1, b, 6, 0x10, fill=6, note="now only the open row is seen"),
+        load(7, b, 7, 0x10, fill=6),
+        errors(20, 0x0, "reuse after the fill is not an error"),
+    ]
+
+
+def early_fill():
+    a, b, c = 0x0000_0400_0011, 0x0000_0400_0122, 0x0000_0400_0233
+    masks = {a: 0xFFFF_0000_FFFF_0000, b: 0x00FF_00FF_00FF_00FF, c: 0}
+    lines = [
+        "// Fills presented 0 to 8 cycles after their loads (DR-5). A fill before the",
+        "// verdict waits for its forward buffer entry and later fills wait behind it.",
+        "// Offset 0 puts the fill at the edge of its own load.",
+        store(1, a, masks[a], 0xB0, "row of A"),
+        store(1, b, masks[b], 0xB1, "row of B"),
+    ]
+    for offset in range(9):
+        row = a if offset % 2 == 0 else b
+        lines.append(load(12 if offset else 4, row, 40 + offset, masks[row], fill=offset,
+                          note=f"fill {offset} cycles after the load"))
+    lines.append("// Loads in consecutive cycles, each with an early fill")
+    for index in range(9):
+        row = (a, b, c)[index % 3]
+        lines.append(load(12 if index == 0 else 1, row, 50 + index, masks[row], fill=8 - index,
+                          note=f"fill {8 - index} cycles after the load"))
+    lines += [
+        "// A replayed load whose fill comes before its verdict gives no merged row",
+        store(12, c, 0x0F, 0xB2, "bytes 0 to 3 of C"),
+        close(1),
+        store(1, c, 0x10, 0xB3, "byte 4: granule 0 of C needs both rows"),
+        load(4, c, 60, replay=True, fill=2, note="fill two cycles after the load"),
+        load(12, c, 60, replay=True, fill=0, note="issued again, fill at the edge of the load"),
+        load(12, a, 61, masks[a], fill=1),
+        release(12),
+        load(1, c, 62, 0x10, fill=3),
+    ]
+    return "Fills at 0 to 8 cycles after their loads", lines
+
+
+def reuse_corners():
+    a, b, c = 0x0000_0600_0031, 0x0000_0600_0142, 0x0000_0600_0253
+    high = 0xFFFF_FFFF_0000_0000
+    return "Replayed loads issued again while their fill is inside the design", [
+        "// The tag of a replayed load is reused as soon as its fill has been",
+        "// accepted, while that fill is still inside the design.",
+        "// 1. The fill of a replayed load comes before the verdict and waits for its",
+        "// entry. The load is issued again at the edge at which that entry is written.",
+        store(1, c, 0x0F, 0xD0, "bytes 0 to 3 of C"),
+        close(1),
+        store(1, c, 0x10, 0xD1, "byte 4: granule 0 of C needs both rows"),
+        load(4, c, 20, replay=True, fill=2, note="fill two cycles after the load, before the verdict"),
+        load(6, c, 20, replay=True, fill=6, note="tag 20 again at edge 7 of the first load"),
+        load(12, c, 21, replay=True, fill=6),
+        errors(20, 0x0, "no error bit, no merged row for either replay"),
+        flush(1),
+        "// 2. merged_ready is held low with two fills ahead, so that the fill of a",
+        "// replayed load waits in the input stage. It gives no merged row, and the",
+        "// load is issued again right after the fill.",
+        store(1, a, high, 0xD3, "row of A"),
+        store(1, c, 0x0F, 0xD4, "bytes 0 to 3 of C"),
+        close(1),
+        store(1, c, 0x10, 0xD5, "byte 4: granule 0 of C needs both rows"),
+        load(4, a, 27, high, fill=6),
+        load(1, a, 28, high, fill=6),
+        load(1, c, 29, replay=True, fill=6),
+        hold(1, 60, "merged_ready low before the first of the three fills"),
+        load(9, c, 29, replay=True, fill=6, note="tag 29 issued again after its fill"),
+        errors(80, 0x0, "no error bit"),
+    ]
+
+
+# ---------------------------------------------------------------------------
+# Drain visibility
+# ---------------------------------------------------------------------------
+def drain_visibility():
+    a, b = 0x0000_0500_0A0A, 0x0000_0500_0B1B
+    first = 0x0000_0000_FF00_00FF
+    opened = 0x0000_0000_0F00_00FF
+    return "Loads around a drain handshake", [
+        "// Loads around the drain handshake of a row at edge X. Loads accepted at or",
+        "// before X see the row, later ones take its bytes from the fill.",
+        store(1, a, first, 0xC0, "row of A"),
+        close(1),
+        load(1, a, 1, first, note="draining row seen"),
+        load(1, a, 2, first, note="X-1"),
+        load(1, a, 3, first, note="X"),
+        drain(0, a, "handshake at X"),
+        load(1, a, 4, 0, note="X+1, the row is gone"),
+        load(1, a, 5, 0, note="X+2"),
+        "// The same with an open row of the address, blocked until the older row is",
+        "// freed. Granule 3 of the open row holds only part of the draining row's.",
+        store(4, b, first, 0xC1, "row of B"),
+        close(1),
+        store(1, b, opened, 0xC2, "open row: all of granule 0, half of granule 3"),
+        load(2, b, 6, replay=True, note="granule 3 needs both rows"),
+        load(1, b, 7, replay=True, note="X"),
+        drain(0, b, "handshake at X"),
+        load(1, b, 8, opened, note="X+1, the open row alone"),
+        "// Loads followed by stores at distance 1 and 2 do not see them",
+        load(2, b, 9, opened),
+        store(1, b, 0x0000_0000_F000_0000, 0xC3, "one cycle after the load"),
+        load(1, b, 10, first, note="sees it"),
+        store(2, b, 0x00FF_0000_0000_0000, 0xC4, "two cycles after the load"),
+        load(1, b, 11, 0x00FF_0000_FF00_00FF),
+        "// A store to the address of a closed row allocates a row that drains after it",
+        close(2),
+        store(1, b, 0xFF00_0000_0000_0000, 0xC5, "new open row behind the draining row"),
+        load(2, b, 12, 0xFFFF_0000_FF00_00FF, note="granule 7 from the open row, the rest from the draining row"),
+        drain(2, b, "the older row leaves first"),
+        close(2),
+        drain(2, b, "then the younger"),
+        load(4, b, 13, 0),
+    ]
+
+
+CASES = {
+    "granule_sources.hex": granule_sources,
+    "same_edge.hex": same_edge,
+    "coalesce.hex": coalesce,
+    "tag_reuse.hex": tag_reuse,
+    "early_fill.hex": early_fill,
+    "reuse_corners.hex": reuse_corners,
+    "drain_visibility.hex": drain_visibility,
+}
+
+
+def main():
+    rule = "// " + "-" * 75
+    for name, build in CASES.items():
+        title, lines = build()
+        header = [rule, f"// {name}  {title}", rule, "// Written by make_cases.py, which holds the expected verdicts."]
+        text = "\n".join(header + lines + [record("END")]) + "\n"
+        (FOLDER / name).write_text(text)
+        print(f"{name}: {sum(1 for line in lines if not line.startswith('//'))} records")
+
+
+if __name__ == "__main__":
+    main()
