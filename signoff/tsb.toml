@@ -5,9 +5,74 @@ include = "signoff/tsb.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/tsb/results/1_synth.v"
+synth = "build/tsb/results/1_2_yosys.v"
 odb   = "build/tsb/results/6_final.odb"
 gds   = "build/tsb/results/6_final.gds"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsb.shift.sdc"]
+
+# ===========================================================================
+# Ports the specification gives no budget
+# ===========================================================================
+# Clocks and resets are driven by the same buffer as the data ports.
+[[timing.port]]
+name    = "clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "cfg_clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "rst_n"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "cfg_rst_n"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "scan_*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# In shift mode every port is held to the scan budget of 2.0 ns.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ===========================================================================
+# Scan, slices and macros
+# ===========================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and chained by location after global placement"
+
+[[macro]]
+name = "tsb_slice"
+lef  = "build/tsb_slice/abstract/tsb_slice.lef"
+gds  = "build/tsb_slice/results/6_final.gds"
+lib  = { slow = "build/tsb_slice/abstract/tsb_slice_slow.lib", fast = "build/tsb_slice/abstract/tsb_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------------------
+# config.mk  ORFS settings of the top level
+# ---------------------------------------------------------------------------
+TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_HOOKS    := $(TOP_ROOT)/flow/tsb
+export SHARED_HOOKS = $(TOP_ROOT)/flow/scripts
+
+# ===========================================================================
+# Design
+# ===========================================================================
+export PLATFORM        = asap7
+export DESIGN_NAME     = tsb
+export DESIGN_NICKNAME = tsb
+
+# The source list is the one that sign-off reads, less the slice's own
+# modules. The slice comes from its Liberty view, since its RTL would bring
+# parameters that the view lacks.
+export VERILOG_FILES = $(filter-out $(TOP_ROOT)/rtl/slice/%,$(addprefix $(TOP_ROOT)/,$(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(TOP_ROOT)/design.json'))['files']))")))
+export SDC_FILE      = $(TOP_ROOT)/constraints/tsb.func.sdc
+
+# ===========================================================================
+# Hardened slice and register file
+# ===========================================================================
+SLICE_ABSTRACT ?= $(TOP_ROOT)/build/tsb_slice/abstract
+SLICE_LEF      ?= $(SLICE_ABSTRACT)/tsb_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_ABSTRACT)/tsb_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_ABSTRACT)/tsb_slice_fast.lib
+
+REGFILE_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(REGFILE_LEF) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_LIB_SLOW)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# ===========================================================================
+# Corners
+# ===========================================================================
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_FAST)
+
+# Same thresholds as the slice, without SLVT.
+export ASAP7_USE_VT   = RVT LVT
+
+# Wire estimates for nets that cross the slices
+export LAYER_PARASITICS_FILE = $(TOP_HOOKS)/parasitics.tcl
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+# Column widths and the largest channel between slices, in um. The outline
+# follows from these and the slice abstract.
+export WEST_COLUMN_WIDTH = 38
+export EAST_COLUMN_WIDTH = 30
+export SLICE_CHANNEL     = 8
+export CORE_MARGIN       = 1.08
+
+export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/outline.tcl
+export FOOTPRINT_TCL       = $(TOP_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export PASS_BUS_WIDTH      = 544
+export REGFILE_PIN_CHANNEL = 5.4
+
+# Scan flops replace plain ones before placement.
+export POST_FLOORPLAN_TCL = $(SHARED_HOOKS)/scan_swap.tcl
+export SCAN_ENABLE_PORT   = scan_en
+
+export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+export PLACE_DENSITY = 0.50
+
+# The top's own chains use the last four scan ports. They are stitched after
+# global placement and the ports are buffered after that. No chain may end
+# on a synchronizer flop.
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
+export DONT_BUFFER_PORTS     = 1
+export SCAN_IN_PORTS         = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
+export SCAN_OUT_PORTS        = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+export SCAN_NO_CHAIN_END     = *_sync/stage*
+
+# Setup is repaired before detailed placement as well, as in the slice.
+export POST_RESIZE_TCL = $(SHARED_HOOKS)/slice_resize.tcl
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

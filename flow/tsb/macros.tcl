@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# macros.tcl  Slice stack, forward buffer column and bus channels
+# ---------------------------------------------------------------------------
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set left   [ord::dbu_to_microns [$core xMin]]
+set bottom [ord::dbu_to_microns [$core yMin]]
+set right  [ord::dbu_to_microns [$core xMax]]
+set height [ord::dbu_to_microns [$core dy]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Instances of one master, in name order.
+proc instances_of {master_name count} {
+  set found [lmap inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set inst
+  }]
+  if {[llength $found] != $count} {
+    error "expected $count instances of $master_name, found [llength $found]"
+  }
+  set block [ord::get_db_block]
+  return [lmap name [lsort -dictionary [lmap inst $found {$inst getName}]] {$block findInst $name}]
+}
+
+proc place_fixed {inst x y} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Slices
+# ---------------------------------------------------------------------------
+# u_slice0 sits on the south edge and u_slice3 on the north edge, all in R0,
+# so the load, verdict and read-row pins face the west column and the store
+# pins face the east column.
+set slices [instances_of tsb_slice 4]
+set slice_height [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getHeight]]
+set slice_pitch  [expr {floor(($slice_height + $::env(SLICE_CHANNEL)) / $row_height) * $row_height}]
+
+foreach slice $slices {
+  place_fixed $slice [expr {$left + $::env(WEST_COLUMN_WIDTH)}] \
+    [expr {$bottom + [lsearch $slices $slice] * $slice_pitch}]
+}
+
+# ---------------------------------------------------------------------------
+# Forward buffer
+# ---------------------------------------------------------------------------
+# The nine register files stand in one column against the east edge, in R0,
+# so their pins face the merge logic. Each is centred in its ninth of the
+# height to leave rows between them.
+set rams [instances_of fakeregfile_64x64 9]
+set ram_master [[lindex $rams 0] getMaster]
+set ram_x      [expr {$right - [ord::dbu_to_microns [$ram_master getWidth]]}]
+set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
+set band       [expr {$height / [llength $rams]}]
+
+foreach ram $rams {
+  set y [expr {[lsearch $rams $ram] * $band + ($band - $ram_height) / 2}]
+  place_fixed $ram $ram_x [expr {$bottom + floor($y / $row_height) * $row_height}]
+
+  # Pin channel on the west side. Soft, so that hold and repair buffers may
+  # still go in.
+  set box [$ram getBBox]
+  set channel [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [ord::microns_to_dbu $::env(REGFILE_PIN_CHANNEL)]}] [$box yMin] [$box xMin] [$box yMax]]
+  $channel setSoft
+}
+
+# ---------------------------------------------------------------------------
+# Passing-bus channels
+# ---------------------------------------------------------------------------
+# The first register stage stands in the channel above u_slice0 and the
+# second in the channel above u_slice2, so that each leg of the bus over the
+# slices is about two slice heights long.
+proc channel_region {name lower upper pattern} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [[$lower getBBox] xMin] [[$lower getBBox] yMax] \
+                            [[$upper getBBox] xMax] [[$upper getBBox] yMin]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    $region addInst $inst
+    incr members
+  }
+  if {$members != $::env(PASS_BUS_WIDTH)} {
+    error "$name: $members registers match $pattern, expected $::env(PASS_BUS_WIDTH)"
+  }
+  utl::info FLW 941 "$name holds $members registers."
+}
+
+channel_region pass_stage_one [lindex $slices 0] [lindex $slices 1] {u_pass_bus/stage_one*}
+channel_region pass_stage_two [lindex $slices 2] [lindex $slices 3] {u_pass_bus/pass_out*}

@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl  Top power mesh on M8 and M9 with stacks to M5
+# ---------------------------------------------------------------------------
+# Masters of the hardened slices and register files, from the placed instances.
+proc masters_named {pattern} {
+  set names [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match $pattern [$master getName]]} continue
+    $master getName
+  }]]
+  if {![llength $names]} {
+    error "no block master matches $pattern"
+  }
+  return $names
+}
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+# M9 straps stand 6.25 um apart, so every 16 um bump covers at least one
+# strap of its own rail wherever it lands.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 2.70
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 10.90 -pitch 25.0 -offset 5.00
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.00
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Stock via arrays break the V6, V7 and V8 spacing rules, so the stacks get
+# explicit cut pitches.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# Slices
+# ---------------------------------------------------------------------------
+# Each slice's M5 straps are its supply pins and meet every M8 strap that
+# crosses them.
+define_pdn_grid -macro -name slices -cells [masters_named tsb_slice] \
+  -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+
+# ---------------------------------------------------------------------------
+# Register files
+# ---------------------------------------------------------------------------
+define_pdn_grid -macro -name rams -cells [masters_named fakeregfile*] \
+  -voltage_domains CORE -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+                                   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid rams -layers {M4 M5}

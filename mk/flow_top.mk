@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# flow_top.mk  Top flow to placement, early sign-off and timing
+# ---------------------------------------------------------------------------
+FLOW_HOME   ?= /opt/orfs/flow
+TOP_CONFIG  := flow/tsb/config.mk
+TOP_BUILD   := $(CURDIR)/build/tsb
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_CORES   := 6
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_BUILD) \
+	RESULTS_DIR=$(TOP_RESULTS) \
+	LOG_DIR=$(TOP_BUILD)/logs \
+	REPORTS_DIR=$(TOP_BUILD)/reports \
+	OBJECTS_DIR=$(TOP_BUILD)/objects \
+	NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_ABSTRACT := $(wildcard build/tsb_slice/abstract/tsb_slice.lef build/tsb_slice/abstract/tsb_slice_*.lib)
+
+# ===========================================================================
+# Stages
+# ===========================================================================
+.PHONY: top-synth top-floorplan top-place
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_ABSTRACT) constraints/tsb.func.sdc $(TOP_CONFIG)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/tsb/outline.tcl flow/tsb/pins.tcl \
+		flow/tsb/macros.tcl flow/tsb/pdn.tcl flow/tsb/parasitics.tcl flow/scripts/scan_swap.tcl
+	$(TOP_ORFS) do-floorplan
+
+top-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/global_place.tcl \
+		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl
+	$(TOP_ORFS) do-place
+
+# ===========================================================================
+# Early sign-off
+# ===========================================================================
+# The top is not placed in CI, so its constraints are judged on the netlist.
+.PHONY: top-early
+top-early: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/tsb.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/tsb.early
+
+# ===========================================================================
+# Timing report and picture
+# ===========================================================================
+.PHONY: top-timing top-image
+
+top-timing: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+		TIMING_ODB=$< TIMING_SDC=$(CURDIR)/constraints/tsb.func.sdc
+
+top-image: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/image.tcl RUN_LOG_NAME_STEM=3_image \
+		IMAGE_ODB=$< IMAGE_PNG=$(TOP_BUILD)/tsb_placed.png
