@@ -80,7 +80,8 @@
   "spec": "doc/spec.rst",
   "model": "model/tsb_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "tsb_slice"
   ],
   "platform": "asap7",
   "flow": {

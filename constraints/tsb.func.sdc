@@ -86,13 +86,7 @@ set config [at_mean_arrival cfg_clk]
 
 port_budget output $config 2000 [get_ports {cfg_ack cfg_rdata*}]
 
-# No cfg_clk register captures the request, address or data. The core takes
-# cfg_req through a synchronizer and samples the held address and data once
-# the synchronized request is seen, so these inputs get the crossing bound
-# instead of an input delay, and hold is not checked.
-set config_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set_max_delay 1000 -ignore_clock_latency -from $config_inputs
-set_false_path -hold -from $config_inputs
+port_budget input  $config 2000 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 
 # ---------------------------------------------------------------------------
 # Resets
@@ -107,9 +101,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # ---------------------------------------------------------------------------
 # Clock domain crossings
 # ---------------------------------------------------------------------------
-# cfg_clk and clk have no phase relation. The core's acknowledge crosses
-# through a two-flop synchronizer and the read data is held stable while it
-# crosses, so each path is bounded below one core period instead of being
-# timed, and hold is not checked. No cfg_clk register feeds the core.
+# cfg_clk and clk have no phase relation. The registered request and the
+# core's acknowledge cross through two-flop synchronizers, and the held
+# request fields and read data are stable while they cross, so each path is
+# bounded below one core period instead of being timed, and hold is not
+# checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,20 +1,25 @@
 # ---------------------------------------------------------------------------
 # ci.mk  Checks run on every landing
 # ---------------------------------------------------------------------------
-SIGNOFF_CI_GROUPS := lock,design,bench,mutants
+.PHONY: ci ci-function ci-flow
 
-.PHONY: ci ci-function ci-slice-flow ci-model
-
+# RTL, bench and mutants of the top; the slice is tested where it stands
 ci-function:
 	signoff lock
-	signoff run signoff/tsb.toml --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci-tsb
-	signoff run signoff/tsb_slice.toml --only lock,design --out build/signoff/ci-tsb_slice
+	signoff run signoff/tsb.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-tsb
+	signoff run signoff/tsb_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci-tsb_slice
 
-ci-model:
-	python3 model/tsb_model.py --self-test
-
-ci-slice-flow: slice-check slice-early top-early
+# Slice through placement with its checks, then the top's constraints on
+# its netlist, which needs the slice's abstract
+ci-flow:
+	$(MAKE) slice-place
+	$(MAKE) slice-check slice-check-bad slice-early
+	$(MAKE) slice-abstract
+	$(MAKE) top-early
 
 ci:
-	$(MAKE) ci-model
-	$(MAKE) -j2 ci-function ci-slice-flow
+	python3 model/tsb_model.py --self-test
+	python3 -m docutils --halt=warning doc/spec.rst /dev/null
+	python3 -m docutils --halt=warning doc/interface.rst /dev/null
+	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
+	$(MAKE) -j2 ci-function ci-flow

@@ -32,10 +32,11 @@ ERROR_LOAD_TAG_PENDING = 0x2
 # Case records, one 256-bit word a line, as the testbench reads them
 OP_END, OP_STORE, OP_LOAD, OP_FILL, OP_CLOSE, OP_DRAIN = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 OP_RELEASE, OP_CFG, OP_WAIT, OP_ERRORS, OP_FLUSH, OP_HOLD = 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B
+OP_DRAINED = 0x0C
 FILL_AT_VERDICT, FILL_BY_CASE = 0xFF, 0xFE
-EXPECT_REPLAY, EXPECT_EXACT = 0x01, 0x02
+EXPECT_REPLAY, EXPECT_EXACT, EXPECT_REUSE = 0x01, 0x02, 0x04
 VERDICT_CYCLES = 6
-BLOCKING = (OP_CLOSE, OP_RELEASE, OP_CFG, OP_ERRORS, OP_FLUSH)
+BLOCKING = (OP_CLOSE, OP_RELEASE, OP_CFG, OP_ERRORS, OP_FLUSH, OP_DRAINED)
 BLOCKING_CYCLES = 1000
 
 
@@ -304,6 +305,8 @@ def play(records, name="case"):
         for record in group:
             if record["op"] != OP_LOAD:
                 continue
+            if record["flags"] & EXPECT_REUSE and model.pending[record["tag"]]:
+                problems.append(f"{where(record)}: tag {record['tag']} reused before the fill of its earlier load")
             mask, replay, image, l1_row = model.load(record["addr"], record["tag"], stores)
             last_load[record["tag"]] = (l1_row, image)
             if record["flags"] & EXPECT_EXACT:
@@ -348,6 +351,12 @@ def play(records, name="case"):
                 model.errors = 0
             elif op == OP_FLUSH:
                 problems += final_check(model, where(record))
+            elif op == OP_DRAINED:
+                if not model.ctrl & DRAIN_ENABLE:
+                    problems.append(f"{where(record)}: nothing drains with DRAIN_ENABLE 0")
+                model.flush()
+                if record["addr"] in model.open or record["addr"] in model.draining:
+                    problems.append(f"{where(record)}: rows of {record['addr']:x} left after FLUSH")
             elif op not in (OP_STORE, OP_LOAD, OP_FILL, OP_DRAIN, OP_RELEASE, OP_WAIT, OP_HOLD):
                 problems.append(f"{where(record)}: unknown operation {op:#x}")
     problems += final_check(model, f"{name}:end")

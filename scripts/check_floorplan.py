@@ -96,6 +96,10 @@ def source_port(net, cache):
     return cache[key]
 
 
+def cells_of(block):
+    return [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getITerms()]
+
+
 def break_design(block, tech, settings):
     """Plant one fault of each kind, to show that the check catches them."""
     srams = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
@@ -119,6 +123,10 @@ def break_design(block, tech, settings):
     flops[len(flops) // 2].findITerm("SI").disconnect()
 
     settings["MAX_ROUTING_LAYER"] = "M7"
+
+    for iterm in cells_of(block)[0].getITerms():
+        if iterm.getSigType() == "POWER":
+            iterm.disconnect()
 
 
 def main():
@@ -159,6 +167,37 @@ def main():
         fail(f"SCAN_IN_PORTS names {chains_set} chains, not {CHAINS}")
     note(f"routing {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, "
          f"corners {settings.get('CORNERS')}, threshold flavours {settings.get('ASAP7_USE_VT')}")
+
+    # =======================================================================
+    # Legality and supplies
+    # =======================================================================
+    print("Legality and supplies")
+    grid = tech.getManufacturingGrid() or 1
+    for inst in srams:
+        box = inst.getBBox()
+        inside = (box.xMin() >= core.xMin() and box.yMin() >= core.yMin()
+                  and box.xMax() <= core.xMax() and box.yMax() <= core.yMax())
+        if not inside:
+            fail(f"{inst.getName()} lies outside the core")
+        if box.xMin() % grid or box.yMin() % grid:
+            fail(f"{inst.getName()} is off the manufacturing grid")
+    for first, second in zip(srams, srams[1:]):
+        if first.getBBox().xMax() > second.getBBox().xMin():
+            fail(f"{first.getName()} overlaps {second.getName()}")
+    unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
+    if unplaced:
+        fail(f"{len(unplaced)} instances are not placed, first {unplaced[0]}")
+    open_supply = []
+    for inst in insts:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                open_supply.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if open_supply:
+        fail(f"{len(open_supply)} supply pins are on no net, first {open_supply[0]}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") and not net.getSWires():
+            fail(f"supply net {net.getName()} has no wires")
+    note(f"{len(srams)} macros inside the core and apart, every supply pin on a net")
 
     # =======================================================================
     # Utilization

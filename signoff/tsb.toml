@@ -60,6 +60,31 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ===========================================================================
+# Crossings
+# ===========================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted at the pins and released through two-stage synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in scan shift both resets are held inactive by the tester and the chains carry no reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.port_req", "u_config.core_ack"]
+reason = "four-phase request and acknowledge of the configuration port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.port_write", "u_config.port_addr", "u_config.port_wdata", "u_config.core_rdata"]
+reason = "request fields and read data are held while the request or the acknowledge crosses"
+
+# ===========================================================================
 # Scan, slices and macros
 # ===========================================================================
 [[inserted]]

@@ -1575,7 +1575,7 @@ module tsb_tb;
 
   function automatic void check_occupancy(logic [31:0] occupancy);
     for (int slice = 0; slice < 4; slice++) begin
-      if (occupancy[8*slice +: 6] > 6'd24 || occupancy[8*slice + 6 +: 2] != 2'b00) begin
+      if (occupancy[8*slice +: 6] > 6'(SLICE_ROWS) || occupancy[8*slice + 6 +: 2] != 2'b00) begin
         fail($sformatf("OCCUPANCY %h holds more rows than a slice has", occupancy));
       end
     end

@@ -29,12 +29,17 @@ package tsb_tb_pkg;
   localparam logic [5:0]  REG_ERROR       = 6'h04;
   localparam logic [5:0]  REG_PARAMS      = 6'h05;
 
+  // Rows per slice and drain FIFO entries, as PARAMS reports them
+  localparam int          SLICE_ROWS      = 22;
+  localparam int          FIFO_ENTRIES    = 12;
+  localparam logic [31:0] PARAMS_VALUE    = 32'((FIFO_ENTRIES << 8) | SLICE_ROWS);
+
   localparam logic [31:0] CTRL_FORWARD    = 32'h1;
   localparam logic [31:0] CTRL_DRAIN      = 32'h2;
   localparam logic [31:0] CTRL_FLUSH      = 32'h4;
 
   localparam logic [31:0] CTRL_RESET      = 32'h3;
-  localparam logic [31:0] WATERMARK_RESET = 32'd16;
+  localparam logic [31:0] WATERMARK_RESET = 32'd14;
   localparam logic [31:0] AGE_LIMIT_RESET = 32'd32;
 
   localparam logic [31:0] ERROR_FILL_NOT_PENDING = 32'h1;
@@ -55,12 +60,14 @@ package tsb_tb_pkg;
   localparam logic [7:0] OP_ERRORS    = 8'h09;
   localparam logic [7:0] OP_FLUSH     = 8'h0a;
   localparam logic [7:0] OP_HOLD      = 8'h0b;
+  localparam logic [7:0] OP_DRAINED   = 8'h0c;
 
   localparam logic [7:0] FILL_AT_VERDICT = 8'hff;
   localparam logic [7:0] FILL_BY_CASE    = 8'hfe;
 
   localparam logic [7:0] EXPECT_REPLAY   = 8'h01;
   localparam logic [7:0] EXPECT_EXACT    = 8'h02;
+  localparam logic [7:0] EXPECT_REUSE    = 8'h04;
 
   typedef struct packed {
     logic [7:0]  op;

@@ -113,6 +113,7 @@
     load_record record;
     logic [31:0] ctrl;
     logic [31:0] value;
+    longint flushed;
     case_op_t op;
     for (int i = 0; i < 512; i++) begin
       ops[i] = '0;
@@ -138,6 +139,9 @@
           want_store = 1;
         end
         OP_LOAD: begin
+          if ((op.flags & EXPECT_REUSE) != 0 && (!case_loaded[op.tag[5:0]] || !case_loads[op.tag[5:0]].fill_accepted)) begin
+            fail($sformatf("line %0d reuses tag %0d before the fill of its earlier load was taken", i, op.tag[5:0]));
+          end
           record = new();
           record.id = ++load_serial;
           record.addr = op.addr[41:0];
@@ -203,6 +207,21 @@
         OP_HOLD: begin
           merged_hold = int'(op.spare);
         end
+        OP_DRAINED: begin
+          drain_hold = 0;
+          cfg_write_reg(REG_CTRL, ctrl | CTRL_FLUSH);
+          flushed = cfg_ack_cycle;
+          while (undrained.exists(op.addr[41:0]) && undrained[op.addr[41:0]].size() > 0 &&
+                 cycle - flushed <= longint'(op.spare)) begin
+            wait_cycles(1);
+          end
+          if (undrained.exists(op.addr[41:0]) && undrained[op.addr[41:0]].size() > 0) begin
+            fail($sformatf("%0d stores to %h not drained %0d cycles after FLUSH", undrained[op.addr[41:0]].size(),
+                           op.addr[41:0], cycle - flushed));
+          end
+          cfg_write_reg(REG_CTRL, ctrl);
+          drain_hold = 1;
+        end
         OP_WAIT: begin
         end
         default: fail($sformatf("unknown operation %h in line %0d", op.op, i));
@@ -219,12 +238,19 @@
 
   task automatic test_directed();
     string cases [$];
+    string only;
     cases.push_back("tests/cases/granule_sources.hex");
     cases.push_back("tests/cases/same_edge.hex");
     cases.push_back("tests/cases/coalesce.hex");
     cases.push_back("tests/cases/tag_reuse.hex");
     cases.push_back("tests/cases/early_fill.hex");
     cases.push_back("tests/cases/drain_visibility.hex");
+    cases.push_back("tests/cases/store_at_drain.hex");
+    cases.push_back("tests/cases/replayed_fill.hex");
+    if ($value$plusargs("case=%s", only)) begin
+      cases.delete();
+      cases.push_back({"tests/cases/", only});
+    end
     foreach (cases[i]) begin
       run_case(cases[i]);
     end
@@ -453,7 +479,7 @@
     expect_reg(REG_AGE_LIMIT, AGE_LIMIT_RESET, "AGE_LIMIT after reset");
     expect_reg(REG_OCCUPANCY, 32'h0, "OCCUPANCY after reset");
     expect_reg(REG_ERROR, 32'h0, "ERROR after reset");
-    expect_reg(REG_PARAMS, 32'h818, "PARAMS");
+    expect_reg(REG_PARAMS, PARAMS_VALUE, "PARAMS");
     expect_reg(6'h06, 32'h0, "unused address 0x06");
     expect_reg(6'h3f, 32'h0, "unused address 0x3f");
 
@@ -473,7 +499,7 @@
     cfg_write_reg(REG_OCCUPANCY, 32'hffffffff);
     expect_reg(REG_OCCUPANCY, 32'h0, "OCCUPANCY after a write");
     cfg_write_reg(REG_PARAMS, 32'h0);
-    expect_reg(REG_PARAMS, 32'h818, "PARAMS after a write");
+    expect_reg(REG_PARAMS, PARAMS_VALUE, "PARAMS after a write");
     cfg_write_reg(6'h06, 32'hffffffff);
     expect_reg(6'h06, 32'h0, "unused address after a write");
     restore_config();
@@ -701,7 +727,7 @@
     start_resets(0, CFG_RESET_CYCLES, 0.3);
     wait (!cfg_rst_n);
     cfg_access(1'b0, REG_PARAMS, '0);
-    if (!cfg_done || cfg_read_value != 32'h818) begin
+    if (!cfg_done || cfg_read_value != PARAMS_VALUE) begin
       fail($sformatf("first access after cfg_rst_n: done %b value %h", cfg_done, cfg_read_value));
     end
     end_resets();

@@ -6,3 +6,7 @@
 # repair turns into trees, so setup is repaired here as well.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Buffers from the placer's and the resizer's repairs come without supply
+# connections until they are made here.
+global_connect

@@ -48,12 +48,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The width holds eight 8.36 um register files, each with a 7.5 um pin
 # channel on its west side, and 7.5 um clear of both edges (141.9 um, on the
 # site grid 142.02 um). The height gives 53% utilization of cells and macros
-# over the slice: 3574 um2 of synthesized cells, 401 um2 more for the scan
-# flops, 123 um2 of port buffers, 40 um2 of taps, about 125 um2 of repair
-# and 1873 um2 of register files need 6136 um2, so 81.0 um, which also puts
-# the register file row flush with the top of the core.
-export DIE_AREA  = 0 0 142.02 81.0
-export CORE_AREA = 1.08 1.08 140.94 79.92
+# over the slice: 3252 um2 of synthesized cells at 22 rows, about 370 um2
+# more for the scan flops, 123 um2 of port buffers, 40 um2 of taps, about
+# 125 um2 of repair and 1873 um2 of register files need 5783 um2, so 76.68 um
+# (284 rows), which also puts the register file row flush with the top of the
+# core.
+export DIE_AREA  = 0 0 142.02 76.68
+export CORE_AREA = 1.08 1.08 140.94 75.60
 
 export FOOTPRINT_TCL       = $(SLICE_SCRIPTS)/slice_floorplan.tcl
 export SLICE_SRAM_CHANNEL  = 7.5
@@ -87,3 +88,31 @@ export POST_RESIZE_TCL       = $(SLICE_SCRIPTS)/slice_resize.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+# BUFx12f gives 30 ps less insertion delay than the inferred BUFx24 and
+# takes two thirds of its area, which leaves room in the crowded west band.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
+
+export PRE_CTS_TCL            = $(SLICE_SCRIPTS)/slice_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_SCRIPTS)/slice_cts_repair.tcl
+export SLICE_SDC              = $(SLICE_ROOT)/constraints/tsb_slice.func.sdc
+
+# Flat timing at the top costs 4 to 6 ps of hold inside the slice.
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 10
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+
+# ===========================================================================
+# Finishing
+# ===========================================================================

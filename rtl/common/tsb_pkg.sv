@@ -4,7 +4,7 @@
 package tsb_pkg;
 
   // Capacity
-  localparam int PENDING_ROWS     = 24;
+  localparam int PENDING_ROWS     = 22;
   localparam int SLOT_W           = 5;
   localparam int SLICES           = 4;
   localparam int TAGS             = 64;
@@ -25,7 +25,7 @@ package tsb_pkg;
   localparam int CFG_DATA_W       = 32;
 
   // Drain and store flow control
-  localparam int DRAIN_FIFO_DEPTH = 8;
+  localparam int DRAIN_FIFO_DEPTH = 12;
   localparam int GRANTS_PER_SLICE = 4;
   localparam int STORE_SPACE_MIN  = 4;
   localparam int PRESSURE_ROWS    = 6;
@@ -43,7 +43,7 @@ package tsb_pkg;
   // Configuration reset values
   localparam logic       FORWARD_ENABLE_RESET = 1'b1;
   localparam logic       DRAIN_ENABLE_RESET   = 1'b1;
-  localparam logic [5:0] WATERMARK_RESET      = 6'd16;
+  localparam logic [5:0] WATERMARK_RESET      = 6'(PENDING_ROWS - 8);
   localparam logic [7:0] AGE_LIMIT_RESET      = 8'd32;
 
   // Configuration register map

@@ -113,7 +113,6 @@ module tsb_slice
   logic [ROWS-1:0]                   row_draining;
   logic [ROWS-1:0][SLICE_ADDR_W-1:0] row_addr;
   logic [ROWS-1:0][MASK_W-1:0]       row_mask;
-  logic                              pressure;
 
   tsb_slice_rows u_rows (
     .clk             (clk),
@@ -141,8 +140,7 @@ module tsb_slice
     .row_addr        (row_addr),
     .row_mask        (row_mask),
     .occupancy       (occupancy),
-    .store_space     (store_space),
-    .pressure        (pressure)
+    .store_space     (store_space)
   );
 
   tsb_slice_age u_age (
@@ -225,7 +223,7 @@ module tsb_slice
     .candidate_valid (candidate_valid),
     .row_addr        (row_addr),
     .row_mask        (row_mask),
-    .pressure        (pressure),
+    .store_space     (store_space),
     .close_request   (close_request),
     .close_fire      (close_fire),
     .done_valid      (done_valid),

@@ -33,7 +33,7 @@ module tsb_slice_drain
   input  logic                                       candidate_valid,
   input  logic [PENDING_ROWS-1:0][SLICE_ADDR_W-1:0]  row_addr,
   input  logic [PENDING_ROWS-1:0][MASK_W-1:0]        row_mask,
-  input  logic                                       pressure,
+  input  logic                                       store_space,
   output logic                                       close_request,
   input  logic                                       close_fire,
   output logic                                       done_valid,
@@ -165,7 +165,7 @@ module tsb_slice_drain
   logic [BLOCKED_W-1:0] blocked_cycles;
 
   assign held_row    = held_valid & ~held_empty;
-  assign drain_force = held_row & (pressure | (blocked_cycles == BLOCKED_CYCLES_MAX));
+  assign drain_force = held_row & (~store_space | (blocked_cycles == BLOCKED_CYCLES_MAX));
   assign drain_read  = held_row & (drain_force | ~load_read_any);
   assign advance     = held_valid & (held_empty | drain_read);
   assign read_slot   = held_slot;

@@ -41,8 +41,7 @@ module tsb_slice_rows
 
   // Status
   output logic [5:0]                                 occupancy,
-  output logic                                       store_space,
-  output logic                                       pressure
+  output logic                                       store_space
 );
 
   localparam int ROWS = PENDING_ROWS;
@@ -145,18 +144,35 @@ module tsb_slice_rows
   end
 
   // Blocked by a draining row
-  // A new row is not blocked by a draining row that is released at the same edge.
+  // Rows waiting on a freed slot are unblocked one edge after the free. A
+  // store that allocates at the free edge still saw the row draining, so it
+  // sets blocked and is cleared with the others, which keeps the release off
+  // the store compare.
   logic              blocked_at_allocate;
   logic [SLOT_W-1:0] blocker_at_allocate;
+  logic              freed_valid;
+  logic [SLOT_W-1:0] freed_slot;
 
-  assign blocked_at_allocate = |(draining_match & ~release_row);
+  assign blocked_at_allocate = |draining_match;
   assign blocker_at_allocate = encode(draining_match);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_valid <= 1'b0;
+    end else begin
+      freed_valid <= release_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_slot <= done_slot;
+  end
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (claim[row]) begin
         row_blocked[row] <= blocked_at_allocate;
-      end else if (release_any && (row_blocker[row] == done_slot)) begin
+      end else if (freed_valid && (row_blocker[row] == freed_slot)) begin
         row_blocked[row] <= 1'b0;
       end
     end
@@ -239,6 +255,7 @@ module tsb_slice_rows
   // ---------------------------------------------------------------------------
 
   logic            slice_reason;
+  logic            pressure;
   logic [ROWS-1:0] age_reached;
 
   assign pressure     = occupancy > 6'(ROWS - PRESSURE_ROWS);

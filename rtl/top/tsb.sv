@@ -236,6 +236,8 @@ module tsb
     .forward_valid    (forward_valid),
     .forward_tag      (forward_tag),
     .forward_replay   (forward_replay),
+    .tag_set_valid    (tag_set_valid),
+    .tag_set          (tag_set),
     .tag_pending      (tag_pending),
     .tag_written      (tag_written),
     .tag_replay       (tag_replay),

@@ -15,9 +15,7 @@ module tsb_config
   output logic                   cfg_ack,
   input  logic                   cfg_write,
   input  logic [CFG_ADDR_W-1:0]  cfg_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CFG_DATA_W-1:0]  cfg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [CFG_DATA_W-1:0]  cfg_rdata,
 
   // Static controls
@@ -32,6 +30,35 @@ module tsb_config
   input  logic                   fill_not_pending,
   input  logic                   load_tag_pending
 );
+
+  // ---------------------------------------------------------------------------
+  // Request register
+  // ---------------------------------------------------------------------------
+  logic                  port_req;
+  logic                  port_write;
+  logic [CFG_ADDR_W-1:0] port_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CFG_DATA_W-1:0] port_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_port_rst_n) begin
+      port_req <= 1'b0;
+    end else begin
+      port_req <= cfg_req;
+    end
+  end
+
+  // The fields are taken at the edge at which port_req rises and then held,
+  // so they are stable before the synchronized request reaches the core. A
+  // request held across the end of cfg_rst_n is taken the same way.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_req && !port_req) begin
+      port_write <= cfg_write;
+      port_addr <= cfg_addr;
+      port_wdata <= cfg_wdata;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Core side of the handshake
@@ -52,14 +79,12 @@ module tsb_config
   ) u_request_sync (
     .clk   (clk),
     .rst_n (handshake_rst_n),
-    .d     (cfg_req),
+    .d     (port_req),
     .q     (request)
   );
 
-  // Address and write data are held by the requester while cfg_req is high,
-  // so they are sampled directly once the synchronized request is seen.
   assign access = request & ~core_ack;
-  assign write_access = access & cfg_write;
+  assign write_access = access & port_write;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
@@ -118,17 +143,17 @@ module tsb_config
       watermark <= WATERMARK_RESET;
       age_limit <= AGE_LIMIT_RESET;
     end else if (write_access) begin
-      case (cfg_addr)
+      case (port_addr)
         CFG_CTRL: begin
-          forward_enable <= cfg_wdata[0];
-          drain_enable <= cfg_wdata[1];
-          flush <= cfg_wdata[2];
+          forward_enable <= port_wdata[0];
+          drain_enable <= port_wdata[1];
+          flush <= port_wdata[2];
         end
         CFG_WATERMARK: begin
-          watermark <= cfg_wdata[5:0];
+          watermark <= port_wdata[5:0];
         end
         CFG_AGE_LIMIT: begin
-          age_limit <= cfg_wdata[AGE_W-1:0];
+          age_limit <= port_wdata[AGE_W-1:0];
         end
         default: begin
         end
@@ -140,8 +165,8 @@ module tsb_config
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       error <= '0;
-    end else if (write_access && cfg_addr == CFG_ERROR) begin
-      error <= (error & ~cfg_wdata[1:0]) | {load_tag_pending, fill_not_pending};
+    end else if (write_access && port_addr == CFG_ERROR) begin
+      error <= (error & ~port_wdata[1:0]) | {load_tag_pending, fill_not_pending};
     end else begin
       error <= error | {load_tag_pending, fill_not_pending};
     end
@@ -159,7 +184,7 @@ module tsb_config
   // Read multiplexer
   always_comb begin
     read_value = '0;
-    case (cfg_addr)
+    case (port_addr)
       CFG_CTRL: begin
         read_value[2:0] = {flush, drain_enable, forward_enable};
       end

@@ -41,27 +41,21 @@ module tsb_drain
   logic [SLICES-1:0][ENTRY_W-1:0] read_pointer;
   logic [SLICES-1:0][COUNT_W-1:0] stored;
   logic [SLICES-1:0][GRANT_W-1:0] reserved;
-  logic [1:0]                     head_slice;
+  logic [SLICES-1:0]              pop;
+  logic [1:0]                     served_slice;
   logic [1:0]                     grant_pointer;
 
-  logic                           handshake;
-  logic [SLICES-1:0]              taken;
   logic [SLICES-1:0][COUNT_W-1:0] stored_next;
   logic [SLICES-1:0]              has_row;
+  logic [SLICES-1:0][ENTRY_W-1:0] head_pointer;
+  logic [1:0]                     head_slice;
+  logic                           head_valid;
+  logic                           move;
   logic [SLICES-1:0][GRANT_W-1:0] reserved_left;
   logic [SLICES-1:0]              request;
   logic [SLICES-1:0]              granted;
   logic [1:0]                     grant_slice;
   logic                           grant_any;
-  logic [1:0]                     next_head;
-
-  assign handshake = drain_valid & drain_ready;
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      taken[s] = handshake && head_slice == 2'(s);
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -110,11 +104,21 @@ module tsb_drain
     end
   end
 
+  // ---------------------------------------------------------------------------
   // Bank pointers and counts
+  // ---------------------------------------------------------------------------
+  // A row moved into the output register at an edge is taken off its bank at
+  // the next edge, through the registered pop. Until then the head and the
+  // grant logic skip it by subtracting the pop, so drain_ready stays out of
+  // both.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      stored_next[s] = stored[s] + COUNT_W'(slice_drain_valid[s]) - COUNT_W'(taken[s]);
-      has_row[s] = stored_next[s] != '0;
+      stored_next[s] = stored[s] + COUNT_W'(slice_drain_valid[s]) - COUNT_W'(pop[s]);
+      has_row[s] = stored[s] != COUNT_W'(pop[s]);
+      head_pointer[s] = read_pointer[s];
+      if (pop[s]) begin
+        head_pointer[s] = (read_pointer[s] == ENTRY_W'(ENTRIES - 1)) ? '0 : read_pointer[s] + 1'b1;
+      end
     end
   end
 
@@ -126,56 +130,98 @@ module tsb_drain
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         stored[s] <= stored_next[s];
+        read_pointer[s] <= head_pointer[s];
         if (slice_drain_valid[s]) begin
           write_pointer[s] <= (write_pointer[s] == ENTRY_W'(ENTRIES - 1)) ? '0 : write_pointer[s] + 1'b1;
         end
-        if (taken[s]) begin
-          read_pointer[s] <= (read_pointer[s] == ENTRY_W'(ENTRIES - 1)) ? '0 : read_pointer[s] + 1'b1;
-        end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Head and drain outputs
+  // Head row
   // ---------------------------------------------------------------------------
-  // After a handshake the next head is the first slice with a row, counted
-  // round-robin from the slice after the one just served.
+  // The banks take turns, counted round-robin from the bank after the one
+  // served last.
   always_comb begin
-    next_head = head_slice;
+    head_slice = served_slice;
     for (int offset = SLICES; offset >= 1; offset--) begin
-      if (has_row[2'(head_slice + 2'(offset))]) begin
-        next_head = 2'(head_slice + 2'(offset));
+      if (has_row[2'(served_slice + 2'(offset))]) begin
+        head_slice = 2'(served_slice + 2'(offset));
       end
     end
+    head_valid = |has_row;
   end
+
+  assign move = head_valid & (~drain_valid | drain_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_valid <= 1'b0;
-      head_slice <= '0;
-    end else if (!drain_valid || drain_ready) begin
-      drain_valid <= |has_row;
-      head_slice <= next_head;
+      pop <= '0;
+      served_slice <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        pop[s] <= move && head_slice == 2'(s);
+      end
+      if (move) begin
+        served_slice <= head_slice;
+      end
     end
   end
 
+  logic [ROW_ADDR_W-1:0] head_addr;
+  logic [MASK_W-1:0]     head_mask;
+  logic [DATA_W-1:0]     head_data;
+  logic [SLOT_W-1:0]     head_slot;
+
   always_comb begin
-    drain_addr = '0;
-    drain_mask = '0;
-    drain_data = '0;
+    head_addr = '0;
+    head_mask = '0;
+    head_data = '0;
+    head_slot = '0;
     for (int s = 0; s < SLICES; s++) begin
       for (int k = 0; k < ENTRIES; k++) begin
-        if (head_slice == 2'(s) && read_pointer[s] == ENTRY_W'(k)) begin
-          drain_addr = entry_addr[s][k];
-          drain_mask = entry_mask[s][k];
-          drain_data = entry_data[s][k];
+        if (head_slice == 2'(s) && head_pointer[s] == ENTRY_W'(k)) begin
+          head_addr = entry_addr[s][k];
+          head_mask = entry_mask[s][k];
+          head_data = entry_data[s][k];
+          head_slot = entry_slot[s][k];
         end
       end
     end
     for (int b = 0; b < MASK_W; b++) begin
-      drain_data[8*b +: 8] = drain_data[8*b +: 8] & {8{drain_mask[b]}};
+      head_data[8*b +: 8] = head_data[8*b +: 8] & {8{head_mask[b]}};
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drain output register
+  // ---------------------------------------------------------------------------
+  logic              output_clk;
+  logic [1:0]        output_slice;
+  logic [SLOT_W-1:0] output_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+    end else if (!drain_valid || drain_ready) begin
+      drain_valid <= head_valid;
+    end
+  end
+
+  tsb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    drain_addr <= head_addr;
+    drain_mask <= head_mask;
+    drain_data <= head_data;
+    output_slice <= head_slice;
+    output_slot <= head_slot;
   end
 
   // Handshake back to the slice of the row
@@ -183,20 +229,23 @@ module tsb_drain
     if (!rst_n) begin
       drain_done <= '0;
     end else begin
-      drain_done <= taken;
+      for (int s = 0; s < SLICES; s++) begin
+        drain_done[s] <= drain_valid && drain_ready && output_slice == 2'(s);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_done_slot <= entry_slot[head_slice][read_pointer[head_slice]];
+    drain_done_slot <= output_slot;
   end
 
   // ---------------------------------------------------------------------------
   // Grants
   // ---------------------------------------------------------------------------
-  // A grant reserves an entry of its slice's bank until the row leaves or the
-  // slice answers with drain_empty. Rows taken and empty answers at this edge
-  // already count as free.
+  // A grant reserves an entry of its slice's bank until the row moves to the
+  // output register or the slice answers with drain_empty. Empty answers at
+  // this edge already count as free. A move counts from the cycle after it,
+  // to keep drain_ready out of the grant.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       reserved_left[s] = reserved[s] - GRANT_W'(slice_drain_valid[s]) - GRANT_W'(slice_drain_empty[s]);

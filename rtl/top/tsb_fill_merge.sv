@@ -24,6 +24,8 @@ module tsb_fill_merge
   input  logic              forward_valid,
   input  logic [TAG_W-1:0]  forward_tag,
   input  logic              forward_replay,
+  input  logic              tag_set_valid,
+  input  logic [TAG_W-1:0]  tag_set,
   input  logic [TAGS-1:0]   tag_pending,
   input  logic [TAGS-1:0]   tag_written,
   input  logic [TAGS-1:0]   tag_replay,
@@ -56,9 +58,11 @@ module tsb_fill_merge
   logic              fill_fire;
   logic              pending;
   logic              written;
-  logic              replayed;
+  logic              replay_write;
   logic              f1_wait;
   logic              f1_drop;
+  logic              skid_drop;
+  logic              skid_keep;
   logic              f2_room;
   logic              f1_advance;
   logic              f1_leave;
@@ -80,10 +84,11 @@ module tsb_fill_merge
   // The retried load may reuse the tag in the next cycle, so a fill whose
   // entry already holds a replay verdict is dropped and clears its tag at the
   // handshake. The entry written at this edge is taken from the forward
-  // register.
+  // register. A fill that meets a load of its tag belongs to that load.
   assign accept_written = tag_written[fill_tag] | (forward_valid && forward_tag == fill_tag);
   assign accept_replay = tag_written[fill_tag] ? tag_replay[fill_tag] : forward_replay;
-  assign accept_drop = fill_fire & tag_pending[fill_tag] & accept_written & accept_replay;
+  assign accept_drop = fill_fire & tag_pending[fill_tag] & accept_written & accept_replay
+                     & ~(tag_set_valid && tag_set == fill_tag);
   assign fill_keep = fill_fire & ~accept_drop;
   assign tag_drop_valid = accept_drop;
   assign tag_drop = fill_tag;
@@ -91,32 +96,39 @@ module tsb_fill_merge
   // Flags of the tag in F1
   assign pending = tag_pending[f1_tag];
   assign written = tag_written[f1_tag];
-  assign replayed = tag_replay[f1_tag];
 
-  // A fill of a pending tag waits for its entry. A fill that arrived before a
-  // replay verdict was written is dropped here instead.
+  // A fill of a pending tag waits for its entry.
   // When a reused tag has its entry written at the next edge, the read would
   // collide with the write, so the fill waits one cycle and takes the newer
   // entry.
   assign f1_wait = pending & (~written | (forward_valid && forward_tag == f1_tag));
-  assign f1_drop = f1_valid & pending & written & replayed;
+
+  // Replayed fill waiting for its entry
+  // A fill that waits in F1 or in the skid entry is dropped at the edge at
+  // which the replay verdict of its load is written, because the load may be
+  // issued again with the same tag at that edge. A drop in the skid entry
+  // holds F1 for that cycle, so that one tag is cleared per edge.
+  assign replay_write = forward_valid & forward_replay;
+  assign f1_drop = f1_valid & pending & replay_write & (forward_tag == f1_tag);
+  assign skid_drop = f1_skid_valid & tag_pending[f1_skid_tag] & replay_write & (forward_tag == f1_skid_tag);
+  assign skid_keep = f1_skid_valid & ~skid_drop;
 
   // Room in F2 is judged from registered east-side state only, so that
   // merged_ready never reaches the west column in the same cycle.
   assign f2_room = ~f2_valid | ~merged_valid | ~f3_skid_valid;
-  assign f1_advance = f1_valid & ~f1_wait & ~f1_drop & f2_room;
+  assign f1_advance = f1_valid & ~f1_wait & ~skid_drop & f2_room;
   assign f1_leave = f1_advance | f1_drop;
   assign f1_free = ~f1_valid | f1_leave;
 
   // F1 takes the skid entry first, then the pins
-  assign f1_load = f1_free & (f1_skid_valid | fill_keep);
+  assign f1_load = f1_free & (skid_keep | fill_keep);
   assign f1_skid_load = fill_keep & ~f1_free;
 
   always_comb begin
     if (f1_free) begin
-      f1_skid_next = f1_skid_valid & fill_keep;
+      f1_skid_next = skid_keep & fill_keep;
     end else begin
-      f1_skid_next = f1_skid_valid | fill_keep;
+      f1_skid_next = skid_keep | fill_keep;
     end
   end
 
@@ -126,7 +138,7 @@ module tsb_fill_merge
       f1_skid_valid <= 1'b0;
       fill_ready <= 1'b0;
     end else begin
-      f1_valid <= ~f1_free | f1_skid_valid | fill_keep;
+      f1_valid <= ~f1_free | skid_keep | fill_keep;
       f1_skid_valid <= f1_skid_next;
       fill_ready <= ~f1_skid_next;
     end
@@ -162,8 +174,8 @@ module tsb_fill_merge
   end
 
   // Tag clear, entry read and error
-  assign tag_clear_valid = f1_leave;
-  assign tag_clear = f1_tag;
+  assign tag_clear_valid = f1_leave | skid_drop;
+  assign tag_clear = skid_drop ? f1_skid_tag : f1_tag;
   assign read_enable = f1_advance & pending;
   assign read_tag = f1_tag;
   assign fill_not_pending = f1_advance & ~pending;

@@ -29,6 +29,7 @@ module tsb_load_port
 
   logic       load_fire;
   logic [1:0] slice_index;
+  logic       load_taken;
   logic       cleared_now;
 
   assign load_fire = load_valid & load_ready;
@@ -66,18 +67,36 @@ module tsb_load_port
     slice_load_tag <= load_tag;
   end
 
-  // Pending tag check
-  // A fill that leaves the input stage at this edge clears its tag, so a load
-  // reusing that tag at the same edge is legal.
+  // Pending flag
+  // The flag is set at the handshake edge, because a fill of the tag accepted
+  // at that edge must already find it pending.
   assign tag_set_valid = load_fire;
   assign tag_set = load_tag;
-  assign cleared_now = tag_clear_valid && tag_clear == load_tag;
+
+  // Pending tag check
+  // The check runs a cycle after the handshake, on the input register and on
+  // copies of the flags and of the clear as they stood before that edge, to
+  // keep the flag multiplexer off the load_tag pins. A fill that leaves the
+  // input stage at the handshake edge clears its tag, so a load reusing the
+  // tag then is legal.
+  logic [TAGS-1:0]  last_pending;
+  logic             last_clear_valid;
+  logic [TAG_W-1:0] last_clear;
+
+  always_ff @(posedge clk) begin
+    last_pending <= tag_pending;
+    last_clear_valid <= tag_clear_valid;
+    last_clear <= tag_clear;
+  end
+
+  assign load_taken = |slice_load_valid;
+  assign cleared_now = last_clear_valid && last_clear == slice_load_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_pending_error <= 1'b0;
     end else begin
-      tag_pending_error <= load_fire & tag_pending[load_tag] & ~cleared_now;
+      tag_pending_error <= load_taken & last_pending[slice_load_tag] & ~cleared_now;
     end
   end
 

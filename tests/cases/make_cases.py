@@ -13,11 +13,12 @@ import pathlib
 
 FOLDER = pathlib.Path(__file__).resolve().parent
 OPERATIONS = dict(END=0x00, STORE=0x01, LOAD=0x02, FILL=0x03, CLOSE=0x04, DRAIN=0x05, RELEASE=0x06,
-                  CFG=0x07, WAIT=0x08, ERRORS=0x09, FLUSH=0x0A, HOLD=0x0B)
+                  CFG=0x07, WAIT=0x08, ERRORS=0x09, FLUSH=0x0A, HOLD=0x0B, DRAINED=0x0C)
 FILL_AT_VERDICT = 0xFF
 FILL_BY_CASE = 0xFE
 EXPECT_REPLAY = 0x01
 EXPECT_EXACT = 0x02
+EXPECT_REUSE = 0x04
 
 
 def record(operation, delay=0, addr=0, tag=0, mask=0, seed=0, expect=0, fill=0, flags=0, spare=0, note=""):
@@ -30,9 +31,10 @@ def store(delay, addr, mask, seed, note=""):
     return record("STORE", delay, addr, mask=mask, seed=seed, note=note)
 
 
-def load(delay, addr, tag, expect=None, replay=False, fill=FILL_AT_VERDICT, note=""):
+def load(delay, addr, tag, expect=None, replay=False, fill=FILL_AT_VERDICT, reuse=False, note=""):
     flags = EXPECT_EXACT if expect is not None or replay else 0
     flags |= EXPECT_REPLAY if replay else 0
+    flags |= EXPECT_REUSE if reuse else 0
     return record("LOAD", delay, addr, tag, expect=expect or 0, fill=fill, flags=flags, note=note)
 
 
@@ -66,6 +68,21 @@ def flush(delay, note=""):
 
 def hold(delay, cycles, note=""):
     return record("HOLD", delay, spare=cycles, note=note)
+
+
+def drained(delay, addr, cycles, note=""):
+    return record("DRAINED", delay, addr, spare=cycles, note=note)
+
+
+def timeline(first_delay, events):
+    """Records from (edge, maker) pairs, where maker takes the delay and
+    edges are handshake edges. A hold is given by the first edge it blocks."""
+    lines = []
+    previous = None
+    for edge, maker in sorted(events, key=lambda event: event[0]):
+        lines.append(maker(first_delay if previous is None else edge - previous))
+        previous = edge
+    return lines
 
 
 # ---------------------------------------------------------------------------
@@ -342,6 +359,99 @@ def drain_visibility():
     ]
 
 
+# ---------------------------------------------------------------------------
+# Early fill of a replayed load and reuse of its tag
+# ---------------------------------------------------------------------------
+def replayed_fill_block(a, b, fill_edge, reuse_edge, held, seed):
+    """Edges are counted from L1 at edge 1. A's draining row leaves at edge 3."""
+    title = f"fill at edge {fill_edge}, tag reused at edge {reuse_edge}"
+    if held:
+        title += ", merged_ready low in the 10 cycles from the fill"
+    lines = [
+        f"// {title}",
+        store(1, a, 0x02, seed, "byte 1 of A"),
+        close(1, "A's row is draining and held on the drain link"),
+    ]
+    events = [
+        (-8, lambda d: store(d, a, 0x01, seed + 1, "byte 0 of A into a new open row, blocked")),
+        (1, lambda d: load(d, a, 5, replay=True, fill=fill_edge - 1,
+                           note=f"L1, granule 0 needs both rows, fill at edge {fill_edge}")),
+        (3, lambda d: drain(d, a, "the draining row leaves")),
+        (reuse_edge, lambda d: load(d, a, 5, 0x01, reuse=True,
+                                    note=f"L2 at edge {reuse_edge}, byte 0 from the open row")),
+    ]
+    if held:
+        events += [
+            (fill_edge - 8, lambda d: load(d, b, 3, 0, note=f"B, its fill at edge {fill_edge - 2} goes ahead")),
+            (fill_edge - 7, lambda d: load(d, b, 4, 0, note=f"B, its fill at edge {fill_edge - 1} goes ahead")),
+            (fill_edge + 1, lambda d: hold(d, 10, "merged_ready low from the cycle of the replayed fill")),
+        ]
+    lines += timeline(1, events)
+    lines.append(errors(24, 0x0, "no sticky error bit"))
+    return lines
+
+
+def replayed_fill():
+    a, b = 0x0000_0700_0C44, 0x0000_0700_0D50
+    lines = [
+        "// The fill of a replayed load L1 is accepted at edges 2 to 7, before or at",
+        "// the write of its replayed entry, and the tag is reused by L2 at edges 7",
+        "// to 9 once that fill has been taken. L1 gives no merged row, L2 gives",
+        "// exactly one, and at edge 7 the reuse meets the edge at which the",
+        "// waiting fill gives up the tag, which must stay pending for L2.",
+        "// In the second half two fills of B go ahead and merged_ready stalls",
+        "// them, so that the replayed fill is also held in the fill pipeline.",
+    ]
+    seed = 0x100
+    for held in (False, True):
+        for fill_edge in range(2, 8):
+            for reuse_edge in range(7, 10):
+                if reuse_edge <= fill_edge:
+                    continue
+                lines += replayed_fill_block(a, b, fill_edge, reuse_edge, held, seed)
+                seed += 2
+    return "Early fill of a replayed load and reuse of its tag", lines
+
+
+# ---------------------------------------------------------------------------
+# Store at the drain handshake of its address
+# ---------------------------------------------------------------------------
+def store_at_drain():
+    a, c = 0x0000_0800_0E26, 0x0000_0800_0F27
+    lines = [
+        "// A's only row is draining and leaves at edge X. A second store to A is",
+        "// accepted at X-1, X or X+1, and with FLUSH set its bytes must reach the",
+        "// drain link within 100 cycles. At X the store compares at the edge at",
+        "// which the draining row is freed and must not wait on it. In the second",
+        "// half a row of C in the same slice takes slot 0 and drains first, so",
+        "// that A's draining row is in slot 1 and the new row of A gets slot 0.",
+    ]
+    seed = 0x180
+    for behind in (False, True):
+        for offset, name in ((-1, "X-1"), (0, "X"), (1, "X+1")):
+            lines.append(f"// Second store at {name}" + (", A's row in slot 1" if behind else ""))
+            if behind:
+                lines.append(store(1, c, 0xF000, seed + 2, "bytes 12 to 15 of C"))
+            held_rows = "the rows of A and C are" if behind else "A's row is"
+            lines += [
+                store(1, a, 0x00FF, seed, "bytes 0 to 7 of A"),
+                close(1, f"{held_rows} draining and held on the drain link"),
+            ]
+            events = [
+                (0, lambda d: drain(d, a, "handshake at X")),
+                (offset, lambda d: store(d, a, 0x0FF0, seed + 1, f"bytes 4 to 11 of A at {name}")),
+            ]
+            if behind:
+                events.append((-4, lambda d: drain(d, c, "C leaves first and frees slot 0")))
+            lines += timeline(2, events)
+            lines += [
+                drained(4, a, 100, "with FLUSH set, the second row drains within 100 cycles"),
+                flush(1, "OCCUPANCY back to 0, L1 compared with the stores"),
+            ]
+            seed += 4
+    return "Store to an address at the drain handshake of its row", lines
+
+
 CASES = {
     "granule_sources.hex": granule_sources,
     "same_edge.hex": same_edge,
@@ -350,6 +460,8 @@ CASES = {
     "early_fill.hex": early_fill,
     "reuse_corners.hex": reuse_corners,
     "drain_visibility.hex": drain_visibility,
+    "replayed_fill.hex": replayed_fill,
+    "store_at_drain.hex": store_at_drain,
 }
 
 
