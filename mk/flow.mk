@@ -6,13 +6,13 @@ SLICE_CONFIG  := flow/tsb_slice/config.mk
 SLICE_BUILD   := $(CURDIR)/build/tsb_slice
 SLICE_RESULTS := $(SLICE_BUILD)/results
 SLICE_STAMPS  := $(SLICE_BUILD)/stamps
-SLICE_CORES   := 6
+SLICE_CORES   := 8
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
 # scan twin, and without it every flop maps to DFFHQN.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
 	WORK_HOME=$(SLICE_BUILD) \
 	RESULTS_DIR=$(SLICE_RESULTS) \
@@ -28,14 +28,15 @@ SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # Stage inputs
 # ===========================================================================
 # Each section of the configuration is copied to a stamp when it changes, so
-# that an edit restarts only the stage that reads it.
+# that an edit restarts only the stage that reads it. A title is the line
+# between two rules, and its words are joined by underscores.
 define slice_section
 $(shell mkdir -p $(SLICE_STAMPS) && \
-	awk -v want=$(1) '/^# =+$$/ {rule = 1; next} rule && /^# / {section = $$2} {rule = 0} section == want' \
+	awk -v want=$(1) '/^# =+$$/ {rules++; next} rules % 2 {section = $$2; for (i = 3; i <= NF; i++) section = section "_" $$i} section == want' \
 	$(SLICE_CONFIG) > $(SLICE_STAMPS)/$(1).new && \
 	(cmp -s $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg || cp $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg))
 endef
-$(foreach section,Design Corners Synthesis Floorplan Placement Routing,$(eval $(call slice_section,$(section))))
+$(foreach section,Design Corners Synthesis Floorplan Placement Routing Clock_tree Global_route Detailed_route Finishing,$(eval $(call slice_section,$(section))))
 
 SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/tsb_slice.func.sdc \
 	$(addprefix $(SLICE_STAMPS)/,Design.cfg Corners.cfg Synthesis.cfg)
@@ -45,11 +46,20 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_RESULTS)/1_synth.odb \
 SLICE_PLACE_INPUTS := $(SLICE_RESULTS)/2_floorplan.odb \
 	flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl \
 	$(SLICE_STAMPS)/Placement.cfg
+SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.odb constraints/tsb_slice.func.sdc \
+	flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl flow/scripts/slice_cts_scan.tcl \
+	$(SLICE_STAMPS)/Clock_tree.cfg
+SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb constraints/tsb_slice.func.sdc \
+	$(wildcard flow/scripts/slice_route_global*.tcl) $(SLICE_STAMPS)/Global_route.cfg
+SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb \
+	$(wildcard flow/scripts/slice_route_detail*.tcl) $(SLICE_STAMPS)/Detailed_route.cfg
+SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/5_route.odb constraints/tsb_slice.func.sdc \
+	$(wildcard flow/scripts/slice_final*.tcl) $(SLICE_STAMPS)/Finishing.cfg
 
 # ===========================================================================
 # Stages
 # ===========================================================================
-.PHONY: slice-synth slice-floorplan slice-place
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH_INPUTS)
@@ -62,6 +72,28 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_FLOORPLAN_INPUTS)
 slice-place: $(SLICE_RESULTS)/3_place.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_PLACE_INPUTS)
 	$(SLICE_ORFS) do-place
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_CTS_INPUTS)
+	$(SLICE_ORFS) do-cts
+
+# Global route stops on overflow, so that congestion is judged before the
+# long detailed route starts.
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_GRT_INPUTS)
+	$(SLICE_ORFS) do-5_1_grt
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_ROUTE_INPUTS)
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final: $(SLICE_RESULTS)/6_final.odb
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_FINAL_INPUTS)
+	$(SLICE_ORFS) do-finish
+
+slice-gds: $(SLICE_RESULTS)/6_final.gds
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ORFS) do-gds
 
 # ===========================================================================
 # Checks
@@ -87,11 +119,11 @@ slice-early: $(SLICE_RESULTS)/3_place.odb
 # ===========================================================================
 # Abstract for the top
 # ===========================================================================
-# The newest of the placed and floorplan databases serves until the slice is
-# routed. Each corner's Liberty is written in a session of its own, because
+# The final database serves once the slice is routed, and until then the
+# newest of the placed and floorplan databases. Each corner's Liberty is written in a session of its own, because
 # with both corners loaded the fast view gets the slow clock to output.
 SLICE_ABSTRACT       := $(SLICE_BUILD)/abstract
-SLICE_ABSTRACT_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/3_place.odb),3_place,2_floorplan)
+SLICE_ABSTRACT_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(SLICE_RESULTS)/3_place.odb),3_place,2_floorplan))
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
@@ -109,7 +141,7 @@ slice-abstract: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
 # ===========================================================================
 # Timing report and picture
 # ===========================================================================
-.PHONY: slice-timing slice-image
+.PHONY: slice-timing slice-image slice-image-final
 
 slice-timing: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_timing.tcl RUN_LOG_NAME_STEM=3_timing \
@@ -125,3 +157,7 @@ slice-image: $(SLICE_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -exit $(SLICE_BUILD)/objects/write_def.tcl
 	klayout -zz -r flow/scripts/slice_image.py -rd layout=$(SLICE_BUILD)/objects/3_place.def \
 		-rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/tsb_slice_placed.png
+
+slice-image-final: $(SLICE_RESULTS)/6_final.odb
+	klayout -zz -r flow/scripts/slice_final_image.py -rd layout=$(SLICE_RESULTS)/6_final.def \
+		-rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/tsb_slice_routed.png

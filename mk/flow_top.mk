@@ -11,7 +11,7 @@ TOP_CORES   := 6
 # scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_BUILD) \
 	RESULTS_DIR=$(TOP_RESULTS) \
