@@ -8,12 +8,15 @@ Findings
 ========
 
 Before design work the architecture was reviewed by working concrete cases
-through it.
-Each row below is a fault shown by a failing case, with its severity, the fix
-that the specification now carries, and the test or run that covers it.
-DR-1 to DR-10 come from the first pass, DR-11 to DR-15 from a second pass
-over the same architecture, and DR-16 from writing the top RTL. Edges are counted as in the specification. The tests and
-runs listed have not been run yet.
+through it. Each row below is a fault shown by a failing case, with its
+severity, the fix that the specification now carries, and the test or run that
+covers it. DR-1 to DR-10 come from the first pass, DR-11 to DR-15 from a second
+pass over the same architecture, DR-16 from writing the top RTL, DR-17 and
+DR-18 from the Murphi models, and DR-19 from placed timing of the top. Edges
+are counted as in the specification. The bench runs of the sign-off ``bench``
+check pass on the current RTL, and the model results are given in the
+specification. Placement, timing and power runs named below have not yet been
+made on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +78,9 @@ runs listed have not been run yet.
        loads hold the read port, the drain reads once in 17 cycles, and stores
        fall to 0.06 rows per cycle.
      - The slice index is an XOR fold of the row address. The drain takes the
-       read port under pressure or after 16 blocked cycles, and the load is
-       replayed.
+       read port when the slice holds ``store_space`` low (fewer than 4 free
+       rows) or after 16 blocked cycles, and the load is replayed. Pressure
+       alone does not force the read (DR-14).
      - Bench workload at 1 KiB and 4 KiB pitches, stored and read back.
        Message model at 16 and 32 rows.
    * - DR-7
@@ -136,27 +140,35 @@ runs listed have not been run yet.
        leaking FIFO.
    * - DR-13
      - medium
-     - With 24 rows and a watermark of 23, ``store_ready`` falls at 21 rows
-       or fewer. If the stores in flight coalesce or go to other slices,
-       occupancy stays at 21, the watermark is never reached and no store can
+     - With 22 rows and a watermark of 21, ``store_ready`` falls at 19 rows.
+       If the stores in flight coalesce or go to other slices,
+       occupancy stays at 19, the watermark is never reached and no store can
        raise it. All slices stay blocked until the age limit expires, up to
        4,080 cycles.
      - A slice with fewer than ``PRESSURE_ROWS`` = 6 free rows makes its
        oldest open row without a draining row eligible whenever draining is
        enabled, whatever the watermark and age limit.
-     - Bench case with a watermark of 23, an age limit of 255 and stores that
+     - Bench case with a watermark of 21, an age limit of 255 and stores that
        fill one slice. Message model.
    * - DR-14
      - medium
      - An entry is busy from the grant at edge 1 to the handshake at edge 7
        at the earliest, 6 cycles, so four entries drain 0.67 rows per cycle.
-       Stores to distinct rows fill the 96 rows in about 290 cycles and are
+       Stores to distinct rows fill the 88 rows in about 260 cycles and are
        then throttled to 0.67. Reads blocked by loads make it worse. Each
-       entry also costs about 625 flops that the size budget omitted.
-     - 8 entries, giving 1.33 rows per cycle. The FIFO is budgeted at about
-       5,000 flops and 2,100 um² in the west column.
-     - Workload over thousands of cycles with distinct store rows and
-       concurrent forwarding loads, ``store_rows_per_cycle`` figure.
+       entry also costs about 625 flops that the size budget omitted. At 8
+       entries, with the read forced under pressure, every entry was
+       committed, the slices sat under pressure, and the workload measured 93
+       forced-read replays in 6,000 loads and 0.9845 merged rows per cycle.
+     - 12 entries, three per slice. An entry is busy for at least 7 cycles,
+       so a bank drains at most 3/7 = 0.43 rows per cycle against the 0.25
+       that one store per cycle needs. The read is forced only at low
+       ``store_space`` or after 16 blocked cycles. The FIFO and its output
+       register are budgeted at about 8,100 flops and 3,300 um² in the west
+       column.
+     - Bench workload of 6,000 cycles with distinct store rows and
+       concurrent forwarding loads. With the fix it measures 1.0 store and
+       1.0 merged rows per cycle.
    * - DR-15
      - high
      - The slice is analysed as fed along its whole M5 straps, and the top
@@ -177,9 +189,58 @@ runs listed have not been run yet.
        the read port free, so two slices can deliver rows at the same edge and
        one of them is lost. A directed simulation of the top against a
        behavioural slice lost rows in this way.
-     - The FIFO is split into four banks of two entries, one bank for each
+     - The FIFO is split into four banks of three entries, one bank for each
        slice and written only by it. A grant needs a free entry in its
        slice's bank. A stream whose rows all fold to one slice then drains at
-       most 0.33 rows per cycle, which is stated in the specification.
+       most 0.43 rows per cycle, which is stated in the specification.
      - Bench workload ``store_rows_per_cycle`` figure, and the bench case of
        sustained draining from all four slices.
+   * - DR-17
+     - high
+     - Load L1 with tag T is replayed, and its fill is accepted early and
+       waits in the fill input stage. The load pipeline has seen the fill
+       handshake and the replay verdict, so it issues L2 with tag T at edge
+       7, while T is still pending. The old fill then clears the flags of L2,
+       whose own fill is merged at once with mask 0, and the bytes forwarded
+       to L2 are lost without a replay. A replayed fill held by
+       ``merged_ready`` low does the same. Found by the message model.
+     - A fill of a replayed load never enters the merge pipeline. A fill
+       waiting in the input stage or its skid entry is dropped at the edge at
+       which the replay entry of its tag is written and clears the tag there.
+       A later fill is dropped at its handshake. A load handshake on the tag
+       at the clearing edge keeps it pending with no error. A fill at the
+       same edge as a load of its tag is that load's early fill.
+     - Bench case ``replayed_fill`` with the fill at edges 2 to 7 and the
+       retry at edges 7 to 9, and with ``merged_ready`` held low. ``make
+       model``.
+   * - DR-18
+     - high
+     - A store to address A is accepted at the drain handshake edge X of the
+       draining row of A. At X+2 the row is freed and rows blocked on its
+       slot are released, but the store compares against the flops before
+       X+2, sees the row draining and allocates a row blocked on the freed
+       slot. That row is never eligible, so its bytes never drain and a flush
+       does not move it. Found by the pipeline model.
+     - Rows blocked on a slot are unblocked at X+3 from a registered copy of
+       the freed slot, which includes a row allocated at X+2. A blocked row
+       becomes eligible one cycle after its blocker is freed. The model was
+       run with a different fix (such a store does not set blocked) and has
+       not been rerun with this one.
+     - Bench case ``store_at_drain`` with the store at X-1, X and X+1, then a
+       flush. ``make model``. In the mutation run of the sign-off bench an
+       inverted unblock condition in ``tsb_slice_rows`` survived, so the bench
+       does not yet show the unblock timing.
+   * - DR-19
+     - high
+     - Placed timing at SS against the port budgets failed on paths from the
+       pins into logic: the drain outputs through the FIFO multiplexer at
+       -209 ps, ``drain_ready`` at -213 ps, ``fill_tag`` at -226 ps and
+       ``load_tag`` at -107 ps.
+     - A drain output register drives every ``drain_*`` output and
+       ``drain_ready`` only enables it and a registered pop. The pending-tag
+       check runs one cycle after the load handshake. ``cfg_req`` and the
+       configuration fields are registered on ``cfg_clk`` before they reach
+       the core.
+     - signoff ``timing`` at the top after the next placement. ``fill_tag``
+       still reaches the flag multiplexer at the pins and stays open until
+       that placement shows its slack.

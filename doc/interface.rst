@@ -157,22 +157,32 @@ State of tag T at the fill                  Outcome
 pending, entry written, no replay           one merged row with tag T, byte *b* from
                                             the entry where entry mask bit *b* is set,
                                             from ``fill_data`` otherwise
-pending, entry written, verdict replay      fill accepted, T no longer pending, no
+pending, entry written, verdict replay,     fill accepted and dropped, T no longer
+including an entry written at the fill      pending from the fill handshake, no
+handshake                                   merged row
+pending, entry not yet written, no replay   fill accepted and held in the input stage
+                                            until the entry is written, then merged
+                                            as in the first row, ``fill_ready`` low
+                                            meanwhile
+pending, entry not yet written, verdict     fill accepted and held, then dropped at
+replay                                      the edge at which the entry is written,
+                                            T no longer pending from that edge, no
                                             merged row
-pending, entry not yet written              fill accepted and held in the input stage
-                                            until the entry is written, then as above,
-                                            ``fill_ready`` low meanwhile
+load handshake with tag T at the same edge  fill taken as the early fill of that
+                                            load, as in the rows above
 not pending                                 one merged row with ``merged_data`` =
                                             ``fill_data`` at once, ``ERROR`` bit 0 set
 ==========================================  ==========================================
 
 The load pipeline still presents the fill of a replayed load. It reuses the tag
-of a replayed load once that fill has been accepted, and the tag of any other
-load once its merged row has been taken, because a fill held in the input stage
-keeps its tag pending. A load whose tag is still pending sets
-``ERROR`` bit 1 and overwrites the entry, and T stays pending. The merged rows
-for T are then not specified until T is no longer pending, and every other tag
-is unaffected.
+of a replayed load once it has seen the replay verdict and after the edge of
+that fill's handshake, and the tag of any other load once its merged row has
+been taken, because a fill held in the input stage keeps its tag pending. A
+load with tag T at the edge at which a held fill of a replayed load is dropped
+keeps T pending and raises no error. A load whose tag is still pending
+overwrites the entry, T stays pending, and ``ERROR`` bit 1 is set two edges
+after the load handshake. The merged rows for T are then not specified until T
+is no longer pending, and every other tag is unaffected.
 
 Passing bus
 -----------
@@ -213,21 +223,30 @@ cycles between handshakes.
    * - *S* to the address of *R* after *R* is closed
      - *S* allocates a new open row that is blocked until *R* is freed, and
        which drains after *R*.
+   * - *S* to the address of *R* at the drain handshake of *R*
+     - *S* allocates a row blocked on *R*. It is unblocked one edge after *R*
+       is freed and drains after *R* (DR-18).
    * - *L* to *R* around the drain handshake of *R* at edge X
      - A load accepted at or before X sees *R*. A load accepted after X does
        not, and its fill must then hold the bytes of *R*.
    * - A load read and a drain read in one slice
      - The load reads and the drain waits for a cycle with no load read, unless
-       the slice is under pressure (fewer than ``PRESSURE_ROWS`` = 6 free rows)
-       or the drain has been blocked for ``BLOCKED_LIMIT`` = 16 cycles. Then the
-       drain reads and the load that needed the port is replayed (DR-6).
+       the slice holds ``store_space`` low (fewer than ``STORE_SPACE_MIN`` = 4
+       free rows) or the drain has been blocked for ``BLOCKED_LIMIT`` = 16
+       cycles. Then the drain reads and the load that needed the port is
+       replayed (DR-6).
    * - Load with tag T while T is pending
-     - ``ERROR`` bit 1 is set, the entry is overwritten and T stays pending.
+     - The entry is overwritten, T stays pending, and ``ERROR`` bit 1 is set
+       two edges after the load handshake.
    * - Fill for a tag that is not pending (second fill, or after a core reset)
      - Merged at once with ``merged_data`` = ``fill_data``, and ``ERROR`` bit 0
        is set (DR-2).
    * - Fill of a replayed load
-     - Accepted, clears T, and gives no merged row (DR-11).
+     - Accepted and dropped with no merged row (DR-11). T is cleared at the
+       fill handshake, or at the entry write if the fill was held (DR-17).
+   * - Load with tag T at the edge at which the fill of a replayed load with
+       tag T is dropped
+     - T stays pending for the new load and no error is raised (DR-17).
    * - Fill for T presented before T's verdict is valid
      - Accepted and held until the entry is written, then merged correctly.
        Its latency is not bounded by 3 cycles, and later fills wait behind it
@@ -235,7 +254,8 @@ cycles between handshakes.
    * - Fill for T at the same edge as a load with tag T
      - The fill is taken as an early fill of that load and waits for its entry.
    * - ``drain_ready`` low
-     - ``drain_valid`` and the row hold. The drain FIFO fills and grants stop.
+     - ``drain_valid`` and the row hold in the drain output register. The drain
+       FIFO fills and grants stop.
        Rows stay draining and visible to loads. Stores go on until
        ``store_ready`` falls. Loads and verdicts are not affected.
    * - ``merged_ready`` low
@@ -268,7 +288,7 @@ Addr    Name           Access  Bits                                            R
 ======  =============  ======  ==============================================  ========
 0x00    ``CTRL``       rw      0 ``FORWARD_ENABLE``, 1 ``DRAIN_ENABLE``,       0x3
                                2 ``FLUSH``
-0x01    ``WATERMARK``  rw      [5:0] occupancy per slice at which open rows    16
+0x01    ``WATERMARK``  rw      [5:0] occupancy per slice at which open rows    14
                                become eligible
 0x02    ``AGE_LIMIT``  rw      [7:0] age in units of 16 cycles at which a      32
                                row becomes eligible
@@ -276,10 +296,13 @@ Addr    Name           Access  Bits                                            R
                                2, [29:24] slice 3, rows not free
 0x04    ``ERROR``      rw1c    0 ``FILL_NOT_PENDING``, 1                       0
                                ``LOAD_TAG_PENDING``, sticky
-0x05    ``PARAMS``     ro      [5:0] ``PENDING_ROWS``, [11:8]                  0x818
+0x05    ``PARAMS``     ro      [5:0] ``PENDING_ROWS``, [11:8]                  0xC16
                                ``DRAIN_FIFO_DEPTH``
 other   none           ro      0, writes ignored                               0
 ======  =============  ======  ==============================================  ========
+
+The ``WATERMARK`` reset value is ``PENDING_ROWS`` - 8, and ``PARAMS`` reads 22
+rows and 12 drain FIFO entries.
 
 ``FLUSH`` is a level. While it is 1 every open row that is not blocked is
 eligible, and software can read ``OCCUPANCY`` until it shows 0. A watermark of
@@ -293,8 +316,11 @@ An access follows the four-phase sequence below.
 
 1. The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
    ``cfg_wdata`` stable, and holds them while ``cfg_req`` is high.
-2. The core performs the access once after its synchronized request rises, and
-   raises its acknowledge.
+2. The design registers ``cfg_req`` on ``cfg_clk`` and captures ``cfg_write``,
+   ``cfg_addr`` and ``cfg_wdata`` at the ``cfg_clk`` edge at which the
+   registered request rises. The core performs the access once after its
+   synchronized request rises, using the captured fields, and raises its
+   acknowledge.
 3. ``cfg_ack`` rises two to three ``cfg_clk`` edges later. ``cfg_rdata`` is
    loaded as ``cfg_ack`` rises and holds while ``cfg_ack`` is high.
 4. The requester drops ``cfg_req``, and ``cfg_ack`` falls after the drop has
@@ -325,8 +351,9 @@ Each reset alone and both together have the effects listed below.
        The ``cfg_clk`` side keeps its state, and no access is performed until
        the core reset ends.
    * - ``cfg_rst_n`` alone
-     - Clears the ``cfg_clk`` flops (``cfg_ack``, ``cfg_rdata`` and the
-       acknowledge synchronizer) and holds the core side of the handshake idle.
+     - Clears the ``cfg_clk`` flops (the request register, ``cfg_ack``,
+       ``cfg_rdata`` and the acknowledge synchronizer) and holds the core side
+       of the handshake idle. The captured request fields are not cleared.
        The configuration registers keep their values. ``cfg_ack`` is low while
        it is active. Core traffic is not affected.
    * - Both

@@ -32,7 +32,7 @@ Configuration clock     ``cfg_clk`` (5.0 ns, asynchronous to ``clk``)
 Configuration reset     ``cfg_rst_n`` (active low)
 Modes                   ``func``, ``shift`` (scan shift, both clocks at
                         10 ns, ``scan_en`` = 1)
-Sizing parameter        ``PENDING_ROWS`` in ``tsb_pkg``, 24, accepted range
+Sizing parameter        ``PENDING_ROWS`` in ``tsb_pkg``, 22, accepted range
                         16 to 32, never overridden at an instance
 ======================  =====================================================
 
@@ -219,16 +219,20 @@ compared at edge *c* coalesces into the candidate, the close is retried in the
 next cycle. If there is no candidate, the grant is answered with
 ``drain_empty``. The closed row is read at the first later edge at which the
 load stage reads no granule, and so no earlier than the cycle after its last
-write. The read is forced when the slice is under pressure or after
-``BLOCKED_LIMIT`` = 16 consecutive blocked cycles, and the load that needed the
-port is then replayed (DR-6).
+write. The drain takes the read port from the load stage only when the slice
+holds ``store_space`` low (fewer than ``STORE_SPACE_MIN`` = 4 free rows) or
+after ``BLOCKED_LIMIT`` = 16 consecutive blocked cycles, and the load that
+needed the port is then replayed (DR-6). Pressure alone makes a row eligible
+but does not force the read, because slices can sit under pressure for long
+stretches while every FIFO entry is committed, and a forced read then only
+replays loads (section 6.3).
 
 Drain FIFO and grants
 ---------------------
 
 The top grants at most one slice read per cycle, in round-robin order among
 slices that assert ``drain_eligible`` and have a free entry in their own bank of
-the drain FIFO. Free entries of a bank are its ``DRAIN_FIFO_DEPTH`` / 4 = 2
+the drain FIFO. Free entries of a bank are its ``DRAIN_FIFO_DEPTH`` / 4 = 3
 entries less the entries stored and reserved, and a grant reserves one. Every
 grant is answered exactly once and in grant order, by ``drain_valid`` with a row
 or by ``drain_empty``, which releases the reservation (DR-12).
@@ -237,21 +241,31 @@ that find no row are expected. A slice answers one grant at a time, so two of
 its closes are at least two edges apart and its registered candidate is never
 stale.
 
-Each slice owns two entries because two slices can deliver rows at the same
-edge. Each slice reads its closed row when its own load stage leaves the read
-port free, so arrivals from different slices are not aligned, and a bank written
-by one slice needs no input multiplexer (DR-16).
+Each slice has a bank of its own because two slices can deliver rows at the
+same edge. Each slice reads its closed row when its own load stage leaves the
+read port free, so arrivals from different slices are not aligned, and a bank
+written by one slice needs no input multiplexer (DR-16). Three entries per bank
+cover the entry turnaround derived in section 6.3.
 
-The FIFO has ``DRAIN_FIFO_DEPTH`` = 8 entries of 623 bits (address 42, mask 64,
-data 512, slot 5) in four banks. The banks take turns, round-robin among those holding a row, and
-the head row of the bank in turn drives the ``drain_*`` outputs through an 8-to-1
-multiplexer. ``drain_valid`` is registered.
-Data bytes outside ``drain_mask`` are 0. At the drain handshake edge X the top
-registers ``drain_done`` and ``drain_done_slot`` for the slice of the row, the
-slice registers them at X+1, and it frees the row at X+2, clearing the blocked
-flag of the row that the freed row blocked. A load accepted at X compares at
-X+2 and still sees the row as draining. A load accepted at X+1 compares at X+3
-and no longer sees it.
+The FIFO has ``DRAIN_FIFO_DEPTH`` = 12 entries of 623 bits (address 42, mask 64,
+data 512, slot 5) in four banks of three. The banks take turns, round-robin
+among those holding a row. The head row of the bank in turn is loaded through a
+12-to-1 multiplexer into the drain output register, which holds 625 bits (the
+entry and the 2-bit slice index) and drives every ``drain_*`` output. Data bytes
+outside the mask are set to 0 on the way in. The register is loaded when it is
+empty or at a drain handshake. A row leaves its bank when it moves into the
+output register, and its entry counts as free for grants from the next cycle.
+``drain_ready`` only enables the output register and a registered pop of the
+bank, so it reaches neither the multiplexer nor the grant logic (DR-19).
+
+At the drain handshake edge X the top registers ``drain_done`` and
+``drain_done_slot`` from the slice and slot held in the output register. The
+slice registers them at X+1 and frees the row at X+2. At X+3 every row blocked
+on that slot is unblocked, from a registered copy of the freed slot. This
+includes a row allocated at X+2 by a store that still saw the freed row
+draining (DR-18). A blocked row therefore becomes eligible one cycle after its
+blocker is freed. A load accepted at X compares at X+2 and still sees the row
+as draining. A load accepted at X+1 compares at X+3 and no longer sees it.
 
 Forward buffer and merge
 ------------------------
@@ -263,10 +277,19 @@ one for the byte mask, addressed by tag. Three flags per tag are kept in flops.
 Flag        Set                                  Cleared
 ==========  ===================================  ==============================
 pending     load handshake                       fill of the tag leaves the
-                                                 input stage
+                                                 input stage, or the fill of a
+                                                 replayed load is dropped
 written     entry write at edge 7                with pending
 replay      entry write of a replay verdict      with pending
 ==========  ===================================  ==============================
+
+A load handshake wins over a clear or an entry write of the same tag at the
+same edge, because the entry of the new load is still to be written. The
+pending flag is set at the handshake edge, so that a fill accepted at that edge
+already finds it. The check for a load on a tag that is still pending runs one
+cycle later on the load input register, against copies of the flags and of the
+clear as they stood before the handshake edge, so ``ERROR`` bit 1 is set one
+cycle later than the flag (DR-19).
 
 At edge 6 the forward register in the east column captures the tag, the verdict
 mask, the replay bit and the read row of the verdict's slice, and at edge 7 the
@@ -276,13 +299,29 @@ is forwarded or the verdict is replay, so that every fill finds a defined entry.
 A fill is captured by the fill input register (F1), crosses to the east column
 while the forward buffer is read (F2), and is merged into the merged output
 register (F3). Byte *b* of the merged row is the entry byte when entry mask bit
-*b* is set and the fill byte otherwise. The fill of a load that was replayed
-clears the tag and gives no merged row, because its entry does not describe the
-data that the retried load will need (DR-11). A fill whose tag is not pending,
+*b* is set and the fill byte otherwise. A fill whose tag is not pending,
 after a core reset or as a second fill, is merged at once with mask 0 and sets
 a sticky error bit, so that ``fill_ready`` never waits on an entry that will not
 be written (DR-2). A fill that arrives before its entry is written waits in F1
-(DR-5). The outcomes at the ports are given in the interface document.
+or its skid entry (DR-5).
+
+The fill of a load that was replayed clears the tag and gives no merged row,
+because its entry does not describe the data that the retried load will need
+(DR-11). Such a fill never enters the merge pipeline, so that the tag is free by
+the time the load pipeline can reuse it (DR-17). The cases are listed below.
+
+==============================================  ==============================
+Fill of a replayed load                         Dropped, tag cleared
+==============================================  ==============================
+waiting in F1 or its skid entry when the        at the entry write
+replay entry of its tag is written
+accepted at or after the entry write            at its handshake
+==============================================  ==============================
+
+A load handshake on the same tag at the clearing edge keeps the tag pending for
+the new load and raises no error. A fill accepted at the same edge as a load of
+its tag is taken as that load's early fill. The outcomes at the ports are given
+in the interface document.
 
 Passing bus
 -----------
@@ -299,12 +338,16 @@ Configuration
 The configuration registers (forward enable, drain enable, flush, watermark,
 age limit, occupancy, sticky errors and parameters) live in the core domain. They
 are reached over a four-phase request and acknowledge port on ``cfg_clk``.
-``cfg_req`` and the core acknowledge cross through two-stage ``tsb_sync``
-synchronizers, while address, write data and read data are held stable during
-the crossing. The static controls are registered at the top and again in the
-slice port register, so a write takes effect in the slices a few cycles after
-the core performs it. Resets follow the structure in section 3.4, and their rules
-and minimum lengths are given in the interface document.
+``cfg_req`` is first registered on ``cfg_clk``, and ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata`` are captured on ``cfg_clk`` at the edge at which that
+registered request rises, then held. The registered request crosses into
+``clk`` through a two-stage ``tsb_sync``, and the core reads only the held
+fields, so no configuration pin reaches core logic (DR-19). The core
+acknowledge returns through a second two-stage ``tsb_sync``, and read data is
+held stable during the crossing. The static controls are registered at the top
+and again in the slice port register, so a write takes effect in the slices a
+few cycles after the core performs it. Resets follow the structure in section
+3.4, and their rules and minimum lengths are given in the interface document.
 
 Pipelines
 =========
@@ -333,7 +376,9 @@ Edge  Store                            Load                             Drain
                                        registers                        registers
 6                                      top verdict register (out),      top drain FIFO
                                        top forward register
-7                                      forward buffer write
+7                                      forward buffer write             drain output register at the
+                                                                        earliest
+8                                                                       drain handshake at the earliest
 ====  ===============================  ===============================  ===============================
 
 ``drain_valid`` and a verdict share the read row register. They can be valid in
@@ -343,18 +388,21 @@ granule.
 Top
 ---
 
-The other stages of the top are listed below. F1 is the fill handshake edge, X
-the drain handshake edge, and P1 the edge at which ``pass_in`` is captured.
+The other stages of the top are listed below. L is the load handshake edge, F1
+the fill handshake edge, X the drain handshake edge, and P1 the edge at which
+``pass_in`` is captured.
 
 ====  =====================================  =================================
 Edge  Stage                                  Place
 ====  =====================================  =================================
+L+1   pending-tag check registered           west column
 F1    fill input register, flag check        west column
 F2    crossing stage, forward buffer read    east column
 F3    merged output register                 east column
 X     ``drain_done`` register                west column
 X+1   slice port register                    slice
-X+2   row freed, blocked flag cleared        slice
+X+2   row freed                              slice
+X+3   rows blocked on the slot unblocked     slice
 P1    passing bus stage 1                    channel between s0 and s1
 P2    passing bus stage 2                    channel between s2 and s3
 ====  =====================================  =================================
@@ -362,14 +410,15 @@ P2    passing bus stage 2                    channel between s2 and s3
 Configuration access
 --------------------
 
-A configuration access passes the stages below, with two ``clk`` edges to
-synchronize ``cfg_req`` and two ``cfg_clk`` edges to synchronize the core
-acknowledge.
+A configuration access passes the stages below, with one ``cfg_clk`` edge to
+register ``cfg_req``, two ``clk`` edges to synchronize it and two ``cfg_clk``
+edges to synchronize the core acknowledge.
 
 =====================  ===================================================
 Domain                 Stages
 =====================  ===================================================
-``cfg_clk``            ``cfg_req`` at the pin, sampled by the core side
+``cfg_clk``            request register, with ``cfg_write``, ``cfg_addr``
+                       and ``cfg_wdata`` captured as it rises
 ``clk``                request synchronizer (2 stages), access performed
                        at the rising synchronized request, core acknowledge
 ``cfg_clk``            acknowledge synchronizer (2 stages), ``cfg_ack`` and
@@ -381,9 +430,11 @@ Reset structure
 
 ``rst_n`` passes a two-stage ``tsb_sync`` and a distribution register before it
 reaches the slices, which take it into their port register like any other
-input. ``cfg_rst_n`` is synchronized into both domains. All resets inside the
-design are synchronous, because the ASAP7 scan flops have no reset pin. SRAM
-contents and the passing bus are not reset.
+input. ``cfg_rst_n`` is synchronized into both domains, and its ``cfg_clk``
+copy clears the request register, ``cfg_ack`` and ``cfg_rdata``. All resets
+inside the design are synchronous, because the ASAP7 scan flops have no reset
+pin. SRAM contents, the held configuration fields and the passing bus are not
+reset.
 
 Parameters
 ==========
@@ -394,7 +445,7 @@ below.
 ============================  =======  =============================================
 Parameter                     Value    Meaning
 ============================  =======  =============================================
-``PENDING_ROWS``              24       rows per slice (16 to 32)
+``PENDING_ROWS``              22       rows per slice (16 to 32)
 ``SLOT_W``                    5        slot index width
 ``SLICES``                    4        slices
 ``TAGS``                      64       load tags and forward buffer entries
@@ -409,9 +460,10 @@ Parameter                     Value    Meaning
 ``PASS_W``                    544      passing bus width
 ``CFG_ADDR_W``                6        configuration address width
 ``CFG_DATA_W``                32       configuration data width
-``DRAIN_FIFO_DEPTH``          8        drain FIFO entries
+``DRAIN_FIFO_DEPTH``          12       drain FIFO entries, 3 per slice
 ``GRANTS_PER_SLICE``          4        bound of the per-slice grant counters
 ``STORE_SPACE_MIN``           4        free rows below which ``store_space`` falls
+                                       and a drain read is forced
 ``PRESSURE_ROWS``             6        free rows below which the slice is under
                                        pressure
 ``BLOCKED_LIMIT``             16       blocked cycles before a drain read is forced
@@ -422,7 +474,8 @@ Parameter                     Value    Meaning
 ``SCAN_PORTS``                20       scan inputs and outputs, each
 ``FORWARD_ENABLE_RESET``      1        reset value of ``CTRL.FORWARD_ENABLE``
 ``DRAIN_ENABLE_RESET``        1        reset value of ``CTRL.DRAIN_ENABLE``
-``WATERMARK_RESET``           16       reset value of ``WATERMARK``
+``WATERMARK_RESET``           14       reset value of ``WATERMARK``,
+                                       ``PENDING_ROWS`` - 8
 ``AGE_LIMIT_RESET``           32       reset value of ``AGE_LIMIT``
 ``CFG_CTRL``                  0x00     address of ``CTRL``
 ``CFG_WATERMARK``             0x01     address of ``WATERMARK``
@@ -432,9 +485,17 @@ Parameter                     Value    Meaning
 ``CFG_PARAMS``                0x05     address of ``PARAMS``
 ============================  =======  =============================================
 
-``PENDING_ROWS`` changes capacity and area but not throughput. Trial synthesis
-may move it within 16 to 32, and ``SLOT_W``, the 6-bit watermark and the 64-word
-SRAM cover that range.
+``PENDING_ROWS`` changes capacity and area but not throughput, and ``SLOT_W``,
+the 6-bit watermark and the 64-word SRAM cover the range of 16 to 32. Trial
+synthesis (run 001) gave 22,381 cells at 21 rows, 23,809 at 22 and 26,017 at
+24, and 22 rows come nearest the estimate of 24,000 cells.
+
+The watermark reset value follows the row count, so that the headroom above the
+watermark (the drain round trip plus ``STORE_SPACE_MIN``) is the same at every
+size. A reset value of 16 at 22 rows kept the occupancy within
+``STORE_SPACE_MIN`` of the top, and the testbench workload lost store
+throughput (0.9862 store rows per cycle). With 14, store and merged rows both
+measure 1.0 per cycle.
 
 Floorplan and clocking
 ======================
@@ -442,7 +503,7 @@ Floorplan and clocking
 Outline
 -------
 
-The top is a rectangle of 210 by 336 um, 1.60 times taller than wide, derived in
+The top is a rectangle of 210.02 by 336 um, 1.60 times taller than wide, derived in
 section 6.2. The L1 data cache and load pipeline lie to the west, the tile store
 unit and tile register file to the east, and configuration to the south. The
 four slices are stacked in one column, s0 at the south, all in orientation R0.
@@ -486,11 +547,12 @@ polarity. The floorplan script snaps the origins to the placement grid.
 Slice floorplan
 ---------------
 
-A slice is 142.0 by 72.9 um. The eight SRAMs stand in one row along the north
+A slice is 142.02 by 76.68 um. The eight SRAMs stand in one row along the north
 edge in R0, with their pins facing west and a 7.5 um pin channel west of each.
 The row stands at least 7.5 um clear of the west and east edges (DR-8), so the
 first SRAM is placed at x = 15.0 um and the others follow at a pitch of
-15.86 um. The logic band is the 44.9 um below the SRAM row. Slices route M1 to
+15.86 um. The SRAM row is flush with the top of the core area, 1.08 um inside
+the die, and the logic band is the 47.6 um below it. Slices route M1 to
 M5, and their LEF leaves M6 and above free for the top.
 
 Pins
@@ -515,7 +577,7 @@ top         north: ``pass_out``                     544    M7      0.128
 ==========  ======================================  =====  ======  ===========
 
 The west slice pins need one-track spacing. At 0.048 um they fill 37.6 um of
-the 44.9 um logic band, while two-track spacing would need 75.3 um, more than
+the 47.6 um logic band, while two-track spacing would need 75.3 um, more than
 the edge. ``clk`` and ``rst_n`` enter the top at mid height on the west edge.
 ``pass_in`` and ``pass_out`` lie within the x range of the slices.
 
@@ -535,7 +597,8 @@ forwarded row      583    M4 at the slice pins,   slice read row register (5),
 store row          617    M5 and M7 in the east   top store input (1), slice port
                           column, M4 to slices    register (2)
 drain row          625    M4 at the slice pins,   slice read row register (5),
-                          west column             drain FIFO (6)
+                          west column             drain FIFO (6), drain output
+                                                  register (7)
 merged row         518    east column             F3
 =================  =====  ======================  ===============================
 
@@ -587,33 +650,38 @@ the pitches.
 Sizes and margins
 =================
 
-No figure in this section comes from a run yet. Each is an estimate from the
-numbers given here, to be corrected by the first synthesis, placement or clock
-tree as noted.
+The slice area comes from trial synthesis (run 001). The other figures in this
+section are estimates from the numbers given here, to be corrected by
+placement or clock tree as noted.
 
 Slice area
 ----------
 
-The slice area is derived from about 24,000 cells and eight SRAMs at 53%
-utilization. The average ASAP7 cell area is assumed to be 0.15 um². A slice has
-about 5,300 flops (2,880 row flops, about 280 older-than bits and about 2,100
-port and pipeline register bits), which become SDFHx1 scan flops of 0.3645 um²,
-and about 18,700 other cells of about 0.09 um². The first synthesis replaces
-this average. The arithmetic is given below.
+The slice area is derived from the synthesized cells at 22 rows, the cells
+that the later steps add, and eight SRAMs, at 53% utilization. The arithmetic
+is given below.
 
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Cells                                     24,000 x 0.15 = 3,600 um²
-SRAMs                                     8 x 8.36 x 28.0 = 1,872.6 um²
-Cells and macros                          5,472.6 um²
-Area at 53%                               5,472.6 / 0.53 = 10,326 um²
+Synthesized cells, 22 rows (run 001)      3,252 um²
+Scan flops in place of plain flops        about 370 um²
+Port buffers                              123 um²
+Tap cells                                 40 um²
+Timing repair                             about 125 um²
+SRAMs                                     8 x 8.36 x 28.0 = 1,873 um²
+Cells and macros                          5,783 um²
+Area at 53%                               5,783 / 0.53 = 10,911 um²
 Width, set by the SRAM row                7.5 + 8 x (7.5 + 8.36) + 7.5
-                                          = 141.9, rounded to 142.0 um
-Height                                    10,326 / 142.0 = 72.7, rounded to
-                                          72.9 um (270 rows)
-Outline                                   142.0 x 72.9 = 10,352 um² (52.9%)
+                                          = 141.9, on the site grid
+                                          142.02 um
+Height                                    10,911 / 142.02 = 76.83, set to
+                                          76.68 um (284 rows)
+Outline                                   142.02 x 76.68 = 10,890 um² (53.1%)
 ========================================  ===================================
+
+The height is rounded down by one row because 76.68 um puts the SRAM row flush
+with the top of the core area.
 
 Top outline
 -----------
@@ -624,37 +692,55 @@ west and east columns, and a ratio of about 1.6.
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Width                                     38.0 + 142.0 + 30.0 = 210.0 um
+Width                                     38.0 + 142.02 + 30.0 = 210.02 um
 Slice pitch                               84.24 um (13 M8 pitches)
-Channel                                   84.24 - 72.9 = 11.34 um
-Slice stack                               3 x 84.24 + 72.9 = 325.6 um
+Channel                                   84.24 - 76.68 = 7.56 um
+Slice stack                               3 x 84.24 + 76.68 = 329.40 um
 Height at a ratio of 1.6                  336.0 um (5.40 um south margin,
-                                          4.98 um north margin)
-Top area outside the slices               70,560 - 41,408 = 29,152 um²
+                                          1.20 um north margin)
+Top area outside the slices               70,567 - 43,560 = 27,006 um²
 ========================================  ===================================
 
-The top holds about 22,800 cells (the first estimate of 19,000 and the drain
-FIFO growth of section 6.3) and nine SRAMs (2,107 um²). With about 10,000 flops
-it needs about 4,800 um² of cells, and its own area is about 24% utilized. The west column
-is sized for the 1,264 pins and the 4 x 784 slice pins that meet there rather
-than for its cells.
+The top holds about 27,100 cells (the first estimate of 19,000 and the drain
+FIFO growth of section 6.3) and nine SRAMs (2,107 um²). With about 13,100 flops
+it needs about 6,000 um² of cells, and its own area is about 30% utilized. The
+west column is sized for the 1,264 pins and the 4 x 784 slice pins that meet
+there rather than for its cells.
 
 Drain FIFO depth
 ----------------
 
-An entry is reserved at the grant (edge 1), its row arrives at edge 6, and the
-earliest drain handshake is at edge 7. An entry is therefore busy for at least
-6 cycles, and a bank of 2 entries drains at most 2/6 = 0.33 rows per cycle. One
-store per cycle to distinct rows spread over the four slices needs 0.25 drained
-rows per cycle from each slice, and the four banks give 1.33 rows per cycle in
-all. A stream whose rows all fold to one slice is limited to 0.33 rows per cycle
-(DR-16). The slice itself closes at most one row every two cycles, which is not
-the binding limit.
+An entry is reserved at the grant (edge 1), and its row arrives at edge 6 and
+moves into the drain output register at edge 7 at the earliest. The entry
+counts as free for grants from the next cycle, and the earliest drain
+handshake is at edge 8. An entry is therefore busy for at least 7 cycles, and a
+bank of 3 entries drains at most 3/7 = 0.43 rows per cycle. One store per cycle
+to distinct rows spread over the four slices needs 0.25 drained rows per cycle
+from each slice. A stream whose rows all fold to one slice is limited to 0.43
+rows per cycle (DR-16). The slice itself closes at most one row every two
+cycles, which is not the binding limit.
 
-Each entry holds 623 bits. The FIFO is about 8 x 623 = 5,000 flops and about
-2,500 cells of head multiplexer and control, about 2,100 um² of the 12,768 um²
-west column. This is 2,500 flops and about 1,250 cells more than the four
-entries of the first estimate.
+With the wait for the link, the turnaround measured in the testbench workload
+was about 8 cycles. The workload results at both depths are listed below, each
+with the forced-read rule of its RTL.
+
+===========================  =====================  =========================
+Figure                       8 entries, forced      12 entries, forced read
+                             read under pressure    at low ``store_space``
+===========================  =====================  =========================
+forced-read replays          93 in 6,000 loads      not recorded
+merged rows per cycle        0.9845                 1.0
+store rows per cycle         not recorded           1.0
+===========================  =====================  =========================
+
+At 8 entries every entry was committed, the slices sat under pressure, and the
+forced reads replayed loads (DR-14).
+
+Each entry holds 623 bits and the output register 625. The FIFO is about
+12 x 623 = 7,500 flops, the output register 625 flops, and the head
+multiplexer and control about 3,750 cells, about 3,300 um² of the 12,768 um²
+west column. This is about 3,100 flops and 1,250 cells more than the 8-entry
+FIFO without an output register.
 
 Store space margin
 ------------------
@@ -802,13 +888,53 @@ check at each level, on the workload's activity, replaces these estimates.
 Model checking
 ==============
 
-Two Murphi models are run by ``make model``. The first follows the messages of
-one address (store, load, close, grant, drain handshake, fill and merge) and
-treats a message that a state does not expect as an error. The second steps the
-slice pipeline of section 3.1 cycle by cycle with all its tables and only the
-stalls and bypasses stated here. Both check ownership of rows and tags, the
-bytes that loads and the drain link receive, ordering per address, and freedom
-from deadlock. No result is recorded here yet.
+Two Murphi models of one slice are checked with ``rumur`` by ``make model``,
+which fails on any error or after 300 s. ``tsb_protocol`` follows the messages
+of the slice (store, load and verdict, grant, drain row, ``drain_empty``,
+``drain_done``, fill and merged row) and treats a message that the receiving
+state does not expect as an error. ``tsb_pipeline`` steps the slice pipeline of
+section 3.1 edge by edge with the row table and the drain FIFO, so that
+same-edge collisions can be seen. Both run with 3 rows, 2 row addresses,
+``STORE_SPACE_MIN`` = ``PRESSURE_ROWS`` = 2 and a FIFO of 2 entries, the
+protocol model with 2 tags. The results are listed below.
+
+==================  ==============  ==========  ===========  ==========
+Model               Result          States      Rules fired  Wall time
+==================  ==============  ==========  ===========  ==========
+``tsb_protocol``    no error found  2,214,740   10,507,898   134 s
+``tsb_pipeline``    no error found  315,619     5,095,944    130 s
+==================  ==============  ==========  ===========  ==========
+
+Both models check that an address has at most one open and one draining row,
+that a blocked row waits on the draining row of its address, that loads and
+drain rows carry the right bytes, that the L1 image is complete once the slice
+is empty, that every grant is answered, and that a state of rest can be
+reached from every state. The pipeline model also checks the same-edge
+collision rule (DR-1) and the close against a coalescing store (DR-7). Cover
+statements confirm that each targeted case is reached, and ``make
+model-mutants`` rebuilds each model with one rule removed and fails unless
+every copy is reported. Ten such copies were reported.
+
+The protocol model leaves out clock timing, most store flow control, the
+individual replay causes, row age, ``FLUSH`` and stores with mask 0. The
+pipeline model leaves out the top input registers, tags, fills and merged
+rows, row age, ``FLUSH``, ``FORWARD_ENABLE`` = 0 and the split-compare
+fallback.
+
+The models found two faults in the rules as first written.
+
+* The early fill of a replayed load, held in the fill input stage, cleared the
+  tag after the load pipeline had already reused it (DR-17).
+* A store accepted at the drain handshake edge of the draining row of its
+  address allocated a row blocked on a slot that was freed at the same edge, and
+  the row never drained (DR-18).
+
+Both models pass with their own fixes. The RTL follows the model's fix for
+DR-17. For DR-18 the RTL unblocks from a registered copy of the freed slot at
+X+3, while the model keeps such a store from setting blocked, and the models
+have not been rerun with the RTL rule. The model forces the drain read under
+pressure, which equals low ``store_space`` at its sizes. The bench cases of
+both findings cover the RTL.
 
 References
 ==========

@@ -33,6 +33,10 @@ PENDING_ROWS  Cells
 ============  ======
 
 ``PENDING_ROWS`` = 22 comes nearest the 24,000-cell estimate and lies in the
-accepted range of 16 to 32. It changes capacity only. The store margin
-(``STORE_SPACE_MIN`` = 4) and the pressure rule (``PRESSURE_ROWS`` = 6) are
-unchanged, and the default watermark of 16 still leaves 6 rows above it.
+accepted range of 16 to 32. It changes capacity only. Its synthesized cell
+area is 3,252 um2 without the register files, from which the slice height of
+76.68 um at 53% utilization is derived. The store margin
+(``STORE_SPACE_MIN`` = 4) is unchanged. The watermark now resets to
+``PENDING_ROWS`` - 8 = 14, because with 16 at 22 rows the workload lost store
+throughput (0.9862 store rows per cycle, ``build/signoff/lead-bench``), and
+with 14 both throughput figures are 1.0.
