@@ -33,10 +33,9 @@ Figure                        First           Second
 ============================  ==============  ==============
 WNS at SS (ps)                -225.5          -298.2
 TNS at SS (ps)                -145,152        -83,671
-failing endpoints (report)    891             8 groups shown
 hold at FF, ideal (ps)        +0.4            -3.7
 synthesized top cells         26,491          36,772
-============================================  ==============
+============================  ==============  ==============
 
 The port paths are gone, and two internal paths remain. The worst is
 ``u_drain/read_pointer[0]`` to ``u_drain/drain_data[280]``: the bank read
