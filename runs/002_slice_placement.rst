@@ -1,6 +1,6 @@
-==================================
+====================================
 Run 002: slice placement at 1.111 ns
-==================================
+====================================
 
 The slice was placed on its designed floorplan (``make slice-place``, six
 threads) at ``PENDING_ROWS`` = 24. The die is 142.02 x 81.0 um, the eight

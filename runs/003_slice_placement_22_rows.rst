@@ -11,19 +11,19 @@ the floorplan check, extended to supplies and macro legality, had reported
 database of run 002, because the placer's and the resizer's buffers came
 without supply connections.
 
-======================================  ============  ============
-Figure                                  Run 002       Run 003
-======================================  ============  ============
-PENDING_ROWS                            24            22
-die (um)                                142.02 x 81.0 142.02 x 76.68
-synthesized cells                       26,017        23,671
-placed cells (with taps and buffers)    31,004        27,993
-utilization of the die                  53.4%         52.9%
-WNS at SS (ps)                          -1.9          -4.3
-TNS at SS (ps)                          -16.4         -55.4
-hold at FF, ideal clocks (ps)           -6.1          -5.6
-supply pins on no net                   8,280         0
-======================================  ============  ============
+======================================  ==============  ==============
+Figure                                  Run 002         Run 003
+======================================  ==============  ==============
+PENDING_ROWS                            24              22
+die (um)                                142.02 x 81.0   142.02 x 76.68
+synthesized cells                       26,017          23,671
+placed cells (with taps and buffers)    31,004          27,993
+utilization of the die                  53.4%           52.9%
+WNS at SS (ps)                          -1.9            -4.3
+TNS at SS (ps)                          -16.4           -55.4
+hold at FF, ideal clocks (ps)           -6.1            -5.6
+supply pins on no net                   8,280           0
+======================================  ==============  ==============
 
 The eight failing setup endpoints are SE pins of scan flops at the end of the
 ``scan_en`` repair tree (worst ``u_store/write_data[86]``, 16 buffers from
