@@ -120,8 +120,10 @@ slice-early: $(SLICE_RESULTS)/3_place.odb
 # Abstract for the top
 # ===========================================================================
 # The final database serves once the slice is routed, and until then the
-# newest of the placed and floorplan databases. Each corner's Liberty is written in a session of its own, because
-# with both corners loaded the fast view gets the slow clock to output.
+# newest of the placed and floorplan databases. Each corner's Liberty is
+# written in a session of its own, because with both corners loaded the fast
+# view gets the slow clock to output. The typical view serves sign-off's
+# typical corner at the top.
 SLICE_ABSTRACT       := $(SLICE_BUILD)/abstract
 SLICE_ABSTRACT_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(SLICE_RESULTS)/3_place.odb),3_place,2_floorplan))
 
@@ -129,14 +131,16 @@ SLICE_ABSTRACT_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,$(
 slice-abstract: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
 	mkdir -p $(SLICE_ABSTRACT)
 	rm -f $(SLICE_ABSTRACT)/tsb_slice.lef $(SLICE_ABSTRACT)/tsb_slice_*.lib
-	$(foreach view,lef slow fast,$(SLICE_ORFS) run \
+	$(foreach view,lef slow fast typical,$(SLICE_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(view) \
 		ABSTRACT_ODB=$< ABSTRACT_VIEW=$(view) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
-		ABSTRACT_SDC=$(CURDIR)/constraints/tsb_slice.func.sdc &&) true
+		ABSTRACT_SDC=$(CURDIR)/constraints/tsb_slice.func.sdc \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' &&) true
 	test -s $(SLICE_ABSTRACT)/tsb_slice.lef
 	test -s $(SLICE_ABSTRACT)/tsb_slice_slow.lib
 	test -s $(SLICE_ABSTRACT)/tsb_slice_fast.lib
+	test -s $(SLICE_ABSTRACT)/tsb_slice_typical.lib
 
 # ===========================================================================
 # Timing report and picture

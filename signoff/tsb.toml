@@ -97,7 +97,7 @@ reason = "scan flops are swapped in after synthesis and chained by location afte
 name = "tsb_slice"
 lef  = "build/tsb_slice/abstract/tsb_slice.lef"
 gds  = "build/tsb_slice/results/6_final.gds"
-lib  = { slow = "build/tsb_slice/abstract/tsb_slice_slow.lib", fast = "build/tsb_slice/abstract/tsb_slice_fast.lib" }
+lib  = { slow = "build/tsb_slice/abstract/tsb_slice_slow.lib", typical = "build/tsb_slice/abstract/tsb_slice_typical.lib", fast = "build/tsb_slice/abstract/tsb_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
