@@ -70,6 +70,10 @@ ones are listed here.
   of the row table (DR-18), an age-matrix claim term, the mask clock-gate
   enable of the last row, and the store-space counter's grow branch.
 - The configuration write data bits 31 to 8 are read by no register.
+- The top's scan chains are stitched by location and mix `clk` and `cfg_clk`
+  flops, so shift-mode hold between the two clock trees is not repaired yet.
+- The Murphi pipeline model has not been rerun with the RTL's registered
+  unblock (DR-18).
 
 ## Building and checking
 
