@@ -37,6 +37,8 @@ records are in `runs/`.
 | Hold at FF | not measured after a clock tree | none |
 | Passing bus exactly two cycles | checked by the bench on RTL; no netlist simulation yet | bench |
 
+`bash .ci/run` passed in 13 minutes from a clean clone of commit 46f4fbd with
+an empty HOME (lock was not applicable there, having no locked copy beside it).
 Mutants catch 29 of 30 overall and 18 of 20 in control logic (`signoff run
 --only mutants` on the same commit). Both Murphi models run clean under
 `make model` (2.2 million and 0.3 million states, 134 s and 130 s).
