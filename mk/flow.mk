@@ -36,7 +36,7 @@ $(shell mkdir -p $(SLICE_STAMPS) && \
 	$(SLICE_CONFIG) > $(SLICE_STAMPS)/$(1).new && \
 	(cmp -s $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg || cp $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg))
 endef
-$(foreach section,Design Corners Synthesis Floorplan Placement Routing Clock_tree Global_route Detailed_route Finishing,$(eval $(call slice_section,$(section))))
+$(foreach section,Design Corners Synthesis Floorplan Placement Routing Clock_tree Global_route Finishing,$(eval $(call slice_section,$(section))))
 
 SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/tsb_slice.func.sdc \
 	$(addprefix $(SLICE_STAMPS)/,Design.cfg Corners.cfg Synthesis.cfg)
@@ -51,8 +51,7 @@ SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.odb constraints/tsb_slice.func.sdc 
 	$(SLICE_STAMPS)/Clock_tree.cfg
 SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb constraints/tsb_slice.func.sdc \
 	$(wildcard flow/scripts/slice_route_global*.tcl) $(SLICE_STAMPS)/Global_route.cfg
-SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb \
-	$(wildcard flow/scripts/slice_route_detail*.tcl) $(SLICE_STAMPS)/Detailed_route.cfg
+SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb
 SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/5_route.odb constraints/tsb_slice.func.sdc \
 	$(wildcard flow/scripts/slice_final*.tcl) $(SLICE_STAMPS)/Finishing.cfg
 
@@ -163,5 +162,7 @@ slice-image: $(SLICE_RESULTS)/3_place.odb
 		-rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/tsb_slice_placed.png
 
 slice-image-final: $(SLICE_RESULTS)/6_final.odb
-	klayout -zz -r flow/scripts/slice_final_image.py -rd layout=$(SLICE_RESULTS)/6_final.def \
-		-rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/tsb_slice_routed.png
+	printf 'read_db %s\nwrite_def %s\n' $< $(SLICE_BUILD)/objects/6_final.def > $(SLICE_BUILD)/objects/write_final_def.tcl
+	openroad -no_init -no_splash -exit $(SLICE_BUILD)/objects/write_final_def.tcl
+	klayout -zz -r flow/scripts/slice_image.py -rd layout=$(SLICE_BUILD)/objects/6_final.def \
+		-rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/tsb_slice_routed.png -rd view_name=routed

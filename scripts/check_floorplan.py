@@ -19,7 +19,8 @@ SRAM_COUNT    = 8
 SRAM_ORIENT   = "R0"
 CHANNEL_UM    = 7.5
 CLEAR_UM      = 7.5
-NORTH_GAP_UM  = 2.2
+EDGE_GAP_UM   = 2.2
+SRAM_ROWS     = 2
 CHANNEL_FILL  = 0.25
 PIN_LAYER     = "M4"
 EAST_PINS     = re.compile(r"^store_")
@@ -181,9 +182,16 @@ def main():
             fail(f"{inst.getName()} lies outside the core")
         if box.xMin() % grid or box.yMin() % grid:
             fail(f"{inst.getName()} is off the manufacturing grid")
-    for first, second in zip(srams, srams[1:]):
-        if first.getBBox().xMax() > second.getBBox().xMin():
-            fail(f"{first.getName()} overlaps {second.getName()}")
+    rows = {}
+    for inst in srams:
+        rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+    for row in rows.values():
+        for first, second in zip(row, row[1:]):
+            if first.getBBox().xMax() > second.getBBox().xMin():
+                fail(f"{first.getName()} overlaps {second.getName()}")
+    for low, high in zip(sorted(rows), sorted(rows)[1:]):
+        if rows[low][0].getBBox().yMax() > high:
+            fail(f"the register file rows at {low / dbu:.3f} and {high / dbu:.3f} um overlap")
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     if unplaced:
         fail(f"{len(unplaced)} instances are not placed, first {unplaced[0]}")
@@ -227,21 +235,29 @@ def main():
     clear = round(CLEAR_UM * dbu)
     halo_x = round(float(settings.get("MACRO_ROWS_HALO_X", "0")) * dbu)
     halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "0")) * dbu)
-    previous = die.xMin() + clear
+    if len(rows) != SRAM_ROWS or any(len(row) != SRAM_COUNT // SRAM_ROWS for row in rows.values()):
+        fail(f"register files stand in {len(rows)} rows of {[len(row) for row in rows.values()]}, "
+             f"expected {SRAM_ROWS} of {SRAM_COUNT // SRAM_ROWS}")
+    south_row, north_row = min(rows), max(rows)
+    previous = {}
     for inst in srams:
         box = inst.getBBox()
+        row = box.yMin()
         if inst.getOrient() != SRAM_ORIENT:
             fail(f"{inst.getName()} is {inst.getOrient()}, not {SRAM_ORIENT}")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
-        if box.yMin() != srams[0].getBBox().yMin():
-            fail(f"{inst.getName()} is out of the row")
-        if core.yMax() - box.yMax() > NORTH_GAP_UM * dbu or box.yMax() > core.yMax():
+        if row == north_row and (core.yMax() - box.yMax() > EDGE_GAP_UM * dbu or box.yMax() > core.yMax()):
             fail(f"{inst.getName()} is not along the north edge of the core")
-        if box.xMin() - previous < channel:
-            fail(f"{inst.getName()} leaves {(box.xMin() - previous) / dbu:.3f} um on its west side, "
+        if row == south_row and (box.yMin() - core.yMin() > EDGE_GAP_UM * dbu or box.yMin() < core.yMin()):
+            fail(f"{inst.getName()} is not along the south edge of the core")
+        if row not in (south_row, north_row):
+            fail(f"{inst.getName()} is out of both rows")
+        west = previous.get(row, die.xMin() + clear)
+        if box.xMin() - west < channel:
+            fail(f"{inst.getName()} leaves {(box.xMin() - west) / dbu:.3f} um on its west side, "
                  f"less than {CHANNEL_UM} um")
-        previous = box.xMax()
+        previous[row] = box.xMax()
 
         blocked = [blockage for blockage in block.getBlockages()
                    if blockage.getBBox().xMin() <= box.xMin() - channel and blockage.getBBox().xMax() >= box.xMin()
@@ -265,9 +281,10 @@ def main():
             fail(f"cells fill {100 * fill:.0f}% of the pin channel of {inst.getName()}")
         note(f"{inst.getName()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f} {inst.getOrient()}, "
              f"channel {100 * fill:.0f}% filled")
-    if srams and die.xMax() - srams[-1].getBBox().xMax() < clear:
-        fail(f"the register file row ends {(die.xMax() - srams[-1].getBBox().xMax()) / dbu:.3f} um "
-             f"from the east edge, less than {CLEAR_UM} um")
+    for row, east in previous.items():
+        if die.xMax() - east < clear:
+            fail(f"the register file row at {row / dbu:.3f} um ends {(die.xMax() - east) / dbu:.3f} um "
+                 f"from the east edge, less than {CLEAR_UM} um")
 
     # =======================================================================
     # Pins
@@ -276,7 +293,8 @@ def main():
     layer = tech.findLayer(PIN_LAYER)
     tracks = block.findTrackGrid(layer).getGridY()
     pitch = tracks[1] - tracks[0]
-    band_top = srams[0].getBBox().yMin() if srams else core.yMax()
+    band_top = max(rows) if rows else core.yMax()
+    band_bottom = rows[min(rows)][0].getBBox().yMax() if rows else core.yMin()
     centres = {"west": [], "east": []}
     buses = {}
     for bterm in block.getBTerms():
@@ -297,8 +315,8 @@ def main():
         centre = (box.yMin() + box.yMax()) // 2
         if (centre - tracks[0]) % pitch:
             fail(f"{name} is off the {PIN_LAYER} tracks")
-        if box.yMax() > band_top:
-            fail(f"{name} lies above the logic band")
+        if box.yMax() > band_top or box.yMin() < band_bottom:
+            fail(f"{name} lies outside the logic band")
         centres[edge].append(centre)
         match = re.match(r"^(\w+)\[(\d+)\]$", name)
         if match:
@@ -312,9 +330,12 @@ def main():
     for bus, bits in buses.items():
         if len(bits) < DATA_BUS_BITS:
             continue
-        steps = {abs(bits[index + 1] - bits[index]) for index in sorted(bits)[:-1]}
-        if steps != {pitch}:
-            fail(f"{bus} is not at one-track pitch ({sorted(steps)[:3]} dbu)")
+        # One step through the bus, of one or two tracks, and one split at
+        # most, where a bus is divided between the two register file rows.
+        steps = [abs(bits[index + 1] - bits[index]) for index in sorted(bits)[:-1]]
+        common = max(set(steps), key=steps.count)
+        if common not in (pitch, 2 * pitch) or len(steps) - steps.count(common) > 1:
+            fail(f"{bus} is not at an even pitch of one or two tracks ({sorted(set(steps))[:3]} dbu)")
 
     # =======================================================================
     # Scan

@@ -26,11 +26,11 @@ foreach gate $::slice_sram_gates {
   $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth] - round(1.0 * $dbu)}] [$box yMin]
   $inst setPlacementStatus PLACED
 
-  set side [expr {[$box xMin] < ([$die xMin] + [$die xMax]) / 2 ? "west" : "east"}]
+  set side [expr {[$box yMin] < ([$die yMin] + [$die yMax]) / 2 ? "south" : "north"}]
   dict lappend branches "${pin}_$side" $inst
 }
 
-# Four short branches, one for each port on each half of the row, keep the
+# Four short branches, one for each port on each row, keep the
 # wire spread under a few ps. Each branch buffer stands at the middle of its
 # gates and is fed from one tap of the register tree.
 set branch_master [$db findMaster BUFx8_ASAP7_75t_R]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# slice_floorplan.tcl  Register file row and pins of the slice
+# slice_floorplan.tcl  Register file rows and pins of the slice
 # ---------------------------------------------------------------------------
 set block   [ord::get_db_block]
 set tech    [ord::get_db_tech]
@@ -68,64 +68,85 @@ if {[llength [lsort -unique -index 0 $columns]] != [llength $columns]} {
   utl::error FLW 922 "Two register files serve one granule: $columns"
 }
 
-# One row in R0 along the north edge. The row's bottom lies on a cell row
-# boundary and on an M4 track, so that the macro pins meet the tracks.
-set master  [[lindex $columns 0 1] getMaster]
-set width   [$master getWidth]
-set height  [$master getHeight]
-set step    [expr {(($width + $channel + $site_w - 1) / $site_w) * $site_w}]
-set first_x [expr {[$die xMin] + (($clear + $channel + $site_w - 1) / $site_w) * $site_w}]
-set pin_y   [[[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getBBox] yCenter]
-set sram_y  [expr {[$core yMin] + (([$core yMax] - $height - [$core yMin]) / $row_h) * $row_h}]
-while {($sram_y + $pin_y - [lindex $m4_tracks 0]) % $m4_pitch != 0} {
-  incr sram_y -$row_h
+# Two rows in R0, the upper granules along the north edge and the lower ones
+# along the south edge, so that the logic band between them is about as tall
+# as it is wide. Each row's bottom lies on a cell row boundary and puts the
+# macro pins on M4 tracks.
+set master   [[lindex $columns 0 1] getMaster]
+set width    [$master getWidth]
+set height   [$master getHeight]
+set per_row  [expr {[llength $columns] / 2}]
+set step     [expr {(($width + $channel + $site_w - 1) / $site_w) * $site_w}]
+set first_x  [expr {[$die xMin] + (($clear + $channel + $site_w - 1) / $site_w) * $site_w}]
+set pin_y    [[[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getBBox] yCenter]
+set north_y  [expr {[$core yMin] + (([$core yMax] - $height - [$core yMin]) / $row_h) * $row_h}]
+while {($north_y + $pin_y - [lindex $m4_tracks 0]) % $m4_pitch != 0} {
+  incr north_y -$row_h
+}
+set south_y  [$core yMin]
+while {($south_y + $pin_y - [lindex $m4_tracks 0]) % $m4_pitch != 0} {
+  incr south_y $row_h
 }
 
-set last_x [expr {$first_x + ([llength $columns] - 1) * $step + $width}]
+set last_x [expr {$first_x + ($per_row - 1) * $step + $width}]
 if {$last_x > [$die xMax] - $clear} {
   utl::error FLW 923 "Register file row ends [expr {([$die xMax] - $last_x) / double($dbu)}] um from the east edge."
 }
 
-set x $first_x
+set index 0
 foreach column $columns {
   lassign $column granule inst
+  if {$index < $per_row} {
+    set y $south_y
+  } else {
+    set y $north_y
+  }
+  set x [expr {$first_x + ($index % $per_row) * $step}]
   $inst setOrient R0
-  $inst setLocation $x $sram_y
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  utl::info FLW 924 "Granule $granule: [$inst getName] at [expr {$x / double($dbu)}] [expr {$sram_y / double($dbu)}]."
+  utl::info FLW 924 "Granule $granule: [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]."
 
   # Pin channel on the west side. Soft, so that repair buffers may still go in.
-  set blockage [odb::dbBlockage_create $block [expr {$x - $channel}] $sram_y $x [expr {$sram_y + $height}]]
+  set blockage [odb::dbBlockage_create $block [expr {$x - $channel}] $y $x [expr {$y + $height}]]
   $blockage setSoft
-  incr x $step
+  incr index
 }
 
 # ===========================================================================
 # Pins
 # ===========================================================================
-# Every signal pin is on M4, one track apart within a group and four tracks
-# between groups. The groups run from the register file row downwards, in
-# the order listed, and are centered on the logic band below it.
-set west_groups {
-  {^read_data}
-  {verdict_}
-  {drain_(valid|empty|slot|addr|mask|eligible)}
-  {^clk$ ^rst_n$}
-  {load_}
-  {drain_(grant|done)}
-  {forward_enable drain_enable flush watermark age_limit occupancy}
-  {scan_}
-}
-set east_groups {
-  {^store_data}
-  {^store_mask}
-  {store_(valid|addr)}
-  {store_space}
-}
-set group_gap 4
-set pin_depth [expr {round(0.192 * $dbu)}]
-set pin_width [$m4 getWidth]
-set band_top  [expr {$sram_y - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# Every signal pin is on M4. The groups run from north to south in the order
+# listed, so that the upper granules' data faces the north row and the lower
+# granules' data the south row, and they are spread over the logic band at up
+# to two tracks a pin.
+set upper_read  {^read_data\[(2(5[6-9]|[6-9][0-9])|[34][0-9][0-9]|50[0-9]|51[01])\]$}
+set upper_store {^store_data\[(2(5[6-9]|[6-9][0-9])|[34][0-9][0-9]|50[0-9]|51[01])\]$}
+set upper_mask  {^store_mask\[(3[2-9]|[45][0-9]|6[0-3])\]$}
+set west_groups [list \
+  [list $upper_read] \
+  {verdict_} \
+  {drain_(valid|empty|slot|addr|mask|eligible)} \
+  {^clk$ ^rst_n$} \
+  {load_} \
+  {drain_(grant|done)} \
+  {forward_enable drain_enable flush watermark age_limit occupancy} \
+  {scan_} \
+  {^read_data}]
+set east_groups [list \
+  [list $upper_store] \
+  [list $upper_mask] \
+  {store_(valid|addr)} \
+  {store_space} \
+  {^store_mask} \
+  {^store_data}]
+set group_gap   4
+set pin_depth   [expr {round(0.192 * $dbu)}]
+set pin_width   [$m4 getWidth]
+set band_top    [expr {$north_y - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set band_bottom [expr {$south_y + $height + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set top_track    [expr {[lsearch -sorted -integer -bisect $m4_tracks $band_top]}]
+set bottom_track [expr {[lsearch -sorted -integer -bisect $m4_tracks $band_bottom] + 1}]
 
 set placed {}
 foreach {edge groups} [list west $west_groups east $east_groups] {
@@ -152,15 +173,12 @@ foreach {edge groups} [list west $west_groups east $east_groups] {
   foreach members $order {
     incr count [llength $members]
   }
-  set span  [expr {($count + $group_gap * ([llength $order] - 1)) * $m4_pitch}]
-  set start [expr {([$core yMin] + $band_top + $span) / 2}]
-  set track [lsearch -sorted -integer -bisect $m4_tracks $start]
-  if {$track - ($count + $group_gap * [llength $order]) < 0} {
-    utl::error FLW 925 "The $edge pins do not fit on the edge."
+  set slots [expr {$count + $group_gap * ([llength $order] - 1)}]
+  set spacing [expr {min(2, ($top_track - $bottom_track) / $slots)}]
+  if {$spacing < 1} {
+    utl::error FLW 925 "The $edge pins do not fit on the logic band."
   }
-  if {[lindex $m4_tracks $track] > $band_top} {
-    utl::warn FLW 926 "The $edge pins reach above the logic band."
-  }
+  set track [expr {($top_track + $bottom_track + $slots * $spacing) / 2}]
 
   if {$edge eq "west"} {
     set x [expr {[$die xMin] + $pin_depth / 2}]
@@ -172,11 +190,11 @@ foreach {edge groups} [list west $west_groups east $east_groups] {
       place_pin -pin_name $name -layer M4 -force_to_die_boundary \
         -location [list [expr {$x / double($dbu)}] [expr {[lindex $m4_tracks $track] / double($dbu)}]] \
         -pin_size [list [expr {$pin_depth / double($dbu)}] [expr {$pin_width / double($dbu)}]]
-      incr track -1
+      incr track -$spacing
     }
-    incr track -$group_gap
+    incr track [expr {-$group_gap * $spacing}]
   }
-  utl::info FLW 927 "$count pins on the $edge edge."
+  utl::info FLW 927 "$count pins on the $edge edge at $spacing tracks a pin."
 }
 
 # Every signal pin must have found an edge.

@@ -24,14 +24,17 @@ set ::timing_view 1
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics once every cell is placed, the tree once it is built
+# Extracted parasitics once routed, estimates once every cell is placed
+set spef [file rootname $::env(ABSTRACT_ODB)].spef
 set unplaced 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
-if {$unplaced == 0} {
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$unplaced == 0} {
   estimate_parasitics -placement
 }
 if {[regexp {^[4-6]_} [file tail $::env(ABSTRACT_ODB)]]} {

@@ -45,16 +45,17 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The width holds eight 8.36 um register files, each with a 7.5 um pin
-# channel on its west side, and 7.5 um clear of both edges (141.9 um, on the
-# site grid 142.02 um). The height gives 53% utilization of cells and macros
-# over the slice: 3252 um2 of synthesized cells at 22 rows, about 370 um2
-# more for the scan flops, 123 um2 of port buffers, 40 um2 of taps, about
-# 125 um2 of repair and 1873 um2 of register files need 5783 um2, so 76.68 um
-# (284 rows), which also puts the register file row flush with the top of the
-# core.
-export DIE_AREA  = 0 0 142.02 76.68
-export CORE_AREA = 1.08 1.08 140.94 75.60
+# The register files stand in two rows of four, along the north and south
+# edges, each with a 7.5 um pin channel on its west side and 7.5 um clear of
+# both edges (78.44 um, on the site grid 78.516 um). A single row of eight
+# made the slice 142 um wide with a 46 um logic band, and the read and store
+# rows with the row table's broadcasts crossed its middle on about 1,750 nets,
+# more than M2 and M4 hold there. The height gives 53% utilization of cells
+# and macros over the slice: about 6,050 um2 after the tree and repair, so
+# 145.8 um (540 rows). With a 9.72 um channel the slice pitch at the top is
+# 24 pitches of the M8 straps.
+export DIE_AREA  = 0 0 78.516 145.8
+export CORE_AREA = 1.08 1.08 77.436 144.72
 
 export FOOTPRINT_TCL       = $(SLICE_SCRIPTS)/slice_floorplan.tcl
 export SLICE_SRAM_CHANNEL  = 7.5
@@ -71,7 +72,7 @@ export PDN_TCL             = $(SLICE_SCRIPTS)/slice_pdn.tcl
 # ===========================================================================
 # Placement
 # ===========================================================================
-export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_DENSITY_LB_ADDON = 0.10
 
 # Chains are stitched by location after global placement, and the ports are
 # buffered after that, so that no port buffer sits between a chain and its pin.
@@ -108,11 +109,9 @@ export SETUP_SLACK_MARGIN     = 10
 # ===========================================================================
 # Global route
 # ===========================================================================
-
-# ===========================================================================
-# Detailed route
-# ===========================================================================
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_route_global.tcl
 
 # ===========================================================================
 # Finishing
 # ===========================================================================
+export POST_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/slice_final_report.tcl
