@@ -223,9 +223,8 @@ made on the current RTL.
        does not move it. Found by the pipeline model.
      - Rows blocked on a slot are unblocked at X+3 from a registered copy of
        the freed slot, which includes a row allocated at X+2. A blocked row
-       becomes eligible one cycle after its blocker is freed. The model was
-       run with a different fix (such a store does not set blocked) and has
-       not been rerun with this one.
+       becomes eligible one cycle after its blocker is freed. The pipeline
+       model follows this rule and passes.
      - Bench case ``store_at_drain`` with the store at X-1, X and X+1, then a
        flush. ``make model``. In the mutation run of the sign-off bench an
        inverted unblock condition in ``tsb_slice_rows`` survived, so the bench

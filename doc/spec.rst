@@ -901,8 +901,8 @@ protocol model with 2 tags. The results are listed below.
 ==================  ==============  ==========  ===========  ==========
 Model               Result          States      Rules fired  Wall time
 ==================  ==============  ==========  ===========  ==========
-``tsb_protocol``    no error found  2,214,740   10,507,898   134 s
-``tsb_pipeline``    no error found  315,619     5,095,944    130 s
+``tsb_protocol``    no error found  2,214,740   10,507,898   122 s
+``tsb_pipeline``    no error found  327,583     5,323,464    132 s
 ==================  ==============  ==========  ===========  ==========
 
 Both models check that an address has at most one open and one draining row,
@@ -929,11 +929,13 @@ The models found two faults in the rules as first written.
   address allocated a row blocked on a slot that was freed at the same edge, and
   the row never drained (DR-18).
 
-Both models pass with their own fixes. The RTL follows the model's fix for
-DR-17. For DR-18 the RTL unblocks from a registered copy of the freed slot at
-X+3, while the model keeps such a store from setting blocked, and the models
-have not been rerun with the RTL rule. The model forces the drain read under
-pressure, which equals low ``store_space`` at its sizes. The bench cases of
+Both models pass with the RTL's fixes. For DR-18 the pipeline model follows
+the RTL cycle by cycle: the freed slot is registered at X+2 and rows blocked on
+it are released at X+3, including a row allocated at X+2. The model forces the
+drain read under pressure, which equals low ``store_space`` at its sizes. Its
+drain path is one edge shorter than the RTL's, since it hands over from the
+FIFO head without the drain output register, and a load replayed for a
+same-edge write still holds the read port in the model. The bench cases of
 both findings cover the RTL.
 
 References

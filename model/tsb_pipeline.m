@@ -27,8 +27,8 @@ const
   CLOSE_YIELDS         : 1;
   DRAIN_EMPTY_ANSWER   : 1;
 
-  -- Set to 0 to block a row allocated at the edge that frees the draining
-  -- row of its address, which leaves it blocked on a free row
+  -- Set to 0 to unblock at the free edge from the rows before it, which
+  -- leaves a row allocated at that edge blocked on a free row
   DONE_UNBLOCKS_NEW    : 1;
 
 -- ===========================================================================
@@ -130,6 +130,7 @@ var
   empty_out      : boolean;
   done_top       : SlotRegister;
   done_port      : SlotRegister;
+  freed          : SlotRegister;
 
   -- Top drain FIFO
   outstanding    : 0..GRANTS_PER_SLICE;
@@ -274,6 +275,8 @@ begin
   done_top.valid := false;
   undefine done_port;
   done_port.valid := false;
+  undefine freed;
+  freed.valid := false;
 
   outstanding := 0;
   undefine fifo;
@@ -309,6 +312,7 @@ var
   old_closed    : SlotRegister;
   old_drain_out : SlotRegister;
   old_empty_out : boolean;
+  old_freed     : SlotRegister;
   target        : Slot;
   coalesce      : boolean;
   allocated     : boolean;
@@ -334,6 +338,7 @@ begin
   old_closed := closed;
   old_drain_out := drain_out;
   old_empty_out := empty_out;
+  old_freed := freed;
 
   -- -------------------------------------------------------------------------
   -- Load stage 4: source select, replay, SRAM read
@@ -549,8 +554,7 @@ begin
       cover "store allocates at the edge its draining row is freed"
         old_rows[s].state = DRAINING & old_rows[s].addr = store_port.addr &
         done_port.valid & done_port.slot = s;
-      if old_rows[s].state = DRAINING & old_rows[s].addr = store_port.addr &
-         !(DONE_UNBLOCKS_NEW = 1 & done_port.valid & done_port.slot = s) then
+      if old_rows[s].state = DRAINING & old_rows[s].addr = store_port.addr then
         rows[target].blocked := true;
         rows[target].blocker := s;
       endif;
@@ -565,17 +569,36 @@ begin
     rows[candidate.slot].state := DRAINING;
   endif;
 
-  -- drain_done frees its row and unblocks the row waiting on it
-  if done_port.valid then
-    assert old_rows[done_port.slot].state = DRAINING "drain_done for a row that is not draining";
+  -- Rows blocked on the slot freed at the previous edge are unblocked from
+  -- its registered copy. This includes a row allocated at the free edge by a
+  -- store that still saw the freed row draining.
+  if old_freed.valid & DONE_UNBLOCKS_NEW = 1 then
     for s : Slot do
       if old_rows[s].state = OPEN & old_rows[s].blocked then
-        if old_rows[s].blocker = done_port.slot then
+        if old_rows[s].blocker = old_freed.slot then
           rows[s].blocked := false;
           undefine rows[s].blocker;
         endif;
       endif;
     endfor;
+  endif;
+
+  -- drain_done frees its row
+  undefine freed;
+  freed.valid := false;
+  if done_port.valid then
+    assert old_rows[done_port.slot].state = DRAINING "drain_done for a row that is not draining";
+    if DONE_UNBLOCKS_NEW = 0 then
+      for s : Slot do
+        if old_rows[s].state = OPEN & old_rows[s].blocked then
+          if old_rows[s].blocker = done_port.slot then
+            rows[s].blocked := false;
+            undefine rows[s].blocker;
+          endif;
+        endif;
+      endfor;
+    endif;
+    freed := done_port;
     undefine rows[done_port.slot];
     rows[done_port.slot].state := FREE;
     for s : Slot do
@@ -769,16 +792,23 @@ cover "load sees both rows of its address"
 cover "load reads a row freed after its compare"
   load_stage.valid & load_stage.drain_hit & rows[load_stage.drain_slot].state = FREE;
 
+cover "blocked row waits on a freed slot"
+  exists s : Slot do
+    rows[s].state = OPEN & rows[s].blocked & rows[rows[s].blocker].state = FREE
+  endexists;
+
 invariant "one open and one draining row per address"
   forall s : Slot do forall o : Slot do
     s = o | rows[s].state = FREE | rows[o].state != rows[s].state |
     rows[o].addr != rows[s].addr
   endforall endforall;
 
+-- A blocked row may wait one edge on the slot freed at the last edge
 invariant "blocked row waits on the draining row of its address"
   forall s : Slot do
     rows[s].state != OPEN | !rows[s].blocked |
-    (rows[rows[s].blocker].state = DRAINING & rows[rows[s].blocker].addr = rows[s].addr)
+    (rows[rows[s].blocker].state = DRAINING & rows[rows[s].blocker].addr = rows[s].addr) |
+    (freed.valid & freed.slot = rows[s].blocker & rows[rows[s].blocker].state = FREE)
   endforall;
 
 invariant "unblocked open row has no draining row"
