@@ -22,4 +22,5 @@ ci:
 	python3 -m docutils --halt=warning doc/spec.rst /dev/null
 	python3 -m docutils --halt=warning doc/interface.rst /dev/null
 	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
+	$(MAKE) four-state-reset four-state-reset-bad
 	$(MAKE) -j2 ci-function ci-flow
