@@ -5,7 +5,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 TOP_CONFIG  := flow/tsb/config.mk
 TOP_BUILD   := $(CURDIR)/build/tsb
 TOP_RESULTS := $(TOP_BUILD)/results
-TOP_CORES   := 6
+TOP_CORES   := 8
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
 # scan twin.
@@ -27,7 +27,7 @@ TOP_ABSTRACT := $(wildcard build/tsb_slice/abstract/tsb_slice.lef build/tsb_slic
 # ===========================================================================
 # Stages
 # ===========================================================================
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_ABSTRACT) constraints/tsb.func.sdc $(TOP_CONFIG)
@@ -35,13 +35,36 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_ABSTRACT) constraints/tsb.func.sdc 
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/tsb/outline.tcl flow/tsb/pins.tcl \
-		flow/tsb/macros.tcl flow/tsb/pdn.tcl flow/tsb/parasitics.tcl flow/scripts/scan_swap.tcl
+		flow/tsb/macros.tcl flow/tsb/geometry.tcl flow/tsb/pdn.tcl flow/tsb/parasitics.tcl flow/scripts/scan_swap.tcl
 	$(TOP_ORFS) do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/global_place.tcl \
 		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl
 	$(TOP_ORFS) do-place
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb constraints/tsb.func.sdc \
+		flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl flow/scripts/slice_cts_scan.tcl
+	$(TOP_ORFS) do-cts
+
+# Global route stops on overflow, so that congestion is judged before the
+# long detailed route starts.
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/tsb/route_global.tcl
+	$(TOP_ORFS) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl
+	$(TOP_ORFS) do-finish
+
+top-gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds
 
 # ===========================================================================
 # Early sign-off

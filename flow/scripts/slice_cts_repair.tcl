@@ -8,7 +8,7 @@ set die   [$block getDieArea]
 
 # Port budgets follow the built tree from here on.
 set ::clock_tree_built 1
-source $::env(SLICE_SDC)
+source $::env(CTS_SDC)
 
 # ===========================================================================
 # Register file branches

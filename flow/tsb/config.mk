@@ -107,3 +107,29 @@ export POST_RESIZE_TCL = $(SHARED_HOOKS)/slice_resize.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+# As in the slice: the forward buffer's register file gates are hung on the
+# register tree after it is built, and the SDC is read again so that the
+# port budgets follow the tree.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
+export PRE_CTS_TCL            = $(SHARED_HOOKS)/slice_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SHARED_HOOKS)/slice_cts_repair.tcl
+export CTS_SDC                = $(TOP_ROOT)/constraints/tsb.func.sdc
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 10
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
+
+# ===========================================================================
+# Finishing
+# ===========================================================================
+# M8 and M9 carry the mesh, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL  = $(TOP_HOOKS)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(SHARED_HOOKS)/slice_final_report.tcl

@@ -100,7 +100,7 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
 export PRE_CTS_TCL            = $(SLICE_SCRIPTS)/slice_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_SCRIPTS)/slice_cts_repair.tcl
-export SLICE_SDC              = $(SLICE_ROOT)/constraints/tsb_slice.func.sdc
+export CTS_SDC                = $(SLICE_ROOT)/constraints/tsb_slice.func.sdc
 
 # Flat timing at the top costs 4 to 6 ps of hold inside the slice.
 export HOLD_SLACK_MARGIN      = 8
