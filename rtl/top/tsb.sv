@@ -135,7 +135,18 @@ module tsb
   logic [TAG_W-1:0]        tag_drop;
   logic [TAGS-1:0]         tag_pending;
   logic [TAGS-1:0]         tag_written;
-  logic [TAGS-1:0]         tag_replay;
+  logic [TAGS-1:0]         last_pending;
+  logic [TAGS-1:0]         last_written;
+  logic [TAGS-1:0]         last_replay;
+  logic                    last_set_valid;
+  logic [TAG_W-1:0]        last_set;
+  logic                    last_clear_valid;
+  logic [TAG_W-1:0]        last_clear;
+  logic                    last_drop_valid;
+  logic [TAG_W-1:0]        last_drop;
+  logic                    last_write_valid;
+  logic [TAG_W-1:0]        last_write_tag;
+  logic                    last_write_replay;
 
   tsb_load_port u_load_port (
     .clk               (clk),
@@ -144,11 +155,15 @@ module tsb
     .load_ready        (load_ready),
     .load_addr         (load_addr),
     .load_tag          (load_tag),
-    .tag_pending       (tag_pending),
-    .tag_clear_valid   (tag_clear_valid),
-    .tag_clear         (tag_clear),
     .tag_set_valid     (tag_set_valid),
     .tag_set           (tag_set),
+    .last_pending      (last_pending),
+    .last_set_valid    (last_set_valid),
+    .last_set          (last_set),
+    .last_clear_valid  (last_clear_valid),
+    .last_clear        (last_clear),
+    .last_drop_valid   (last_drop_valid),
+    .last_drop         (last_drop),
     .tag_pending_error (tag_pending_error),
     .slice_load_valid  (slice_load_valid),
     .slice_load_addr   (slice_load_addr),
@@ -166,27 +181,38 @@ module tsb
   logic [DATA_W-1:0] read_data;
 
   tsb_forward_buffer u_forward_buffer (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .tag_set_valid   (tag_set_valid),
-    .tag_set         (tag_set),
-    .write_valid     (forward_valid),
-    .write_tag       (forward_tag),
-    .write_mask      (forward_mask),
-    .write_replay    (forward_replay),
-    .write_data      (forward_data),
-    .tag_clear_valid (tag_clear_valid),
-    .tag_clear       (tag_clear),
-    .tag_drop_valid  (tag_drop_valid),
-    .tag_drop        (tag_drop),
-    .read_enable     (read_enable),
-    .read_tag        (read_tag),
-    .read_mask       (read_mask),
-    .read_data       (read_data),
-    .tag_pending     (tag_pending),
-    .tag_written     (tag_written),
-    .tag_replay      (tag_replay)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .tag_set_valid     (tag_set_valid),
+    .tag_set           (tag_set),
+    .write_valid       (forward_valid),
+    .write_tag         (forward_tag),
+    .write_mask        (forward_mask),
+    .write_replay      (forward_replay),
+    .write_data        (forward_data),
+    .tag_clear_valid   (tag_clear_valid),
+    .tag_clear         (tag_clear),
+    .tag_drop_valid    (tag_drop_valid),
+    .tag_drop          (tag_drop),
+    .read_enable       (read_enable),
+    .read_tag          (read_tag),
+    .read_mask         (read_mask),
+    .read_data         (read_data),
+    .tag_pending       (tag_pending),
+    .tag_written       (tag_written),
+    .last_pending      (last_pending),
+    .last_written      (last_written),
+    .last_replay       (last_replay),
+    .last_set_valid    (last_set_valid),
+    .last_set          (last_set),
+    .last_clear_valid  (last_clear_valid),
+    .last_clear        (last_clear),
+    .last_drop_valid   (last_drop_valid),
+    .last_drop         (last_drop),
+    .last_write_valid  (last_write_valid),
+    .last_write_tag    (last_write_tag),
+    .last_write_replay (last_write_replay)
   );
 
   // ---------------------------------------------------------------------------
@@ -222,34 +248,43 @@ module tsb
   // Fill and merge
   // ---------------------------------------------------------------------------
   tsb_fill_merge u_fill_merge (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .fill_valid       (fill_valid),
-    .fill_ready       (fill_ready),
-    .fill_tag         (fill_tag),
-    .fill_data        (fill_data),
-    .merged_valid     (merged_valid),
-    .merged_ready     (merged_ready),
-    .merged_tag       (merged_tag),
-    .merged_data      (merged_data),
-    .forward_valid    (forward_valid),
-    .forward_tag      (forward_tag),
-    .forward_replay   (forward_replay),
-    .tag_set_valid    (tag_set_valid),
-    .tag_set          (tag_set),
-    .tag_pending      (tag_pending),
-    .tag_written      (tag_written),
-    .tag_replay       (tag_replay),
-    .tag_clear_valid  (tag_clear_valid),
-    .tag_clear        (tag_clear),
-    .tag_drop_valid   (tag_drop_valid),
-    .tag_drop         (tag_drop),
-    .read_enable      (read_enable),
-    .read_tag         (read_tag),
-    .read_mask        (read_mask),
-    .read_data        (read_data),
-    .fill_not_pending (fill_not_pending)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .fill_valid        (fill_valid),
+    .fill_ready        (fill_ready),
+    .fill_tag          (fill_tag),
+    .fill_data         (fill_data),
+    .merged_valid      (merged_valid),
+    .merged_ready      (merged_ready),
+    .merged_tag        (merged_tag),
+    .merged_data       (merged_data),
+    .forward_valid     (forward_valid),
+    .forward_tag       (forward_tag),
+    .forward_replay    (forward_replay),
+    .tag_set_valid     (tag_set_valid),
+    .tag_set           (tag_set),
+    .tag_pending       (tag_pending),
+    .tag_written       (tag_written),
+    .last_pending      (last_pending),
+    .last_written      (last_written),
+    .last_replay       (last_replay),
+    .last_set_valid    (last_set_valid),
+    .last_set          (last_set),
+    .last_drop_valid   (last_drop_valid),
+    .last_drop         (last_drop),
+    .last_write_valid  (last_write_valid),
+    .last_write_tag    (last_write_tag),
+    .last_write_replay (last_write_replay),
+    .tag_clear_valid   (tag_clear_valid),
+    .tag_clear         (tag_clear),
+    .tag_drop_valid    (tag_drop_valid),
+    .tag_drop          (tag_drop),
+    .read_enable       (read_enable),
+    .read_tag          (read_tag),
+    .read_mask         (read_mask),
+    .read_data         (read_data),
+    .fill_not_pending  (fill_not_pending)
   );
 
   // ---------------------------------------------------------------------------

@@ -28,7 +28,16 @@ module tsb_fill_merge
   input  logic [TAG_W-1:0]  tag_set,
   input  logic [TAGS-1:0]   tag_pending,
   input  logic [TAGS-1:0]   tag_written,
-  input  logic [TAGS-1:0]   tag_replay,
+  input  logic [TAGS-1:0]   last_pending,
+  input  logic [TAGS-1:0]   last_written,
+  input  logic [TAGS-1:0]   last_replay,
+  input  logic              last_set_valid,
+  input  logic [TAG_W-1:0]  last_set,
+  input  logic              last_drop_valid,
+  input  logic [TAG_W-1:0]  last_drop,
+  input  logic              last_write_valid,
+  input  logic [TAG_W-1:0]  last_write_tag,
+  input  logic              last_write_replay,
   output logic              tag_clear_valid,
   output logic [TAG_W-1:0]  tag_clear,
   output logic              tag_drop_valid,
@@ -56,8 +65,11 @@ module tsb_fill_merge
   logic              f3_skid_valid;
 
   logic              fill_fire;
+  logic              f1_set;
+  logic              skid_set;
   logic              pending;
   logic              written;
+  logic              skid_pending;
   logic              replay_write;
   logic              f1_wait;
   logic              f1_drop;
@@ -73,29 +85,66 @@ module tsb_fill_merge
   logic              f1_clk;
   logic              f1_skid_clk;
 
-  logic              accept_written;
-  logic              accept_replay;
-  logic              accept_drop;
-  logic              fill_keep;
+  logic              arrived_valid;
+  logic              arrived_in_skid;
+  logic [TAG_W-1:0]  arrived_tag;
+  logic              arrived_set;
+  logic              arrived_last_set;
+  logic              before_pending;
+  logic              before_written;
+  logic              written_at_handshake;
+  logic              replay_at_handshake;
+  logic              arrived_drop;
+  logic              arrived_drop_f1;
+  logic              arrived_drop_skid;
 
   assign fill_fire = fill_valid & fill_ready;
 
-  // Replayed fill at the handshake
-  // The retried load may reuse the tag in the next cycle, so a fill whose
-  // entry already holds a replay verdict is dropped and clears its tag at the
-  // handshake. The entry written at this edge is taken from the forward
-  // register. A fill that meets a load of its tag belongs to that load.
-  assign accept_written = tag_written[fill_tag] | (forward_valid && forward_tag == fill_tag);
-  assign accept_replay = tag_written[fill_tag] ? tag_replay[fill_tag] : forward_replay;
-  assign accept_drop = fill_fire & tag_pending[fill_tag] & accept_written & accept_replay
-                     & ~(tag_set_valid && tag_set == fill_tag);
-  assign fill_keep = fill_fire & ~accept_drop;
-  assign tag_drop_valid = accept_drop;
-  assign tag_drop = fill_tag;
+  // Fill tag register
+  // The tag of a fill is registered at its handshake and judged in the next
+  // cycle, while the fill sits in F1 or in the skid entry, so that fill_tag
+  // drives no flag decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid <= 1'b0;
+    end else begin
+      arrived_valid <= fill_fire;
+    end
+  end
 
-  // Flags of the tag in F1
-  assign pending = tag_pending[f1_tag];
-  assign written = tag_written[f1_tag];
+  always_ff @(posedge clk) begin
+    arrived_tag <= fill_tag;
+    arrived_in_skid <= ~f1_free;
+  end
+
+  // Replayed fill at the handshake
+  // The retried load may reuse the tag from the next edge on, so a fill whose
+  // entry holds a replay verdict at its handshake edge, or gets one at that
+  // edge, is dropped and clears its tag through the drop port. It is judged
+  // a cycle later, on the flags as they stood before its handshake edge, and
+  // the clear lands one edge after the handshake, where a load reusing the
+  // tag wins over it. The drop of the fill taken one edge earlier lands at
+  // the handshake edge and counts as made before it. A fill that meets a
+  // load of its tag belongs to that load. A dropped fill that had to wait in
+  // the skid entry holds fill_ready low for that one cycle.
+  assign arrived_set = tag_set_valid && tag_set == arrived_tag;
+  assign arrived_last_set = last_set_valid && last_set == arrived_tag;
+  assign before_pending = (last_pending[arrived_tag] | arrived_last_set) & ~(last_drop_valid && last_drop == arrived_tag);
+  assign before_written = last_written[arrived_tag] & ~arrived_last_set;
+  assign written_at_handshake = before_written | (last_write_valid && last_write_tag == arrived_tag);
+  assign replay_at_handshake = before_written ? last_replay[arrived_tag] : last_write_replay;
+  assign arrived_drop = arrived_valid & before_pending & written_at_handshake & replay_at_handshake & ~arrived_set;
+  assign arrived_drop_f1 = arrived_drop & ~arrived_in_skid;
+  assign arrived_drop_skid = arrived_drop & arrived_in_skid;
+  assign tag_drop_valid = arrived_drop;
+  assign tag_drop = arrived_tag;
+
+  // Flags of the tags in F1 and in the skid entry
+  assign f1_set = tag_set_valid && tag_set == f1_tag;
+  assign pending = tag_pending[f1_tag] | f1_set;
+  assign written = tag_written[f1_tag] & ~f1_set;
+  assign skid_set = tag_set_valid && tag_set == f1_skid_tag;
+  assign skid_pending = tag_pending[f1_skid_tag] | skid_set;
 
   // A fill of a pending tag waits for its entry.
   // When a reused tag has its entry written at the next edge, the read would
@@ -109,26 +158,26 @@ module tsb_fill_merge
   // issued again with the same tag at that edge. A drop in the skid entry
   // holds F1 for that cycle, so that one tag is cleared per edge.
   assign replay_write = forward_valid & forward_replay;
-  assign f1_drop = f1_valid & pending & replay_write & (forward_tag == f1_tag);
-  assign skid_drop = f1_skid_valid & tag_pending[f1_skid_tag] & replay_write & (forward_tag == f1_skid_tag);
-  assign skid_keep = f1_skid_valid & ~skid_drop;
+  assign f1_drop = f1_valid & ~arrived_drop_f1 & pending & replay_write & (forward_tag == f1_tag);
+  assign skid_drop = f1_skid_valid & ~arrived_drop_skid & skid_pending & replay_write & (forward_tag == f1_skid_tag);
+  assign skid_keep = f1_skid_valid & ~skid_drop & ~arrived_drop_skid;
 
   // Room in F2 is judged from registered east-side state only, so that
   // merged_ready never reaches the west column in the same cycle.
   assign f2_room = ~f2_valid | ~merged_valid | ~f3_skid_valid;
-  assign f1_advance = f1_valid & ~f1_wait & ~skid_drop & f2_room;
-  assign f1_leave = f1_advance | f1_drop;
+  assign f1_advance = f1_valid & ~f1_wait & ~skid_drop & ~arrived_drop_f1 & f2_room;
+  assign f1_leave = f1_advance | f1_drop | arrived_drop_f1;
   assign f1_free = ~f1_valid | f1_leave;
 
   // F1 takes the skid entry first, then the pins
-  assign f1_load = f1_free & (skid_keep | fill_keep);
-  assign f1_skid_load = fill_keep & ~f1_free;
+  assign f1_load = f1_free & (skid_keep | fill_fire);
+  assign f1_skid_load = fill_fire & ~f1_free;
 
   always_comb begin
     if (f1_free) begin
-      f1_skid_next = skid_keep & fill_keep;
+      f1_skid_next = skid_keep & fill_fire;
     end else begin
-      f1_skid_next = skid_keep | fill_keep;
+      f1_skid_next = skid_keep | fill_fire;
     end
   end
 
@@ -138,7 +187,7 @@ module tsb_fill_merge
       f1_skid_valid <= 1'b0;
       fill_ready <= 1'b0;
     end else begin
-      f1_valid <= ~f1_free | skid_keep | fill_keep;
+      f1_valid <= ~f1_free | skid_keep | fill_fire;
       f1_skid_valid <= f1_skid_next;
       fill_ready <= ~f1_skid_next;
     end
@@ -174,7 +223,7 @@ module tsb_fill_merge
   end
 
   // Tag clear, entry read and error
-  assign tag_clear_valid = f1_leave | skid_drop;
+  assign tag_clear_valid = f1_advance | f1_drop | skid_drop;
   assign tag_clear = skid_drop ? f1_skid_tag : f1_tag;
   assign read_enable = f1_advance & pending;
   assign read_tag = f1_tag;

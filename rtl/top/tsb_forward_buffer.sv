@@ -8,7 +8,7 @@ module tsb_forward_buffer
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Load handshake
+  // Load input register
   input  logic              tag_set_valid,
   input  logic [TAG_W-1:0]  tag_set,
 
@@ -32,7 +32,20 @@ module tsb_forward_buffer
   // Flags
   output logic [TAGS-1:0]   tag_pending,
   output logic [TAGS-1:0]   tag_written,
-  output logic [TAGS-1:0]   tag_replay
+
+  // Flags and their events one cycle earlier
+  output logic [TAGS-1:0]   last_pending,
+  output logic [TAGS-1:0]   last_written,
+  output logic [TAGS-1:0]   last_replay,
+  output logic              last_set_valid,
+  output logic [TAG_W-1:0]  last_set,
+  output logic              last_clear_valid,
+  output logic [TAG_W-1:0]  last_clear,
+  output logic              last_drop_valid,
+  output logic [TAG_W-1:0]  last_drop,
+  output logic              last_write_valid,
+  output logic [TAG_W-1:0]  last_write_tag,
+  output logic              last_write_replay
 );
 
   localparam logic [GRANULE_W-1:0] ALL_BITS = '1;
@@ -75,30 +88,76 @@ module tsb_forward_buffer
   // ---------------------------------------------------------------------------
   // Tag flags
   // ---------------------------------------------------------------------------
-  // A load handshake wins over a write or a clear of the same tag at the same
-  // edge, since its own entry is still to be written.
+  // A load handshake sets its tag at that edge, but the flops take the set
+  // one edge later from the load input register, so that the tag decode is
+  // not fed by the load_tag pins. Every reader combines the flops with the
+  // registered set, which wins over a write or a clear of the same edge. The
+  // set is applied here ahead of the clears and writes of the next edge,
+  // which come after it.
+  logic [TAGS-1:0] tag_replay;
+  logic [TAGS-1:0] pending_next;
+  logic [TAGS-1:0] written_next;
+  logic [TAGS-1:0] replay_next;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      pending_next[t] = tag_pending[t];
+      written_next[t] = tag_written[t];
+      replay_next[t] = tag_replay[t];
+      if (tag_set_valid && tag_set == TAG_W'(t)) begin
+        pending_next[t] = 1'b1;
+        written_next[t] = 1'b0;
+      end
+      if ((tag_clear_valid && tag_clear == TAG_W'(t)) || (tag_drop_valid && tag_drop == TAG_W'(t))) begin
+        pending_next[t] = 1'b0;
+        written_next[t] = 1'b0;
+        replay_next[t] = 1'b0;
+      end
+      if (write_valid && write_tag == TAG_W'(t)) begin
+        written_next[t] = 1'b1;
+        replay_next[t] = write_replay;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_pending <= '0;
       tag_written <= '0;
       tag_replay <= '0;
     end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (tag_set_valid && tag_set == TAG_W'(t)) begin
-          tag_pending[t] <= 1'b1;
-          tag_written[t] <= 1'b0;
-        end else begin
-          if ((tag_clear_valid && tag_clear == TAG_W'(t)) || (tag_drop_valid && tag_drop == TAG_W'(t))) begin
-            tag_pending[t] <= 1'b0;
-            tag_written[t] <= 1'b0;
-            tag_replay[t] <= 1'b0;
-          end
-          if (write_valid && write_tag == TAG_W'(t)) begin
-            tag_written[t] <= 1'b1;
-            tag_replay[t] <= write_replay;
-          end
-        end
-      end
+      tag_pending <= pending_next;
+      tag_written <= written_next;
+      tag_replay <= replay_next;
+    end
+  end
+
+  // Previous cycle
+  // The fill and load stages judge a request by the flags as they stood
+  // before its handshake edge, and these copies give them that view one
+  // cycle later, off the pins.
+  always_ff @(posedge clk) begin
+    last_pending <= tag_pending;
+    last_written <= tag_written;
+    last_replay <= tag_replay;
+    last_set <= tag_set;
+    last_clear <= tag_clear;
+    last_drop <= tag_drop;
+    last_write_tag <= write_tag;
+    last_write_replay <= write_replay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_set_valid <= 1'b0;
+      last_clear_valid <= 1'b0;
+      last_drop_valid <= 1'b0;
+      last_write_valid <= 1'b0;
+    end else begin
+      last_set_valid <= tag_set_valid;
+      last_clear_valid <= tag_clear_valid;
+      last_drop_valid <= tag_drop_valid;
+      last_write_valid <= write_valid;
     end
   end
 

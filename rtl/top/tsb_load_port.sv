@@ -14,11 +14,15 @@ module tsb_load_port
   input  logic [TAG_W-1:0]        load_tag,
 
   // Tag flags
-  input  logic [TAGS-1:0]         tag_pending,
-  input  logic                    tag_clear_valid,
-  input  logic [TAG_W-1:0]        tag_clear,
   output logic                    tag_set_valid,
   output logic [TAG_W-1:0]        tag_set,
+  input  logic [TAGS-1:0]         last_pending,
+  input  logic                    last_set_valid,
+  input  logic [TAG_W-1:0]        last_set,
+  input  logic                    last_clear_valid,
+  input  logic [TAG_W-1:0]        last_clear,
+  input  logic                    last_drop_valid,
+  input  logic [TAG_W-1:0]        last_drop,
   output logic                    tag_pending_error,
 
   // Slice load ports
@@ -29,7 +33,7 @@ module tsb_load_port
 
   logic       load_fire;
   logic [1:0] slice_index;
-  logic       load_taken;
+  logic       was_pending;
   logic       cleared_now;
 
   assign load_fire = load_valid & load_ready;
@@ -68,35 +72,33 @@ module tsb_load_port
   end
 
   // Pending flag
-  // The flag is set at the handshake edge, because a fill of the tag accepted
-  // at that edge must already find it pending.
-  assign tag_set_valid = load_fire;
-  assign tag_set = load_tag;
+  // The flag belongs to the handshake edge, because a fill of the tag accepted
+  // at that edge must already find it pending. The forward buffer takes the
+  // set from this register and counts it as made at the handshake edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_set_valid <= 1'b0;
+    end else begin
+      tag_set_valid <= load_fire;
+    end
+  end
+
+  assign tag_set = slice_load_tag;
 
   // Pending tag check
   // The check runs a cycle after the handshake, on the input register and on
-  // copies of the flags and of the clear as they stood before that edge, to
-  // keep the flag multiplexer off the load_tag pins. A fill that leaves the
-  // input stage at the handshake edge clears its tag, so a load reusing the
-  // tag then is legal.
-  logic [TAGS-1:0]  last_pending;
-  logic             last_clear_valid;
-  logic [TAG_W-1:0] last_clear;
-
-  always_ff @(posedge clk) begin
-    last_pending <= tag_pending;
-    last_clear_valid <= tag_clear_valid;
-    last_clear <= tag_clear;
-  end
-
-  assign load_taken = |slice_load_valid;
-  assign cleared_now = last_clear_valid && last_clear == slice_load_tag;
+  // the flags and the clears as they stood before that edge. A fill that
+  // leaves the input stage or is dropped at the handshake edge clears its
+  // tag, so a load reusing the tag then is legal.
+  assign was_pending = last_pending[slice_load_tag] | (last_set_valid && last_set == slice_load_tag);
+  assign cleared_now = (last_clear_valid && last_clear == slice_load_tag)
+                     | (last_drop_valid && last_drop == slice_load_tag);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_pending_error <= 1'b0;
     end else begin
-      tag_pending_error <= load_taken & last_pending[slice_load_tag] & ~cleared_now;
+      tag_pending_error <= tag_set_valid & was_pending & ~cleared_now;
     end
   end
 
