@@ -162,13 +162,25 @@ module tsb_config
   end
 
   // Sticky errors, write one to clear
+  // The events come from the fill stage in the east column and the tag
+  // check in the west column, so each is registered once on its way here.
+  logic [1:0] error_event;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      error_event <= '0;
+    end else begin
+      error_event <= {load_tag_pending, fill_not_pending};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       error <= '0;
     end else if (write_access && port_addr == CFG_ERROR) begin
-      error <= (error & ~port_wdata[1:0]) | {load_tag_pending, fill_not_pending};
+      error <= (error & ~port_wdata[1:0]) | error_event;
     end else begin
-      error <= error | {load_tag_pending, fill_not_pending};
+      error <= error | error_event;
     end
   end
 
