@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------------------
 .PHONY: ci ci-function ci-flow
 
-# RTL, bench and mutants of the top; the slice is tested where it stands
+# RTL, bench, coverage and mutants of the top; the slice is tested where it
+# stands, with its coverage
 ci-function:
 	signoff lock
-	signoff run signoff/tsb.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-tsb
-	signoff run signoff/tsb_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci-tsb_slice
+	signoff run signoff/tsb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-tsb
+	signoff run signoff/tsb_slice.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci-tsb_slice
 
 # Slice through placement with its checks, then the top's constraints on
 # its netlist, which needs the slice's abstract

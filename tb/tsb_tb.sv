@@ -359,6 +359,12 @@ module tsb_tb;
   logic [543:0] pass_history [3];
   longint       pass_driven;
 
+  // Age order test
+  bit           age_check;
+  logic [41:0]  age_rows [4][$];
+  int           drain_release;
+  bit           store_cancel;
+
   // Measurement windows
   bit           window_open;
   longint       window_stores;
@@ -771,12 +777,38 @@ module tsb_tb;
       end
       undrained[addr] = stores;
     end
+    if (age_check) begin
+      check_age_order(addr);
+    end
     if (last_drain_edge.exists(addr) && e - last_drain_edge[addr] < SAME_ADDRESS_GAP) begin
       fail($sformatf("two rows of %h on the drain link %0d cycles apart", addr, e - last_drain_edge[addr]));
     end
     last_drain_edge[addr] = e;
     l1[addr] = (l1[addr] & ~byte_bits(drain_mask)) | (drain_data & byte_bits(drain_mask));
     count_drains++;
+  endfunction
+
+  // With FLUSH set and every address new, the oldest open row of a slice is
+  // the one stored first, so its rows leave in store order.
+  function automatic void check_age_order(logic [41:0] addr);
+    int slice;
+    int index;
+    slice = int'(slice_of(addr));
+    index = -1;
+    foreach (age_rows[slice][i]) begin
+      if (index < 0 && age_rows[slice][i] == addr) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("drain row %h was not stored by the age order test", addr));
+    end else begin
+      if (index > 0) begin
+        fail($sformatf("drain row %h of slice %0d left before %0d older rows, the oldest %h", addr, slice,
+                       index, age_rows[slice][0]));
+      end
+      age_rows[slice].delete(index);
+    end
   endfunction
 
   function automatic void accept_store(longint e);
@@ -787,6 +819,9 @@ module tsb_tb;
     record.data = store_data;
     record.edge_number = e;
     undrained[store_addr].push_back(record);
+    if (age_check) begin
+      age_rows[slice_of(store_addr)].push_back(store_addr);
+    end
     recent[recent_count % 128] = store_addr;
     recent_count++;
     count_stores++;
@@ -1073,6 +1108,10 @@ module tsb_tb;
 
     // Store port
     withdraw = store_valid && !store_taken && !store_directed && withdraw_percent > 0 && chance(withdraw_percent);
+    if (store_cancel) begin
+      store_cancel = 0;
+      withdraw = store_valid && !store_taken;
+    end
     if (store_taken || !store_valid || withdraw) begin
       next_store(n);
     end
@@ -1110,7 +1149,7 @@ module tsb_tb;
     end else if (!ports_open(n) && !reset_acted) begin
       drain_ready = 1'b0;
     end else if (drain_hold) begin
-      drain_ready = 1'b0;
+      drain_ready = drain_release > 0;
     end else begin
       drain_ready = chance(drain_ready_percent);
     end
@@ -1194,6 +1233,9 @@ module tsb_tb;
     end
     if (drain_handshake) begin
       accept_drain(e);
+      if (drain_hold && drain_release > 0) begin
+        drain_release--;
+      end
     end
     if (store_handshake) begin
       accept_store(e);
@@ -1771,6 +1813,9 @@ module tsb_tb;
     reset_job = 0;
     reset_on_request = 0;
     reuse_tight = 0;
+    age_check = 0;
+    drain_release = 0;
+    store_cancel = 0;
     trace = 0;
     default_traffic();
 

@@ -247,6 +247,9 @@
     cases.push_back("tests/cases/drain_visibility.hex");
     cases.push_back("tests/cases/store_at_drain.hex");
     cases.push_back("tests/cases/replayed_fill.hex");
+    cases.push_back("tests/cases/blocked_rows.hex");
+    cases.push_back("tests/cases/granule_bytes.hex");
+    cases.push_back("tests/cases/read_port.hex");
     if ($value$plusargs("case=%s", only)) begin
       cases.delete();
       cases.push_back({"tests/cases/", only});
@@ -422,6 +425,138 @@
       fail($sformatf("store rate fell from %0.3f to %0.3f after grants that found no row", rate_before, rate_after));
     end
     drain_and_compare();
+
+    test_age_order();
+  endtask
+
+  // =========================================================================
+  // Full slices and age order
+  // =========================================================================
+  logic [41:0] age_base;
+  longint      age_next;
+
+  task automatic offer_store(input logic [41:0] addr, input int limit, output bit taken, output int waited);
+    longint done;
+    done = directed_stores_done;
+    want_store_addr = addr;
+    want_store_mask = random_mask(0);
+    want_store_data = random_row();
+    want_store = 1;
+    waited = 0;
+    while (directed_stores_done == done && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    taken = directed_stores_done != done;
+    if (!taken) begin
+      want_store = 0;
+      store_cancel = 1;
+      wait_cycles(1);
+    end
+  endtask
+
+  // Stores to new addresses of one slice, back to back. Every step starts
+  // with at least STORE_SPACE_MIN free rows, counted after the last free and
+  // the last allocation have reached store_ready, so the first store is taken
+  // at once. A slice that they fill must then hold store_ready low, so one
+  // more store is offered and withdrawn.
+  task automatic store_new_rows(input int slice, input int count);
+    bit fills;
+    bit taken;
+    int waited;
+    fills = count == SLICE_ROWS - age_rows[slice].size();
+    for (int i = 0; i < count; i++) begin
+      offer_store(addr_in_slice(age_base + 42'(age_next) * 42'd4, 2'(slice)), 40, taken, waited);
+      age_next++;
+      if (!taken) begin
+        fail($sformatf("store %0d of %0d to slice %0d with %0d rows in use was not taken", i + 1, count, slice,
+                       age_rows[slice].size()));
+        return;
+      end
+      if (i == 0 && waited > 1) begin
+        fail($sformatf("store_ready low for %0d cycles with %0d of %0d rows of slice %0d in use", waited - 1,
+                       age_rows[slice].size() - 1, SLICE_ROWS, slice));
+      end
+    end
+    if (fills) begin
+      offer_store(addr_in_slice(age_base + 42'(age_next) * 42'd4, 2'(slice)), 12, taken, waited);
+      age_next++;
+      if (taken) begin
+        fail($sformatf("store taken with all %0d rows of slice %0d in use", SLICE_ROWS, slice));
+      end
+    end
+  endtask
+
+  // The oldest rows of a slice leave one handshake at a time while
+  // drain_ready is otherwise held low.
+  task automatic release_rows(input int count);
+    int waited;
+    drain_release = count;
+    waited = 0;
+    while (drain_release > 0 && waited < 40 * count + 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (drain_release > 0) begin
+      fail($sformatf("%0d of %0d rows never reached the drain link", drain_release, count));
+      drain_release = 0;
+    end
+  endtask
+
+  // Each step of tests/cases/age_order.mem releases rows, then stores to new
+  // addresses of the slice. FLUSH keeps every open row eligible, so the rows
+  // must leave in store order while the lowest-free-row rule mixes their
+  // slots. The first step fills the empty slice.
+  task automatic test_age_order();
+    logic [15:0] steps [1024];
+    logic [31:0] occupancy;
+    int count;
+    for (int i = 0; i < 1024; i++) begin
+      steps[i] = '0;
+    end
+    $readmemh("tests/cases/age_order.mem", steps);
+    count = 0;
+    while (count < 1024 && steps[count] != '0) begin
+      count++;
+    end
+    if (count == 0) begin
+      fail("tests/cases/age_order.mem holds no steps");
+      return;
+    end
+    phase = "age order";
+    default_traffic();
+    cfg_write_reg(REG_WATERMARK, 32'd63);
+    cfg_write_reg(REG_AGE_LIMIT, 32'd255);
+    cfg_write_reg(REG_CTRL, CTRL_FORWARD | CTRL_DRAIN | CTRL_FLUSH);
+    drain_hold = 1;
+    drain_release = 0;
+    age_base = random_addr() & ~42'hfffff;
+    age_next = 0;
+    age_check = 1;
+    for (int slice = 0; slice < 4 && !abort_run; slice++) begin
+      for (int i = 0; i < count && !abort_run; i++) begin
+        phase = $sformatf("age order, slice %0d, step %0d", slice, i);
+        release_rows(int'(steps[i][15:8]));
+
+        // Let store_ready catch up with the freed rows and the last stores, so
+        // that a burst that fills the slice gets all four stores in flight
+        wait_cycles(3);
+        store_new_rows(slice, int'(steps[i][7:0]));
+        if (i == 0) begin
+          cfg_read_reg(REG_OCCUPANCY, occupancy);
+          if (occupancy[8*slice +: 8] != 8'(SLICE_ROWS)) begin
+            fail($sformatf("OCCUPANCY %h after filling slice %0d", occupancy, slice));
+          end
+        end
+      end
+      phase = $sformatf("age order, slice %0d", slice);
+      release_rows(age_rows[slice].size());
+      note($sformatf("slice %0d: %0d steps in age order", slice, count));
+    end
+    age_check = 0;
+    drain_hold = 0;
+    restore_config();
+    drain_and_compare();
   endtask
 
   // =========================================================================
@@ -471,6 +606,7 @@
     longint drains_before;
     longint stored;
     int waited;
+    int age_limits [7] = '{3, 4, 8, 16, 32, 64, 128};
 
     phase = "register reset values";
     default_traffic();
@@ -555,13 +691,16 @@
       fail($sformatf("with AGE_LIMIT 0 the row drained %0d cycles after its store", cycle - stored));
     end
 
-    // Twelve rows in every slice, so that every age counter in use reaches
-    // the limit, at 3 and 4 for both low counter bits.
-    for (int limit = 3; limit <= 4; limit++) begin
+    // Sixteen rows in every slice, the most that stay clear of pressure, so
+    // that the age counters of rows 0 to 15 reach each limit. The limits need
+    // every bit of the counter.
+    foreach (age_limits[l]) begin
+      int limit;
       longint stored_at [logic [41:0]];
+      limit = age_limits[l];
       cfg_write_reg(REG_AGE_LIMIT, limit);
       wait_cycles(10);
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < 64; i++) begin
         addr = addr_in_slice(random_addr(), 2'(i));
         put_store(addr, random_mask(0), random_row());
         stored_at[addr] = last_store_accept;

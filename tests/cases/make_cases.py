@@ -2,14 +2,18 @@
 # ---------------------------------------------------------------------------
 # make_cases.py  Writes the directed case files of the testbench
 # ---------------------------------------------------------------------------
-"""Writes the directed cases in tests/cases as 256-bit records, one a line.
+"""Writes the directed cases in tests/cases as 256-bit records, one a line,
+and the release and refill steps of the age order test (age_order.mem).
 
 Every expected verdict below is written out by hand from the interface
 rules, not computed. The testbench plays the records on the design and the
-reference model plays them on itself (model/tsb_model.py --self-test).
+reference model plays them on itself (model/tsb_model.py --self-test). The
+age order steps carry no expectation: the testbench checks that the rows of a
+slice drain in store order.
 """
 
 import pathlib
+import random
 
 FOLDER = pathlib.Path(__file__).resolve().parent
 OPERATIONS = dict(END=0x00, STORE=0x01, LOAD=0x02, FILL=0x03, CLOSE=0x04, DRAIN=0x05, RELEASE=0x06,
@@ -234,6 +238,12 @@ def tag_reuse():
         fill(6, 5, note="second fill: tag not pending, merged at once with the fill data, ERROR bit 0"),
         fill(6, 33, 0xA1, "fill for a tag never loaded"),
         errors(10, 0x3, "both sticky bits, then cleared"),
+        "// The same with the second load in the next cycle",
+        load(4, a, 9, 0x0000_FFFF_0000_FFFF, fill=FILL_BY_CASE, note="tag 9, its fill held back"),
+        load(1, b, 9, 0, fill=FILL_BY_CASE, note="tag 9 again one cycle later: ERROR bit 1"),
+        fill(12, 9, note="first fill of tag 9: merged row not specified, tag no longer pending"),
+        fill(6, 9, note="second fill: tag not pending, merged at once with the fill data, ERROR bit 0"),
+        errors(10, 0x3, "both sticky bits, then cleared"),
         flush(1, "A drains"),
         "// A granule that needs both rows replays the load. Its fill is accepted",
         "// without a merged row, and the tag is reused in the cycle after the fill.",
@@ -279,6 +289,14 @@ def early_fill():
         load(12, a, 61, masks[a], fill=1),
         release(12),
         load(1, c, 62, 0x10, fill=3),
+        "// The early fill of a replayed load T waits in the skid entry behind the",
+        "// early fill of a later load U, which waits in F1 for U's entry. T's fill",
+        "// is dropped where T's replay entry is written, and U's is merged.",
+        close(4),
+        store(1, c, 0x20, 0xB5, "byte 5 into a new open row: granule 0 of C needs both rows"),
+        load(4, c, 63, replay=True, fill=3, note="T, its fill 3 cycles after the load"),
+        load(1, a, 49, 0, note="U, nothing pending, its fill 1 cycle after the load", fill=1),
+        errors(20, 0x0, "no error bit"),
     ]
     return "Fills at 0 to 8 cycles after their loads", lines
 
@@ -452,6 +470,242 @@ def store_at_drain():
     return "Store to an address at the drain handshake of its row", lines
 
 
+# ---------------------------------------------------------------------------
+# Blocked rows with FLUSH set
+# ---------------------------------------------------------------------------
+def in_slice(addr, index):
+    """addr with bits [1:0] changed so that it folds to slice index."""
+    fold = 0
+    for shift in range(0, 12, 2):
+        fold ^= (addr >> shift) & 3
+    return addr ^ fold ^ index
+
+
+def blocked_rows_block(index, slot, number):
+    """Row B of address A is blocked on A's draining row R and must stay open
+    with FLUSH set. Rows closed before R (ahead), rows closed after it
+    (behind) and rows blocked on those fill the lower slots, so that B takes
+    slot `slot`. The rows ahead of R leave before the load, so that B sees
+    other slots freed and the drain link has room for it. Without rows behind
+    R, B must then be unblocked by R's own release."""
+    recipes = {0: (1, 0), 1: (0, 0), 2: (1, 0), 3: (2, 0), 4: (3, 0), 5: (2, 1), 6: (1, 2)}
+    ahead_count, behind_count = recipes[slot]
+
+    def row(k):
+        return in_slice(0x0000_0900_0000 + ((64 * number + k) << 2), index)
+
+    a = row(0)
+    ahead = [row(1 + k) for k in range(ahead_count)]
+    behind = [row(8 + k) for k in range(behind_count)]
+    tag = 3 * (8 * index + slot) % 64
+    seed = 0x200 + 16 * number
+    lines = [
+        f"// Slice {index}, B in slot {slot}: {ahead_count} ahead of R, {behind_count} behind R with a blocked row each",
+    ]
+    lines += [store(1, addr, 0xFF00, seed + 1 + k, "row ahead of R") for k, addr in enumerate(ahead)]
+    lines.append(store(1, a, 0x0F, seed, "R: bytes 0 to 3 of A"))
+    lines += [store(1, addr, 0xFF0000, seed + 8 + k, "row behind R") for k, addr in enumerate(behind)]
+    lines.append(close(1, "all of them draining and held on the drain link"))
+    if slot == 0:
+        lines.append(drain(4, ahead.pop(0), "slot 0 is freed"))
+    lines.append(configure(1, 0x00, 0x7, "FLUSH stays set"))
+    lines += [store(1, addr, 0xFF, seed + 12 + k, "a row blocked on the row behind R") for k, addr in enumerate(behind)]
+    lines.append(store(1, a, 0x10, seed + 15, f"B: byte 4 of A into slot {slot}, blocked on R"))
+    lines += [drain(4, addr, "a row ahead of R leaves, which frees another slot and makes room") for addr in ahead]
+    lines.append(load(40, a, tag, replay=True, note="B is still open, granule 0 needs both rows"))
+    lines += [
+        drain(4, a, "R leaves at X"),
+        load(0, a, (tag + 1) % 64, replay=True, note="at X R is still seen"),
+        load(1, a, (tag + 2) % 64, 0x10, note="at X+1 only B is seen"),
+    ]
+    lines += [drain(20, addr, "a row behind R, B closes ahead of its blocked row") for addr in behind]
+    lines.append(close(20, "every row is free to close"))
+    lines.append(drain(1, a, "B"))
+    lines += [drain(12, addr, "the blocked row") for addr in behind]
+    lines.append(configure(1, 0x00, 0x3, "FLUSH off"))
+    return lines
+
+
+def blocked_rows():
+    lines = [
+        "// R is A's draining row, held on the drain link, and FLUSH is set. A second",
+        "// store to A allocates row B, blocked on R. FLUSH makes every open row",
+        "// eligible unless it is blocked, so B must stay open until R has left,",
+        "// and a load in between needs both rows in granule 0. A blocked row can",
+        "// be the oldest open row while the drain link has room only in slots 0 to",
+        "// 6, because every older row must be closed or blocked by then, and one",
+        "// slice holds four closed rows, so each slice is tried with B in each of",
+        "// those slots.",
+    ]
+    number = 0
+    for index in range(4):
+        for slot in range(7):
+            lines += blocked_rows_block(index, slot, number)
+            number += 1
+    return "Blocked rows stay open with FLUSH set", lines
+
+
+# ---------------------------------------------------------------------------
+# Granule rule at every byte
+# ---------------------------------------------------------------------------
+def granule_bytes():
+    """For each granule g and byte k, the draining row D holds byte k of g. The
+    open row O holds byte k+1 (mod 8) of g, so g needs both rows, or bytes k
+    and k+1, so g comes from O. Twelve rows, three in each slice, are closed
+    and held at a time, because the drain output register holds a fourth row
+    of one slice only."""
+    lines = [
+        "// The draining row holds one byte of one granule. An open row that holds",
+        "// the next byte of the granule leaves that byte uncovered and the load is",
+        "// replayed. One that holds both bytes covers it and is forwarded. Every",
+        "// byte of every granule is tried both ways, twelve rows at a time.",
+    ]
+    blocks = [(g, k, covered) for covered in (False, True) for g in range(8) for k in range(8)]
+    for start in range(0, len(blocks), 12):
+        batch = blocks[start:start + 12]
+        rows = [in_slice(0x0000_0A00_0000 + ((start + n) << 2), n % 4) for n in range(len(batch))]
+        lines.append(f"// Batch {start // 12 + 1}")
+        for n, (g, k, covered) in enumerate(batch):
+            lines.append(store(1, rows[n], 1 << (8 * g + k), 0x300 + start + n, f"D: byte {k} of granule {g}"))
+        lines.append(close(1, "the twelve rows are draining and held on the drain link"))
+        opened = []
+        for n, (g, k, covered) in enumerate(batch):
+            mask = 1 << (8 * g + (k + 1) % 8)
+            if covered:
+                mask |= 1 << (8 * g + k)
+            opened.append(mask)
+            lines.append(store(1, rows[n], mask, 0x380 + start + n, f"O: byte {(k + 1) % 8}" + (f" and {k}" if covered else "")))
+        for n, (g, k, covered) in enumerate(batch):
+            if covered:
+                lines.append(load(1, rows[n], n, opened[n], note=f"granule {g} from O"))
+            else:
+                lines.append(load(1, rows[n], n, replay=True, note=f"byte {k} of granule {g} needs D"))
+        lines.append(flush(8, "every row drains, L1 compared with the stores"))
+    return "Granule rule at every byte", lines
+
+
+# ---------------------------------------------------------------------------
+# Read port shared by loads and the drain
+# ---------------------------------------------------------------------------
+def read_port():
+    lines = [
+        "// Rows 1 to 4 of a slice are draining and held on the drain link, and row",
+        "// 5 is open with FLUSH set. Loads of row 2 read a granule in every cycle.",
+        "// Row 1 leaves, row 5 is closed and waits for the read port. With",
+        "// store_space high the drain waits for a cycle with no load read, up to",
+        "// 16 cycles, so twelve loads in a row are all forwarded.",
+    ]
+    for index in range(4):
+        rows = [in_slice(0x0000_0B00_0000 + ((8 * index + n) << 2), index) for n in range(5)]
+        masks = [(0xFF << (8 * n + 8)) | (0xFF << 48) for n in range(5)]
+        lines.append(f"// Slice {index}")
+        lines += [store(1, rows[n], masks[n], 0x400 + 8 * index + n, f"row {n + 1}") for n in range(5)]
+        lines += [
+            close(1, "rows 1 to 4 are draining and held, row 5 stays open"),
+            configure(1, 0x00, 0x7, "FLUSH set, row 5 eligible"),
+            load(4, rows[1], 16 * index, masks[1], note="row 2, load 1"),
+            drain(0, rows[0], "row 1 leaves and row 5 is closed"),
+        ]
+        lines += [load(1, rows[1], 16 * index + n, masks[1], note=f"row 2, load {n + 1}") for n in range(1, 12)]
+        lines += [
+            configure(8, 0x00, 0x3, "FLUSH off"),
+            flush(1, "every row drains, L1 compared with the stores"),
+        ]
+    return "Read port shared by loads and the drain", lines
+
+
+# ---------------------------------------------------------------------------
+# Age order
+# ---------------------------------------------------------------------------
+# A slice keeps its rows in flops in age order and takes the lowest free row
+# for a store. The steps below steer the rows of one slice through many
+# orders, so that the oldest-row choice meets each pair of rows with the
+# higher row older. Each step releases the oldest rows from the drain link,
+# then stores to new addresses of the slice. The search follows the
+# specification's rules for the row count, the store_space margin and the
+# four closed rows that one slice holds while drain_ready is low.
+AGE_ROWS = 22
+AGE_SPACE_LIMIT = AGE_ROWS - 4
+AGE_HELD = 4
+
+
+def age_step(order, free, released, stored):
+    """One step. order lists the rows in use from the oldest. Returns the new
+    order and free rows, the pair (lower, higher) of rows that the step puts
+    next to each other with the higher row older, and the row that a store
+    took as the last free row, or None where the step cannot be made."""
+    if released > len(order):
+        return None
+    kept = order[released:]
+    free = sorted(free + order[:released])
+    if len(kept) > AGE_SPACE_LIMIT or stored < 1 or stored > len(free) or stored > AGE_ROWS - len(kept):
+        return None
+    taken = free[:stored]
+    pair = None
+    if len(kept) > AGE_HELD and kept[-1] > taken[0]:
+        pair = (taken[0], kept[-1])
+    last = taken[-1] if stored == AGE_ROWS - len(kept) else None
+    return kept + taken, free[stored:], pair, last
+
+
+def age_steps():
+    """Greedy search, one step of lookahead, with a fixed seed."""
+    chooser = random.Random(22)
+    choices = [(released, stored) for released in range(AGE_ROWS + 1) for stored in range(1, AGE_ROWS + 1)]
+    order, free = list(range(AGE_ROWS)), []
+    pairs, lasts = set(), {AGE_ROWS - 1}
+    steps = [(0, AGE_ROWS)]
+    idle = 0
+    while idle < 40:
+        best = None
+        for released, stored in choices:
+            result = age_step(order, free, released, stored)
+            if result is None:
+                continue
+            _, _, pair, last = result
+            gain = 2 * (pair is not None and pair not in pairs) + 2 * (last is not None and last not in lasts)
+            ahead = 0
+            for again in chooser.sample(choices, 60):
+                following = age_step(result[0], result[1], *again)
+                if following and ((following[2] and following[2] not in pairs and following[2] != pair) or
+                                  (following[3] is not None and following[3] not in lasts and following[3] != last)):
+                    ahead = 1
+                    break
+            cycles = min(released, AGE_HELD) + 2.5 * max(released - AGE_HELD, 0) + stored
+            score = (2 * gain + ahead, -cycles)
+            if best is None or score > best[0]:
+                best = (score, released, stored, result)
+        _, released, stored, (order, free, pair, last) = best
+        steps.append((released, stored))
+        grew = (pair is not None and pair not in pairs) or (last is not None and last not in lasts)
+        if pair is not None:
+            pairs.add(pair)
+        if last is not None:
+            lasts.add(last)
+        idle = 0 if grew else idle + 1
+    return steps[:len(steps) - idle], pairs, lasts
+
+
+def write_age_order():
+    steps, pairs, lasts = age_steps()
+    rule = "// " + "-" * 75
+    lines = [
+        rule,
+        "// age_order.mem  Release and refill steps of the age order test",
+        rule,
+        "// Written by make_cases.py. Each step RRSS releases RR rows from the drain",
+        "// link, then stores to SS new addresses of the slice, in hex. 0000 ends.",
+        f"// The steps put the higher row older next to the lower one for {len(pairs)} of",
+        f"// the {AGE_ROWS * (AGE_ROWS - 1) // 2} pairs of rows, and a store takes each of rows "
+        f"{min(lasts)} to {max(lasts)} as the last",
+        "// free row.",
+    ]
+    lines += [f"{released:02x}{stored:02x}" for released, stored in steps]
+    lines.append("0000")
+    (FOLDER / "age_order.mem").write_text("\n".join(lines) + "\n")
+    print(f"age_order.mem: {len(steps)} steps, {len(pairs)} pairs, last free rows {min(lasts)} to {max(lasts)}")
+
+
 CASES = {
     "granule_sources.hex": granule_sources,
     "same_edge.hex": same_edge,
@@ -462,6 +716,9 @@ CASES = {
     "drain_visibility.hex": drain_visibility,
     "replayed_fill.hex": replayed_fill,
     "store_at_drain.hex": store_at_drain,
+    "blocked_rows.hex": blocked_rows,
+    "granule_bytes.hex": granule_bytes,
+    "read_port.hex": read_port,
 }
 
 
@@ -473,6 +730,7 @@ def main():
         text = "\n".join(header + lines + [record("END")]) + "\n"
         (FOLDER / name).write_text(text)
         print(f"{name}: {sum(1 for line in lines if not line.startswith('//'))} records")
+    write_age_order()
 
 
 if __name__ == "__main__":
