@@ -58,16 +58,16 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# Column and band widths and the channels between slices, in um. The outline
-# follows from these and the slice abstract: the slice pitch in y is a whole
-# number of M8 periods, and the channels may not exceed SLICE_CHANNEL_MAX.
+# Column and band widths and the channel between slices, in um. The outline
+# follows from these and the slice abstract: the slice pitch is a whole
+# number of M8 periods, and the channel may not exceed SLICE_CHANNEL_MAX.
 export WEST_COLUMN_WIDTH = 32
-export EAST_COLUMN_WIDTH = 26
+export EAST_COLUMN_WIDTH = 30
 export SOUTH_BAND_HEIGHT = 25.92
 export NORTH_BAND_HEIGHT = 24
 export SLICE_CHANNEL     = 9.72
 export SLICE_CHANNEL_MAX = 12
-export M8_PERIOD         = 12.96
+export M8_PERIOD         = 6.48
 export CORE_MARGIN       = 1.08
 
 export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/outline.tcl

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# macros.tcl  Slice array, forward buffer column and bus stages
+# macros.tcl  Slice stack, forward buffer column and bus stages
 # ---------------------------------------------------------------------------
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
@@ -30,9 +30,9 @@ proc place_fixed {inst x y} {
 # ---------------------------------------------------------------------------
 # Slices
 # ---------------------------------------------------------------------------
-# Two columns of two, all in R0, so every slice has its load, verdict and
-# read-row pins on its west side and its store pins on its east side.
-# u_slice0 and u_slice1 form the south row, west to east.
+# u_slice0 sits on the south band and u_slice3 at the top of the stack, all
+# in R0, so the load, verdict and read-row pins face the west column and the
+# store pins face the east column.
 set slices [instances_of tsb_slice 4]
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width  [ord::dbu_to_microns [$slice_master getWidth]]
@@ -41,9 +41,8 @@ set site_width   [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] get
 source [file join [file dirname [info script]] geometry.tcl]
 
 foreach slice $slices {
-  set index [lsearch $slices $slice]
-  place_fixed $slice [expr {$left + $::env(WEST_COLUMN_WIDTH) + ($index % 2) * $pitch_x}] \
-    [expr {$bottom + $south_band + ($index / 2) * $pitch_y}]
+  place_fixed $slice [expr {$left + $::env(WEST_COLUMN_WIDTH)}] \
+    [expr {$bottom + $south_band + [lsearch $slices $slice] * $pitch_y}]
 }
 
 # ---------------------------------------------------------------------------
@@ -73,14 +72,15 @@ foreach ram $rams {
 # ---------------------------------------------------------------------------
 # Passing-bus stages
 # ---------------------------------------------------------------------------
-# The first register stage stands in the channel between the two slice rows
-# and the second in the band north of them, so that the two legs of the bus
-# over the slices are about one slice pitch long each.
-proc stage_region {name x_min y_min x_max y_max pattern} {
+# The first register stage stands in the channel above u_slice0 and the
+# second in the channel above u_slice2, so that the three legs of the bus
+# are each at most two slice pitches long. Each region spans the core width.
+proc stage_region {name lower upper pattern} {
   set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_min $y_min $x_max $y_max
+  odb::dbBox_create $region [$core xMin] [[$lower getBBox] yMax] [$core xMax] [[$upper getBBox] yMin]
   set members 0
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
@@ -93,8 +93,5 @@ proc stage_region {name x_min y_min x_max y_max pattern} {
   utl::info FLW 941 "$name holds $members registers."
 }
 
-set south_west [[lindex $slices 0] getBBox]
-set north_east [[lindex $slices 3] getBBox]
-set north_west [[lindex $slices 2] getBBox]
-stage_region pass_stage_one [$south_west xMin] [$south_west yMax] [$north_east xMax] [$north_west yMin] {u_pass_bus/stage_one*}
-stage_region pass_stage_two [$south_west xMin] [$north_west yMax] [$north_east xMax] [$core yMax] {u_pass_bus/pass_out*}
+stage_region pass_stage_one [lindex $slices 0] [lindex $slices 1] {u_pass_bus/stage_one*}
+stage_region pass_stage_two [lindex $slices 2] [lindex $slices 3] {u_pass_bus/pass_out*}

@@ -33,9 +33,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 2.70
-# The M8 period divides the slice pitch, so every slice gets the same landings.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing [expr {$::env(M8_PERIOD) / 2 - 1.6}] \
-  -pitch $::env(M8_PERIOD) -offset 2.00
+# The M8 period divides the slice pitch, so every slice gets the same
+# landings, one for each net every 6.48 um along its M5 straps.
+add_pdn_stripe -grid core -layer M8 -width 0.800 -spacing [expr {$::env(M8_PERIOD) / 2 - 0.8}] \
+  -pitch $::env(M8_PERIOD) -offset 1.00
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.00
 
 add_pdn_connect -grid core -layers {M1 M2}
