@@ -12,11 +12,12 @@ through it. Each row below is a fault shown by a failing case, with its
 severity, the fix that the specification now carries, and the test or run that
 covers it. DR-1 to DR-10 come from the first pass, DR-11 to DR-15 from a second
 pass over the same architecture, DR-16 from writing the top RTL, DR-17 and
-DR-18 from the Murphi models, and DR-19 from placed timing of the top. Edges
-are counted as in the specification. The bench runs of the sign-off ``bench``
-check pass on the current RTL, and the model results are given in the
-specification. Placement, timing and power runs named below have not yet been
-made on the current RTL.
+DR-18 from the Murphi models, DR-19 from placed timing of the top, and DR-20
+to DR-24 from the routing trials of the slice and the top. Edges are counted as
+in the specification. The bench runs of the sign-off ``bench`` check pass on
+the current RTL, and the model results are given in the specification. The
+top's global route of run 007 and the sign-off timing, power and IR runs named
+below have not yet been read on the current RTL and floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +96,9 @@ made on the current RTL.
      - medium
      - About 790 west slice pins at two-track M4 pitch need 75.8 um of a 76 um
        edge, and the pin channel of the first SRAM reaches the edge.
-     - One-track M4 pitch for the slice pins. The SRAM row stands at least
-       7.5 um clear of the west and east edges.
+     - One-track M4 pitch for the slice pins, since replaced by two tracks on
+       the taller slice of DR-20. The SRAM rows stand at least 7.5 um clear of
+       the west and east edges.
      - Slice global route with no overflow at the pin edges. Floorplan check
        in CI.
    * - DR-9
@@ -178,8 +180,8 @@ made on the current RTL.
        supply, so both levels pass while the real drop exceeds 3%.
      - The slice analysis places its sources only at the landings, where the
        M8 straps cross the M5 straps. The landings are fixed in the floorplan
-       and power grid of both levels, and an M8 pitch of 6.48 um keeps the
-       strap drop near 0.2%.
+       and power grid of both levels, and landings of each net every 6.48 um
+       keep the estimated strap drop near 0.34% (DR-22).
      - signoff ``ir`` of the slice with sources at the landings, and of the
        top.
    * - DR-16
@@ -243,3 +245,53 @@ made on the current RTL.
      - signoff ``timing`` at the top after the next placement. ``fill_tag``
        still reaches the flag multiplexer at the pins and stays open until
        that placement shows its slack.
+   * - DR-20
+     - high
+     - The slice of 142.02 x 76.68 um with its eight SRAMs in one row along
+       the north edge did not route on M2 to M5. At mid width 1,757 nets
+       crossed its 46 um logic band. The same slice at 90.72 um high routed
+       globally only without derating, and detailed routing left 93,402
+       violations after its first pass.
+     - The SRAMs stand in two rows of four. The slice is 78.516 x 145.8 um
+       with a logic band of about 85 um, and its pins stand at two tracks.
+     - Run 005, global route without overflow at 30% derating on M2 and 20%
+       on M3 to M5.
+   * - DR-21
+     - high
+     - With the two-row slices in two columns of two (226.962 x 353.430 um,
+       ratio 1.56), the west pins of the east slices and the store pins of
+       the west slices face the channel between the columns. 2,774 nets
+       cross the west slices at x = 72 um, where M6 is the only horizontal
+       layer and the M8 via stacks block 26% of its tracks. A trial global
+       route of the placed top overflowed by 227,835 (M6 109,888, M4
+       82,391).
+     - The four slices stand in one column, so every slice has its west pins
+       on the west column and its store pins on the east column, and only
+       the fill and forwarded rows cross the slices. The outline is 142.722 x
+       664.470 um, ratio 4.66, and the specification's ratio of about 1.6 is
+       listed as a miss.
+     - Run 006, and the top's global route of run 007.
+   * - DR-22
+     - high
+     - M8 straps in VDD and VSS pairs every 12.96 um land each net on the
+       slice straps once every 12.96 um. With sources at those landings the
+       slice's IR reached 1.36% on VDD and 1.26% on VSS against 0.5%.
+     - M8 straps 0.8 um wide, one VDD and one VSS every 6.48 um, so each net
+       lands every 6.48 um as DR-15 requires.
+     - signoff ``ir`` of the slice with sources at the 6.48 um landings.
+   * - DR-23
+     - medium
+     - An east column narrowed to 26 um left 12.24 um of logic beside the
+       SRAMs and their pin channels, and the trial global route of run 006
+       showed 10,219 of vertical overflow there.
+     - The east column is 30 um wide, with 16.24 um of logic.
+     - The top's global route of run 007.
+   * - DR-24
+     - low
+     - The slice clock nets lose the clock tree's double-spacing rule, which
+       ``flow/scripts/slice_route_global.tcl`` clears on every clock net. In
+       the first slice floorplan the root nets of the 48 row clock gates
+       overflowed M4 around the gate cluster with that rule.
+     - Kept as a waiver for that reason. The nets are routed at the default
+       rule.
+     - signoff clock slew and electrical checks of the slice.

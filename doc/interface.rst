@@ -174,13 +174,19 @@ not pending                                 one merged row with ``merged_data`` 
                                             ``fill_data`` at once, ``ERROR`` bit 0 set
 ==========================================  ==========================================
 
+Out of reset, ``fill_ready`` is low exactly while the skid entry of the fill
+input stage holds a fill. With ``merged_ready`` high and no early fill waiting,
+every fill is taken in the cycle in which it is offered. A fill of a replayed
+load that is accepted while the input stage is occupied waits one cycle in the
+skid entry before it is dropped, and ``fill_ready`` is low for that cycle.
+
 The load pipeline still presents the fill of a replayed load. It reuses the tag
 of a replayed load once it has seen the replay verdict and after the edge of
 that fill's handshake, and the tag of any other load once its merged row has
 been taken, because a fill held in the input stage keeps its tag pending. A
 load with tag T at the edge at which a held fill of a replayed load is dropped
 keeps T pending and raises no error. A load whose tag is still pending
-overwrites the entry, T stays pending, and ``ERROR`` bit 1 is set two edges
+overwrites the entry, T stays pending, and ``ERROR`` bit 1 is set three edges
 after the load handshake. The merged rows for T are then not specified until T
 is no longer pending, and every other tag is unaffected.
 
@@ -237,7 +243,7 @@ cycles between handshakes.
        replayed (DR-6).
    * - Load with tag T while T is pending
      - The entry is overwritten, T stays pending, and ``ERROR`` bit 1 is set
-       two edges after the load handshake.
+       three edges after the load handshake.
    * - Fill for a tag that is not pending (second fill, or after a core reset)
      - Merged at once with ``merged_data`` = ``fill_data``, and ``ERROR`` bit 0
        is set (DR-2).

@@ -64,6 +64,7 @@ Merged row latency              at most 5 cycles from the fill
 Passing bus                     2 register stages inside the outline
 Slice utilization               53%
 Channels between slices         at most 12 um
+Outline                         about 1.6 times taller than wide
 Routing layers                  slices M1 to M5, top M1 to M7
 Power layers                    M8 and M9
 Static IR drop                  3% per rail, each SRAM at 2 mW
@@ -248,15 +249,27 @@ written by one slice needs no input multiplexer (DR-16). Three entries per bank
 cover the entry turnaround derived in section 6.3.
 
 The FIFO has ``DRAIN_FIFO_DEPTH`` = 12 entries of 623 bits (address 42, mask 64,
-data 512, slot 5) in four banks of three. The banks take turns, round-robin
-among those holding a row. The head row of the bank in turn is loaded through a
-12-to-1 multiplexer into the drain output register, which holds 625 bits (the
-entry and the 2-bit slice index) and drives every ``drain_*`` output. Data bytes
-outside the mask are set to 0 on the way in. The register is loaded when it is
-empty or at a drain handshake. A row leaves its bank when it moves into the
-output register, and its entry counts as free for grants from the next cycle.
-``drain_ready`` only enables the output register and a registered pop of the
-bank, so it reaches neither the multiplexer nor the grant logic (DR-19).
+data 512, slot 5) in four banks of three. Each bank keeps its oldest row in a
+head register and up to two rows in the entries behind it. A row that arrives
+at an empty head is loaded into the head, and a row that arrives behind an
+occupied head is written to the next entry. A head that moves on takes the
+oldest entry behind it, or else the arriving row.
+
+The banks take turns, round-robin among those holding a row. The bank in turn
+is named by a one-hot select that is registered a cycle ahead, and the drain
+output register takes a four-way AND-OR of the four heads under that select.
+Data bytes outside the mask are cleared after the multiplexer, once for all
+banks. The output register holds 627 bits (the entry and the one-hot select)
+and drives every ``drain_*`` output. It is loaded when it is empty or at a
+drain handshake. A row leaves its bank when it moves into the output register,
+and its entry counts as free for grants from the next cycle.
+
+``drain_ready`` enables the output register and the clock gate of the selected
+head, and it picks the next select from two registered candidates, one for a
+move and one for a hold. The bank counts and pointers are registered for both
+outcomes in the same way and picked by a registered pop. ``drain_ready``
+therefore reaches neither the multiplexer data path nor the grant logic
+(DR-19).
 
 At the drain handshake edge X the top registers ``drain_done`` and
 ``drain_done_slot`` from the slice and slot held in the output register. The
@@ -283,13 +296,18 @@ written     entry write at edge 7                with pending
 replay      entry write of a replay verdict      with pending
 ==========  ===================================  ==============================
 
-A load handshake wins over a clear or an entry write of the same tag at the
-same edge, because the entry of the new load is still to be written. The
-pending flag is set at the handshake edge, so that a fill accepted at that edge
-already finds it. The check for a load on a tag that is still pending runs one
-cycle later on the load input register, against copies of the flags and of the
-clear as they stood before the handshake edge, so ``ERROR`` bit 1 is set one
-cycle later than the flag (DR-19).
+The pending flag belongs to the load handshake edge, so that a fill accepted
+at that edge already finds it. The flag flops take the set one edge later from
+the load input register, to keep the ``load_tag`` pins away from the 64-way
+decode, and every reader combines the flops with that registered set. The set
+wins over a clear or an entry write of the same tag at the same edge, because
+the entry of the new load is still to be written.
+
+The check for a load on a tag that is still pending runs in the cycle after the
+handshake on the load input register, against copies of the flags, the set and
+the clears as they stood before the handshake edge. The result is registered
+at L+1 and once more on its way to the ``ERROR`` register, so ``ERROR`` bit 1
+is set at L+3, where L is the handshake edge (DR-19).
 
 At edge 6 the forward register in the east column captures the tag, the verdict
 mask, the replay bit and the read row of the verdict's slice, and at edge 7 the
@@ -299,29 +317,38 @@ is forwarded or the verdict is replay, so that every fill finds a defined entry.
 A fill is captured by the fill input register (F1), crosses to the east column
 while the forward buffer is read (F2), and is merged into the merged output
 register (F3). Byte *b* of the merged row is the entry byte when entry mask bit
-*b* is set and the fill byte otherwise. A fill whose tag is not pending,
-after a core reset or as a second fill, is merged at once with mask 0 and sets
-a sticky error bit, so that ``fill_ready`` never waits on an entry that will not
-be written (DR-2). A fill that arrives before its entry is written waits in F1
-or its skid entry (DR-5).
+*b* is set and the fill byte otherwise. The fill tag is also registered at the
+handshake, and the flags are decoded from that register in the next cycle, so
+``fill_tag`` drives no decode. A fill whose tag is not pending, after a core
+reset or as a second fill, is merged at once with mask 0 and sets a sticky
+error bit, so that ``fill_ready`` never waits on an entry that will not be
+written (DR-2). A fill that arrives before its entry is written waits in F1 or
+its skid entry (DR-5).
 
 The fill of a load that was replayed clears the tag and gives no merged row,
 because its entry does not describe the data that the retried load will need
-(DR-11). Such a fill never enters the merge pipeline, so that the tag is free by
-the time the load pipeline can reuse it (DR-17). The cases are listed below.
+(DR-11). Such a fill never enters F2, so that the tag is free by the time the
+load pipeline can reuse it (DR-17). The cases are listed below.
 
 ==============================================  ==============================
 Fill of a replayed load                         Dropped, tag cleared
 ==============================================  ==============================
 waiting in F1 or its skid entry when the        at the entry write
 replay entry of its tag is written
-accepted at or after the entry write            at its handshake
+accepted at or after the entry write            one edge after its handshake
 ==============================================  ==============================
 
+A fill accepted at or after the entry write is judged in the cycle after its
+handshake, from copies of the flags as they stood before the handshake edge
+and of the set, entry write and drop made at that edge. It leaves F1 or the
+skid entry at the next edge, where its tag is cleared. A dropped fill that had
+to wait in the skid entry holds ``fill_ready`` low for that one cycle.
+
 A load handshake on the same tag at the clearing edge keeps the tag pending for
-the new load and raises no error. A fill accepted at the same edge as a load of
-its tag is taken as that load's early fill. The outcomes at the ports are given
-in the interface document.
+the new load and raises no error, so at the ports the tag of a fill dropped
+one edge after its handshake is free from the handshake. A fill accepted at the same
+edge as a load of its tag is taken as that load's early fill. The outcomes at
+the ports are given in the interface document.
 
 Passing bus
 -----------
@@ -329,8 +356,10 @@ Passing bus
 The L2's 544-bit fill bus to the matrix engine crosses the outline from south to
 north. It passes through two 544-bit register stages with no logic and no reset,
 so ``pass_out`` is ``pass_in`` delayed by two ``clk`` cycles. The owners of the
-bus fix its latency, and the stages are placed in the channels between the
-slices.
+bus fix its latency. The first stage is placed in the channel above
+``u_slice0`` and the second in the channel above ``u_slice2``. The legs from
+``pass_in`` to the first stage, between the stages and from the second stage to
+``pass_out`` are then about 173, 311 and 171 um long.
 
 Configuration
 -------------
@@ -396,16 +425,26 @@ the fill handshake edge, X the drain handshake edge, and P1 the edge at which
 Edge  Stage                                  Place
 ====  =====================================  =================================
 L+1   pending-tag check registered           west column
-F1    fill input register, flag check        west column
+L+1   pending flags take the set             east column
+L+2   tag error event registered             configuration block
+L+3   ``ERROR`` bit 1 set                    configuration block
+F1    fill input register, fill tag          west column
+      register
+F1+1  replayed fill dropped, tag cleared     west column
 F2    crossing stage, forward buffer read    east column
+F2    fill error event registered            configuration block
 F3    merged output register                 east column
+F3    ``ERROR`` bit 0 set                    configuration block
 X     ``drain_done`` register                west column
 X+1   slice port register                    slice
 X+2   row freed                              slice
 X+3   rows blocked on the slot unblocked     slice
-P1    passing bus stage 1                    channel between s0 and s1
-P2    passing bus stage 2                    channel between s2 and s3
+P1    passing bus stage 1                    channel above ``u_slice0``
+P2    passing bus stage 2                    channel above ``u_slice2``
 ====  =====================================  =================================
+
+The fill error rows hold for a fill whose tag is not pending and that leaves F1
+in the cycle after its handshake.
 
 Configuration access
 --------------------
@@ -503,30 +542,52 @@ Floorplan and clocking
 Outline
 -------
 
-The top is a rectangle of 210.02 by 336 um, 1.60 times taller than wide, derived in
-section 6.2. The L1 data cache and load pipeline lie to the west, the tile store
-unit and tile register file to the east, and configuration to the south. The
-four slices are stacked in one column, s0 at the south, all in orientation R0.
-The west column (38 um) holds the load, verdict, fill input, drain and
-configuration logic with the drain FIFO. The east column (30 um) holds the store
-input register, the forward register, the forward buffer and the merge.
+The top is a rectangle of 142.722 by 664.47 um, derived in section 6.2. The L1
+data cache and load pipeline lie to the west, the tile store unit and tile
+register file to the east, and configuration to the south. The four slices
+stand in one column in orientation R0, ``u_slice0`` at the south, with channels
+of 9.72 um between them. The west column (32 um) holds the load, verdict, fill
+input, drain FIFO, crossbar and configuration logic. The east column (30 um)
+holds the nine forward-buffer SRAMs against the east edge, with their pins
+facing west and a 5.4 um pin channel west of each, and beside them the store
+input register, the forward register and the merge. The south band is
+25.92 um high and the north band 24 um.
+
+The single column keeps the load, verdict, read row and drain pins of every
+slice on the west column and its store pins on the east column. The outline is
+4.66 times taller than wide, so the specification's ratio of about 1.6 is not
+met. The arrangements that came nearer to it did not route (section 6.2).
+
+The arrangement is sketched below, not to scale.
 
 .. code-block:: text
 
-      N            pass_out (M7, over s3)
-     +--------+------------------------------+------+
-     |  west  | s3  SRAM row (8), north side | east |
-     | column |     logic band               | col. |
-     |        +------------------------------+      |   channel: pass stage 2
-     | load   | s2                           | 9    |
-     | verdict|                              | SRAM |
-     | xbar   +------------------------------+ fwd  |
-     | drain  | s1                           | buf  |   channel: pass stage 1
-     | FIFO   +------------------------------+      |
-     | fill   | s0                           | merge|
-     | config |                              | store|
-     +--------+------------------------------+------+
-      S   cfg, scan               pass_in (M7, under s0)
+      N                     pass_out (M7)
+     +----------+------------------------+-----------+
+     |          | north band             |      SRAM |
+     |          +------------------------+           |
+     |          | u_slice3               |      SRAM |
+     |          |                        |           |
+     |          +------------------------+      SRAM |
+     |          | channel: P2            |           |
+     |  west    +------------------------+   east    |
+     |  column  | u_slice2               |   column  |
+     |          |                        |      SRAM |
+     |  load    +------------------------+           |
+     |  verdict | channel                |  store    |
+     |  fill    +------------------------+  input    |
+     |  drain   | u_slice1               |  forward  |
+     |  FIFO    |                        |  register |
+     |  crossbar|                        |  merge    |
+     |          +------------------------+      SRAM |
+     |  config  | channel: P1            |      SRAM |
+     |          +------------------------+           |
+     |          | u_slice0               |      SRAM |
+     |          |                        |           |
+     |          +------------------------+      SRAM |
+     |          | south band             |      SRAM |
+     +----------+------------------------+-----------+
+      S  cfg, scan              pass_in (M7)
 
 The placement of the slices is listed below, with origins at the south-west
 corner of each slice.
@@ -534,52 +595,82 @@ corner of each slice.
 =========  ============  ============  ======================================
 Instance   x (um)        y (um)        Neighbours
 =========  ============  ============  ======================================
-u_slice0   38.00         5.40          south margin, channel with pass stage 1
-u_slice1   38.00         89.64         channel with pass stage 1
-u_slice2   38.00         173.88        channel with pass stage 2
-u_slice3   38.00         258.12        channel with pass stage 2, north margin
+u_slice0   33.080        27.024        south band, channel with P1
+u_slice1   33.080        182.544       channel with P1, open channel
+u_slice2   33.080        338.064       open channel, channel with P2
+u_slice3   33.080        493.584       channel with P2, north band
 =========  ============  ============  ======================================
 
-The slice pitch of 84.24 um is a whole number of M8 strap pitches and of
-placement row pairs, so every slice sees the same power landings and rail
-polarity. The floorplan script snaps the origins to the placement grid.
+The slice pitch of 155.52 um is 24 periods of the M8 straps and a whole number
+of placement row pairs, so every slice sees the same power landings and rail
+polarity. Each passing-bus stage is confined to a placement region that spans
+the core width over its channel, from y = 172.824 to 182.544 um for P1 and from
+y = 483.864 to 493.584 um for P2.
+
+The forward-buffer SRAMs are placed in R0 at x = 133.282 um, each centred in
+one ninth of the core height and rounded down to the row grid, at the heights
+listed below.
+
+===============================  ==========
+SRAM                             y (um)
+===============================  ==========
+data granule 0                   23.760
+data granule 1                   97.200
+data granule 2                   170.928
+data granule 3                   244.656
+data granule 4                   318.096
+data granule 5                   391.776
+data granule 6                   465.216
+data granule 7                   538.944
+byte mask                        612.384
+===============================  ==========
 
 Slice floorplan
 ---------------
 
-A slice is 142.02 by 76.68 um. The eight SRAMs stand in one row along the north
-edge in R0, with their pins facing west and a 7.5 um pin channel west of each.
-The row stands at least 7.5 um clear of the west and east edges (DR-8), so the
-first SRAM is placed at x = 15.0 um and the others follow at a pitch of
-15.86 um. The SRAM row is flush with the top of the core area, 1.08 um inside
-the die, and the logic band is the 47.6 um below it. Slices route M1 to
-M5, and their LEF leaves M6 and above free for the top.
+A slice is 78.516 by 145.8 um (540 rows). The eight SRAMs stand in two rows of
+four in R0, with their pins facing west and a 7.5 um pin channel west of each.
+Each row stands at least 7.5 um clear of the west and east edges (DR-8).
+Granules 0 to 3 lie along the south edge at y = 2.16 um and granules 4 to 7
+along the north edge at y = 116.64 um, both at x = 15.012 + 15.876 *k* um. Each
+row lies on a cell row boundary that puts the SRAM pins on M4 tracks. The logic
+band between the rows is about 85 um high. Slices route M1 to M5, and their LEF
+leaves M6 and above free for the top.
+
+The SRAMs were first placed in one row along the north edge of a slice of
+142.02 by 76.68 um. That slice did not route on M2 to M5, because 1,757 nets
+crossed its 46 um logic band at mid width. A trial of the same slice at
+90.72 um high routed globally only without derating, and detailed routing
+left 93,402 violations after its first pass (run 005, DR-20).
 
 Pins
 ----
 
-The pins are grouped by link on the edges listed below. Pins on west and east
-edges use M4, pins on south and north edges use M5 or M7.
+The pins are grouped by link on the edges listed below. Slice pins use M4. At
+the top, west pins use M4, east pins M6, and south and north pins M7.
 
 ==========  ======================================  =====  ======  ===========
 Level       Edge and links                          Pins   Layer   Pitch (um)
 ==========  ======================================  =====  ======  ===========
-slice       west: clock, reset, scan, load,         784    M4      0.048
+slice       west: clock, reset, scan, load,         784    M4      0.096
             verdict, read row, drain, control
-slice       east: store row, ``store_space``        618    M4      0.048
+slice       east: store row, ``store_space``        618    M4      0.096
 top         west: ``clk``, ``rst_n``, load,         1,264  M4      0.096
             verdict, fill, drain
-top         east: store, merged                     1,140  M4      0.096
-top         south: ``pass_in``                      544    M7      0.128
-top         south: configuration, ``cfg_clk``,      116    M5      0.096
+top         east: store, merged                     1,140  M6      0.128
+top         south: configuration, ``cfg_clk``,      116    M7      0.128
             ``cfg_rst_n``, scan
+top         south: ``pass_in``                      544    M7      0.128
 top         north: ``pass_out``                     544    M7      0.128
 ==========  ======================================  =====  ======  ===========
 
-The west slice pins need one-track spacing. At 0.048 um they fill 37.6 um of
-the 47.6 um logic band, while two-track spacing would need 75.3 um, more than
-the edge. ``clk`` and ``rst_n`` enter the top at mid height on the west edge.
-``pass_in`` and ``pass_out`` lie within the x range of the slices.
+Slice pins stand at two tracks (0.096 um) in groups spread over the logic band,
+so the 784 west pins take 75.3 um of it. ``read_data[511:256]``,
+``store_data[511:256]`` and ``store_mask[63:32]`` lie nearest the north row.
+Top pins are spread evenly along their edge, and the pitch listed is the
+two-track minimum below which the floorplan script fails. ``clk`` and ``rst_n``
+enter the top near mid height on the west edge. ``pass_in`` and ``pass_out``
+lie within the x range of the slices.
 
 Long buses
 ----------
@@ -590,21 +681,32 @@ below. Their worst flat slack is recorded in the bus plan once routed.
 =================  =====  ======================  ===============================
 Bus                Width  Layers                  Stations
 =================  =====  ======================  ===============================
-passing bus        544    M7, south to north      P1, P2 in the channels
-fill row           518    M6, west to east        F1 west column, F2 east column
-forwarded row      583    M4 at the slice pins,   slice read row register (5),
-                          M6 west to east         top forward register (6)
-store row          617    M5 and M7 in the east   top store input (1), slice port
-                          column, M4 to slices    register (2)
-drain row          625    M4 at the slice pins,   slice read row register (5),
-                          west column             drain FIFO (6), drain output
+passing bus        544    M7, south to north      P1 in the channel above
+                                                  ``u_slice0``, P2 in the channel
+                                                  above ``u_slice2``
+fill row           518    M6, west to east over   F1 west column, F2 east column
+                          the slices
+forwarded row      583    M4 and M5 in the west   slice read row register (5),
+                          column, M6 from the     top forward register (6)
+                          crossbar to the east
+                          column
+store row          617    M6 at the east edge,    top store input (1), slice port
+                          M4 and M5 in the east   register (2)
+                          column
+drain row          625    M4 and M5 in the west   slice read row register (5),
+                          column                  drain FIFO (6), drain output
                                                   register (7)
 merged row         518    east column             F3
 =================  =====  ======================  ===============================
 
-The forwarded row leaves the slices on the west edge, passes the 4-to-1 row
-crossbar in the west column and crosses to the east column on M6. It crosses
-the passing bus, which runs on M7 over the slices.
+The read row of every slice leaves its west edge and runs along the west column
+to the 4-to-1 row crossbar and the drain FIFO. The store row runs along the
+east column to the east edge of every slice. The fill row and the forwarded row
+are the only rows that run from the west column to the east column, and they
+cross the slices on M6, 1,101 bits in all. Over a slice M6 is the only
+horizontal routing layer, and the via stacks from M8 to the slice M5 straps
+take part of its tracks. Both rows cross the passing bus, which runs on M7 over
+the slices.
 
 Clock tree
 ----------
@@ -630,16 +732,26 @@ a QN output only, so the chains invert. Each slice has 4 chains on its own
 ports, the top adds 4 chains, and the 20 chains are stitched by location after
 placement.
 
+The slice clock nets are routed at the default rule, without the double
+spacing that the clock tree gives them. The root nets of the 48 row clock gates
+leave the gate cluster on M4 alone, and with the wider rule they overflowed M4
+there in the first slice floorplan. This is a waiver, and the sign-off clock
+slew and electrical checks cover the nets (DR-24).
+
 Power grid
 ----------
 
-Slices have M1 and M2 rails and vertical M5 straps at 2.88 um per net, and the
-M5 straps are their power pins. The top has horizontal M8 straps at 6.48 um per
-net and vertical M9 straps at 12.5 um per net. M8 straps reach the slice M5
-straps and the top's own M5 straps through stacked vias. The top is fed from
-bumps, assumed as one array of 50 um pitch for each rail, offset by 25 um from
-the other rail, each 16 um square over the M9 straps. The east column, which
-holds nine SRAMs, gets wider M8 and M9 straps.
+Slices have M1 and M2 rails and vertical M5 straps at 5.4 um per net, and the
+M5 straps are their power pins. The top has horizontal M8 straps 0.8 um wide,
+one VDD and one VSS strap every 6.48 um with 3.24 um between them, and vertical
+M9 straps at 12.5 um per net. M8 straps reach the slice M5 straps and the top's
+own M5 straps through stacked vias, so each net lands on every slice M5 strap
+once every 6.48 um. Over every slice the landings lie at slice
+y = 4.216 + 6.48 *k* um for VDD and 7.456 + 6.48 *k* um for VSS, as read from
+the top's floorplan. The VSS strap at slice y = 0.976 um overlaps only the
+south ends of the M5 straps, and the slice analysis leaves its few stacks out.
+The top is fed from bumps, assumed as one array of 50 um pitch for each rail,
+offset by 25 um from the other rail, each 16 um square over the M9 straps.
 
 The static IR limit of 3% per rail is shared as 0.5% inside a slice and 2.5% at
 the top (DR-3). The slice analysis places its sources only where the top's via
@@ -650,62 +762,92 @@ the pitches.
 Sizes and margins
 =================
 
-The slice area comes from trial synthesis (run 001). The other figures in this
-section are estimates from the numbers given here, to be corrected by
+The slice area comes from the final database of run 005. The other figures in
+this section are estimates from the numbers given here, to be corrected by
 placement or clock tree as noted.
 
 Slice area
 ----------
 
-The slice area is derived from the synthesized cells at 22 rows, the cells
-that the later steps add, and eight SRAMs, at 53% utilization. The arithmetic
-is given below.
+The slice area is derived from the cells, tap cells and SRAMs of the final
+slice of run 005 at 53% utilization. The arithmetic is given below.
 
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Synthesized cells, 22 rows (run 001)      3,252 um²
-Scan flops in place of plain flops        about 370 um²
-Port buffers                              123 um²
-Tap cells                                 40 um²
-Timing repair                             about 125 um²
-SRAMs                                     8 x 8.36 x 28.0 = 1,873 um²
-Cells and macros                          5,783 um²
-Area at 53%                               5,783 / 0.53 = 10,911 um²
-Width, set by the SRAM row                7.5 + 8 x (7.5 + 8.36) + 7.5
-                                          = 141.9, on the site grid
-                                          142.02 um
-Height                                    10,911 / 142.02 = 76.83, set to
-                                          76.68 um (284 rows)
-Outline                                   142.02 x 76.68 = 10,890 um² (53.1%)
+Cells after clock tree and repair         4,017.5 um²
+Tap cells                                 96.1 um²
+SRAMs                                     8 x 8.36 x 28.0 = 1,872.6 um²
+Cells and macros                          5,986.2 um²
+Area at 53%                               5,986.2 / 0.53 = 11,295 um²
+Width, set by a row of four SRAMs         7.5 + 4 x (7.5 + 8.36) + 7.5
+                                          = 78.44 um
+Width on the site grid                    15.012 + 3 x 15.876 + 8.36 + 7.5
+                                          = 78.5, set to 78.516 um
+Height                                    11,295 / 78.516 = 143.9 um, set
+                                          to 145.8 um (540 rows)
+Outline                                   78.516 x 145.8 = 11,447.6 um²
+                                          (52.3%)
 ========================================  ===================================
 
-The height is rounded down by one row because 76.68 um puts the SRAM row flush
-with the top of the core area.
+The height was set from the estimate of about 6,050 um² of cells and macros
+made before the clock tree, and the final slice is 52.3% utilized. The SRAM
+pitch of 15.876 um is 7.5 + 8.36 um rounded up to the site grid.
 
 Top outline
 -----------
 
-The top outline follows from four stacked slices, channels of at most 12 um, the
-west and east columns, and a ratio of about 1.6.
+The top outline follows from the slice stack, channels of at most 12 um, the
+west and east columns, the south and north bands, and the M8 period of
+6.48 um.
 
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Width                                     38.0 + 142.02 + 30.0 = 210.02 um
-Slice pitch                               84.24 um (13 M8 pitches)
-Channel                                   84.24 - 76.68 = 7.56 um
-Slice stack                               3 x 84.24 + 76.68 = 329.40 um
-Height at a ratio of 1.6                  336.0 um (5.40 um south margin,
-                                          1.20 um north margin)
-Top area outside the slices               70,567 - 43,560 = 27,006 um²
+Core width                                32 + 78.516 + 30 = 140.516, on the
+                                          site grid 140.562 um
+Width                                     140.562 + 2 x 1.08 = 142.722 um
+Slice pitch                               155.52 um (24 M8 periods)
+Channel                                   155.52 - 145.8 = 9.72 um
+Slice stack                               3 x 155.52 + 145.8 = 612.36 um
+Core height                               25.92 + 612.36 + 24.03
+                                          = 662.31 um
+Height                                    662.31 + 2 x 1.08 = 664.47 um
+Ratio                                     664.47 / 142.722 = 4.66
+Top area outside the slices               94,835 - 45,791 = 49,044 um²
 ========================================  ===================================
+
+The south band of 25.92 um is four M8 periods, and the north band of 24 um is
+rounded up to the row grid (24.03 um). The core margin is 1.08 um on every
+side. The east column holds an SRAM of 8.36 um, its 5.4 um pin channel and
+16.24 um of logic. At 26 um the logic strip was 12.24 um wide, and the trial
+global route of run 006 showed 10,219 of vertical overflow there (DR-23).
+
+Each arrangement that came nearer to the specification's ratio is listed below
+with the run that rejected it.
+
+===========================  ======================  =====  ==============================
+Arrangement                  Outline (um)            Ratio  Result
+===========================  ======================  =====  ==============================
+one-row slices 142.02 um     212.22 x 349.65 with    1.65   the slice did not route on M2
+wide in one column           81.0 um slices                 to M5 at 76.68 or 90.72 um
+                             (run 004)                      high (run 005, DR-20)
+two-row slices in two        226.962 x 353.430       1.56   trial global route overflow of
+columns of two                                              227,835, M6 109,888 and M4
+                                                            82,391 (run 006, DR-21)
+===========================  ======================  =====  ==============================
+
+In the two-by-two array the west pins of the east slices and the store pins of
+the west slices face the channel between the columns, so their links cross a
+slice. On the placed top 2,774 nets crossed the west slices at x = 72 um, where
+M6 is the only horizontal layer and the M8 via stacks block 26% of its tracks.
+In the single column only the fill and forwarded rows cross the slices.
 
 The top holds about 27,100 cells (the first estimate of 19,000 and the drain
 FIFO growth of section 6.3) and nine SRAMs (2,107 um²). With about 13,100 flops
-it needs about 6,000 um² of cells, and its own area is about 30% utilized. The
-west column is sized for the 1,264 pins and the 4 x 784 slice pins that meet
-there rather than for its cells.
+it needs about 6,000 um² of cells, and its own area is about 17% utilized. The
+west column is sized for the 1,264 pins on its edge and the 4 x 784 slice pins
+that it serves rather than for its cells.
 
 Drain FIFO depth
 ----------------
@@ -736,11 +878,12 @@ store rows per cycle         not recorded           1.0
 At 8 entries every entry was committed, the slices sat under pressure, and the
 forced reads replayed loads (DR-14).
 
-Each entry holds 623 bits and the output register 625. The FIFO is about
-12 x 623 = 7,500 flops, the output register 625 flops, and the head
-multiplexer and control about 3,750 cells, about 3,300 um² of the 12,768 um²
-west column. This is about 3,100 flops and 1,250 cells more than the 8-entry
-FIFO without an output register.
+Each entry holds 623 bits and the output register 627. The FIFO is about
+12 x 623 = 7,500 flops in four heads and eight entries behind them, and the
+output register adds 627 flops. This is about 3,100 flops more than the
+8-entry FIFO without an output register. The multiplexers are a three-way
+refill choice at each head and the four-way AND-OR at the output register.
+Their cell count has not been estimated for this structure.
 
 Store space margin
 ------------------
@@ -826,10 +969,10 @@ Left for wire and buffers         836         after 5% OCV
 ================================  ==========  ===================================
 
 The slice keeps 150 ps of wire for an input, because the port register sits at
-the pin, and 250 ps for an output, because the read row register sits beside the
-SRAM row up to 142 um from the west pins. The rest belongs to the top. In the
-slice constraints the budgets become external delays counted from the mean clock
-arrival at the slice registers.
+the pin, and 250 ps for an output, because the read row register sits in the
+logic band up to about 78 um from the west pins. The rest belongs to the top. In
+the slice constraints the budgets become external delays counted from the mean
+clock arrival at the slice registers.
 
 ====================  ===============  ================  =======================
 Direction             Slice wire (ps)  Top wire (ps)     Slice SDC delay (ps)
@@ -862,9 +1005,9 @@ Slice logic power               about 12 mW
 Slice current                   (8 x 2.9 + 12) / 0.63 = 56 mA
 ==============================  ==========================================
 
-The SRAM row is the densest part of a slice. A slice M5 strap at 2.88 um per
-net puts 2.9 straps of each net over an 8.36 um SRAM, so each strap carries
-4.6 / 2.9 = 1.59 mA over 28 um, or 57 uA per um. Between two landings *L*
+The SRAM rows are the densest part of a slice. The slice M5 straps at 5.4 um
+per net put 1.55 straps of each net over an 8.36 um SRAM, so each strap carries
+4.6 / 1.55 = 2.97 mA over 28 um, or 106 uA per um. Between two landings *L*
 apart, a strap of resistance *r* per um drops *r* x *i* x *L*\ ² / 8 at the
 midpoint. With *r* of about 3.9 ohm per um (the flow's M5 resistance scaled to a
 0.12 um strap) the drop is as listed below.
@@ -872,18 +1015,25 @@ midpoint. With *r* of about 3.9 ohm per um (the flow's M5 resistance scaled to a
 =====================  ===================  ==================================
 Landing pitch *L*      Strap drop           Share of the supply
 =====================  ===================  ==================================
-6.48 um (M8 pitch)     1.17 mV              0.19%
-20 um                  11.1 mV              1.8%
+6.48 um (M8 period)    2.2 mV               0.34%
+7.8 um                 3.15 mV              0.50%
+12.96 um               8.7 mV               1.38%
 =====================  ===================  ==================================
 
-The M8 pitch of 6.48 um therefore keeps the slice within its 0.5% with room for
-the rails and the vias from M1 to M5. The same slice analysed with ideal straps
-would pass at any landing pitch, which is why its sources sit only at the
-landings. At the top, each landing over the SRAM row carries
-57 uA/um x 6.48 um = 0.37 mA. Keeping that stack below 3 mV needs at most 8 ohm
-from M8 to M5, so the stacks are built from multi-cut power vias, and the M8
-and M9 mesh with the bumps keeps the remaining 12.75 mV. The signoff ``ir``
-check at each level, on the workload's activity, replaces these estimates.
+Each net of the top's M8 grid lands on the slice straps every 6.48 um, so by
+this estimate the strap drop over the SRAMs is 2.2 mV of the slice's 3.15 mV,
+and about 0.95 mV is left for the rails and the vias from M1 to M5. The
+allowance is met only with landings of one net at most 7.8 um apart. With M8
+straps in VDD and VSS pairs every 12.96 um, the slice's sign-off IR with
+sources at those landings read 1.36% on VDD and 1.26% on VSS (run 006, DR-22),
+close to this estimate. The same slice analysed with ideal straps would pass at
+any landing pitch, which is why its sources sit only at the landings. At the
+top, each landing over the SRAMs carries 106 uA/um x 6.48 um = 0.69 mA. Keeping
+that stack below 3 mV needs at most 4.3 ohm from M8 to M5, so the stacks are
+built from multi-cut power vias, and the M8 and M9 mesh with the bumps keeps
+the remaining 12.75 mV. The signoff ``ir`` check at each level, on the
+workload's activity, replaces these estimates. The slice check with sources at
+the 6.48 um landings has not been read yet.
 
 Model checking
 ==============
