@@ -52,13 +52,15 @@ SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.odb constraints/tsb_slice.func.sdc 
 SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb constraints/tsb_slice.func.sdc \
 	$(wildcard flow/scripts/slice_route_global*.tcl) $(SLICE_STAMPS)/Global_route.cfg
 SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb
-SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/5_route.odb constraints/tsb_slice.func.sdc \
+SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl \
+	$(wildcard flow/scripts/slice_route_global*.tcl)
+SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb constraints/tsb_slice.func.sdc \
 	$(wildcard flow/scripts/slice_final*.tcl) $(SLICE_STAMPS)/Finishing.cfg
 
 # ===========================================================================
 # Stages
 # ===========================================================================
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-gds
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH_INPUTS)
@@ -86,9 +88,16 @@ slice-route: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_ROUTE_INPUTS)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The last violations are repaired on the routed database against its
+# extracted parasitics, and the block is routed again. The result stands in
+# for the density fill stage, which this platform skips.
+slice-eco: $(SLICE_RESULTS)/6_1_fill.odb
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_ECO_INPUTS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 slice-final: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_FINAL_INPUTS)
-	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 slice-gds: $(SLICE_RESULTS)/6_final.gds
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb

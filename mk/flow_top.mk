@@ -27,7 +27,7 @@ TOP_ABSTRACT := $(wildcard build/tsb_slice/abstract/tsb_slice.lef build/tsb_slic
 # ===========================================================================
 # Stages
 # ===========================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_ABSTRACT) constraints/tsb.func.sdc $(TOP_CONFIG)
@@ -40,7 +40,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/tsb/outline.tcl 
 
 top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/global_place.tcl \
-		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl
+		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/tsb/resize.tcl
 	$(TOP_ORFS) do-place
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -58,9 +58,14 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Post-route repair and a second route, as in the slice
+top-eco: $(TOP_RESULTS)/6_1_fill.odb
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 top-final: $(TOP_RESULTS)/6_final.odb
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl
-	$(TOP_ORFS) do-finish
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl
+	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 top-gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb

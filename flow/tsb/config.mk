@@ -98,8 +98,8 @@ export SCAN_IN_PORTS         = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
 export SCAN_OUT_PORTS        = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 export SCAN_NO_CHAIN_END     = *_sync/stage*
 
-# Setup is repaired before detailed placement as well, as in the slice.
-export POST_RESIZE_TCL = $(SHARED_HOOKS)/slice_resize.tcl
+# The port buffers need their supply pins joined after the resizer.
+export POST_RESIZE_TCL = $(TOP_HOOKS)/resize.tcl
 
 # ===========================================================================
 # Routing

@@ -50,8 +50,12 @@ foreach slice $slices {
 # ---------------------------------------------------------------------------
 # The nine register files stand in one column against the east edge, in R0,
 # so their pins face the merge logic. Each is centred in its ninth of the
-# height to leave rows between them.
-set rams [instances_of fakeregfile_64x64 9]
+# height, data granules 0 to 3 below the byte mask and 4 to 7 above it, the
+# same bands that the fill, merged, store and drain pins of each granule
+# take on the edges (pins.tcl).
+set data_rams [lrange [instances_of fakeregfile_64x64 9] 0 7]
+set mask_ram  [lindex [instances_of fakeregfile_64x64 9] 8]
+set rams [concat [lrange $data_rams 0 3] [list $mask_ram] [lrange $data_rams 4 7]]
 set ram_master [[lindex $rams 0] getMaster]
 set ram_x      [expr {$right - [ord::dbu_to_microns [$ram_master getWidth]]}]
 set ram_height [ord::dbu_to_microns [$ram_master getHeight]]

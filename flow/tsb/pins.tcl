@@ -59,28 +59,52 @@ proc place_edge {bits edge layer low high} {
 }
 
 # ---------------------------------------------------------------------------
-# West edge
+# West and east edges
 # ---------------------------------------------------------------------------
-# Drain rows leave low, fill rows enter high, and the core clock enters at mid
-# height between the load and verdict links.
-set west [port_bits {
-  drain_valid drain_ready drain_addr* drain_mask* drain_data*
-  load_valid load_ready load_addr* load_tag*
-  clk rst_n
-  verdict_valid verdict_replay verdict_tag* verdict_mask*
-  fill_valid fill_ready fill_tag* fill_data*
-}]
-place_edge $west west M4 1.0 [expr {$height - 1.0}]
+# The height is cut into nine bands, one for each forward-buffer register
+# file (macros.tcl). A granule's fill and drain bits enter and leave the west
+# edge, and its store and merged bits the east edge, in the band of its
+# register file, so the 64-bit slices of the rows run straight across. The
+# middle band, beside the byte-mask register file, takes the control links
+# and the core clock.
+proc granule_bits {bus granule} {
+  set bits {}
+  for {set bit [expr {64 * $granule}]} {$bit < 64 * ($granule + 1)} {incr bit} {
+    set name "${bus}\[$bit\]"
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "no port $name"
+    }
+    lappend bits $name
+  }
+  return $bits
+}
 
-# ---------------------------------------------------------------------------
-# East edge
-# ---------------------------------------------------------------------------
-# M6 passes over the register file column along this edge.
-set east [port_bits {
-  store_valid store_ready store_addr* store_mask* store_data*
-  merged_valid merged_ready merged_tag* merged_data*
-}]
-place_edge $east east M6 1.0 [expr {$height - 1.0}]
+set band [expr {($height - 2.0) / 9}]
+set placed {}
+foreach index {0 1 2 3 4 5 6 7 8} {
+  set low  [expr {1.0 + $index * $band}]
+  set high [expr {$low + $band}]
+  if {$index == 4} {
+    set west [port_bits {
+      drain_valid drain_ready drain_addr* drain_mask*
+      load_valid load_ready load_addr* load_tag*
+      clk rst_n
+      verdict_valid verdict_replay verdict_tag* verdict_mask*
+      fill_valid fill_ready fill_tag*
+    }]
+    set east [port_bits {
+      store_valid store_ready store_addr* store_mask*
+      merged_valid merged_ready merged_tag*
+    }]
+  } else {
+    set granule [expr {$index < 4 ? $index : $index - 1}]
+    set west [concat [granule_bits drain_data $granule] [granule_bits fill_data $granule]]
+    set east [concat [granule_bits store_data $granule] [granule_bits merged_data $granule]]
+  }
+  place_edge $west west M4 $low $high
+  place_edge $east east M6 $low $high
+  lappend placed {*}$west {*}$east
+}
 
 # ---------------------------------------------------------------------------
 # South edge
@@ -102,7 +126,7 @@ place_edge [port_bits pass_out*] north M7 [expr {$slice_left + 0.5}] [expr {$sli
 # ---------------------------------------------------------------------------
 # Completeness
 # ---------------------------------------------------------------------------
-set placed [concat $west $east $control [port_bits {pass_in* pass_out*}]]
+lappend placed {*}$control {*}[port_bits {pass_in* pass_out*}]
 set missing [lmap bterm [$block getBTerms] {
   if {[$bterm getName] in $placed} continue
   $bterm getName

@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# eco_repair.tcl  Post-route repair on extracted parasitics
+# ---------------------------------------------------------------------------
+# Reads the routed database, repairs slew, setup and hold against the
+# extracted parasitics of both corners, buffers scan inputs that meet a flop
+# straight from the pin, routes the block again, and writes the result as
+# the finishing stage's input (6_1_fill.odb).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+
+# ===========================================================================
+# Extracted parasitics
+# ===========================================================================
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Every instance's master, place and orientation before the repair
+proc instance_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set before [instance_states $block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ===========================================================================
+# Repairs
+# ===========================================================================
+remove_fillers
+
+# Scan inputs that reach a flop with no buffer between
+set buffer_master BUFx4_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1 || [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $buffer_master \
+    -buffer_name "${name}_buffer" -net_name "${name}_buffered"
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup is judged as in functional mode, where scan_en is 0, so that the
+# scan enable's own tree, timed at the shift clock, takes no repair. Hold
+# is repaired with scan_en free, which covers both modes.
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 4 -verbose
+detailed_placement
+check_placement -verbose
+
+# Every signal net is routed again. Rerouting only the touched nets left
+# the detailed router over a million violations in its first pass, since the
+# untouched nets had no guides.
+set after [instance_states $block]
+set changed 0
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    incr changed
+  }
+}
+utl::info FLW 961 "$changed instances added, resized or moved by the repair."
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+global_connect
+
+# ===========================================================================
+# Detailed route and fill
+# ===========================================================================
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
