@@ -3,22 +3,29 @@ Clonmel-TSB run table
 =========================
 
 Each run that decided something is listed below, with the record that gives its
-cause and fix. Timing is at SS (setup) and FF (hold) with ideal clocks, since no
-run has reached the clock tree yet. Overflow and DRC columns stay empty until a
-run reaches global and detailed routing.
+cause and fix. Timing is at SS (setup) and FF (hold), with ideal clocks before
+the clock tree, estimated parasitics up to global route, and extracted
+parasitics in sign-off rows.
 
-=====  =========  =======  ======  =========  ===========  =========  ========  ============  ======
-Run    Level      Commit   Stage   WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC count     Cells
-=====  =========  =======  ======  =========  ===========  =========  ========  ============  ======
-001    tsb_slice  21fc0d9  synth   n/a        n/a          n/a        n/a       n/a           26,017
-002    tsb_slice  c62d18a  place   -1.9       -16.4        -6.1       n/a       n/a           31,004
-003    tsb_slice  9846c73  place   -4.3       -55.4        -5.6       n/a       n/a           27,993
-004a   tsb        da8454c  place   -225.5     -145,152     +0.4       n/a       n/a           37,420
-004b   tsb        9846c73  place   -298.2     -83,671      -3.7       n/a       n/a           36,772
-=====  =========  =======  ======  =========  ===========  =========  ========  ============  ======
+=====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
+Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC count     Cells
+=====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
+001    tsb_slice  21fc0d9  synth    n/a        n/a          n/a        n/a       n/a           26,017
+002    tsb_slice  c62d18a  place    -1.9       -16.4        -6.1       n/a       n/a           31,004
+003    tsb_slice  9846c73  place    -4.3       -55.4        -5.6       n/a       n/a           27,993
+004a   tsb        da8454c  place    -225.5     -145,152     +0.4       n/a       n/a           37,420
+004b   tsb        9846c73  place    -298.2     -83,671      -3.7       n/a       n/a           36,772
+005    tsb_slice  d83c68a  grt      -15.5      -464.5       +7.9       0         n/a           29,963
+006    tsb        4b4e721  grt      n/a        n/a          n/a        227,835   n/a           n/a
+007    tsb        fae3aac  place    -464.9     -68,802.7    -32.4      n/a       n/a           n/a
+008    tsb_slice  d83c68a  signoff  -55.3      -1,618       -14.8      0         0             29,963
+=====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
 top) and synthesized cells otherwise; run 004b gives the synthesized count of
-the top alone. Records: ``001_slice_trial_synthesis.rst``,
-``002_slice_placement.rst``, ``003_slice_placement_22_rows.rst`` and
-``004_top_placement.rst``.
+the top alone. Run 008 reads hold at SS, where it is worst, and counts cells
+without fill and taps as the flow reports them. Records:
+``001_slice_trial_synthesis.rst``, ``002_slice_placement.rst``,
+``003_slice_placement_22_rows.rst``, ``004_top_placement.rst``,
+``005_slice_two_rows.rst``, ``006_top_two_by_two.rst``,
+``007_top_stacked.rst`` and ``008_slice_signoff.rst``.

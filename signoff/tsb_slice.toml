@@ -93,64 +93,40 @@ model = ["sim/fakeregfile_64x64.sv"]
 # ===========================================================================
 # Power sources
 # ===========================================================================
-# The top's M8 straps cross the slice's M5 straps every 6.48 um per net, VDD
-# at slice y = 1.62 + 6.48 k um and VSS at 4.86 + 6.48 k um, and its via
-# stacks land only there. The list below is printed from the final database
-# by flow/scripts/slice_final_landings.py.
+# The top's M8 straps cross every slice at the same heights, VDD at
+# y = 4.216 + 6.48 k um and VSS at 7.456 + 6.48 k um, and its via stacks land
+# only where they meet the slice's M5 straps. The list below is printed from
+# the final slice and the top's floorplan by flow/scripts/slice_final_landings.py.
 [power]
 sources.VDD = [
-  ["M5", 3.972, 1.62], ["M5", 3.972, 8.10], ["M5", 3.972, 14.58], ["M5", 3.972, 21.06], ["M5", 3.972, 27.54], ["M5", 3.972, 34.02], ["M5", 3.972, 40.50], ["M5", 3.972, 46.98], ["M5", 3.972, 53.46], ["M5", 3.972, 59.94], ["M5", 3.972, 66.42], ["M5", 3.972, 72.90],
-  ["M5", 9.372, 1.62], ["M5", 9.372, 8.10], ["M5", 9.372, 14.58], ["M5", 9.372, 21.06], ["M5", 9.372, 27.54], ["M5", 9.372, 34.02], ["M5", 9.372, 40.50], ["M5", 9.372, 46.98], ["M5", 9.372, 53.46], ["M5", 9.372, 59.94], ["M5", 9.372, 66.42], ["M5", 9.372, 72.90],
-  ["M5", 14.772, 1.62], ["M5", 14.772, 8.10], ["M5", 14.772, 14.58], ["M5", 14.772, 21.06], ["M5", 14.772, 27.54], ["M5", 14.772, 34.02], ["M5", 14.772, 40.50], ["M5", 14.772, 46.98], ["M5", 14.772, 53.46], ["M5", 14.772, 59.94], ["M5", 14.772, 66.42], ["M5", 14.772, 72.90],
-  ["M5", 20.172, 1.62], ["M5", 20.172, 8.10], ["M5", 20.172, 14.58], ["M5", 20.172, 21.06], ["M5", 20.172, 27.54], ["M5", 20.172, 34.02], ["M5", 20.172, 40.50], ["M5", 20.172, 46.98], ["M5", 20.172, 53.46], ["M5", 20.172, 59.94], ["M5", 20.172, 66.42], ["M5", 20.172, 72.90],
-  ["M5", 25.572, 1.62], ["M5", 25.572, 8.10], ["M5", 25.572, 14.58], ["M5", 25.572, 21.06], ["M5", 25.572, 27.54], ["M5", 25.572, 34.02], ["M5", 25.572, 40.50], ["M5", 25.572, 46.98], ["M5", 25.572, 53.46], ["M5", 25.572, 59.94], ["M5", 25.572, 66.42], ["M5", 25.572, 72.90],
-  ["M5", 30.972, 1.62], ["M5", 30.972, 8.10], ["M5", 30.972, 14.58], ["M5", 30.972, 21.06], ["M5", 30.972, 27.54], ["M5", 30.972, 34.02], ["M5", 30.972, 40.50], ["M5", 30.972, 46.98], ["M5", 30.972, 53.46], ["M5", 30.972, 59.94], ["M5", 30.972, 66.42], ["M5", 30.972, 72.90],
-  ["M5", 36.372, 1.62], ["M5", 36.372, 8.10], ["M5", 36.372, 14.58], ["M5", 36.372, 21.06], ["M5", 36.372, 27.54], ["M5", 36.372, 34.02], ["M5", 36.372, 40.50], ["M5", 36.372, 46.98], ["M5", 36.372, 53.46], ["M5", 36.372, 59.94], ["M5", 36.372, 66.42], ["M5", 36.372, 72.90],
-  ["M5", 41.772, 1.62], ["M5", 41.772, 8.10], ["M5", 41.772, 14.58], ["M5", 41.772, 21.06], ["M5", 41.772, 27.54], ["M5", 41.772, 34.02], ["M5", 41.772, 40.50], ["M5", 41.772, 46.98], ["M5", 41.772, 53.46], ["M5", 41.772, 59.94], ["M5", 41.772, 66.42], ["M5", 41.772, 72.90],
-  ["M5", 47.172, 1.62], ["M5", 47.172, 8.10], ["M5", 47.172, 14.58], ["M5", 47.172, 21.06], ["M5", 47.172, 27.54], ["M5", 47.172, 34.02], ["M5", 47.172, 40.50], ["M5", 47.172, 46.98], ["M5", 47.172, 53.46], ["M5", 47.172, 59.94], ["M5", 47.172, 66.42], ["M5", 47.172, 72.90],
-  ["M5", 52.572, 1.62], ["M5", 52.572, 8.10], ["M5", 52.572, 14.58], ["M5", 52.572, 21.06], ["M5", 52.572, 27.54], ["M5", 52.572, 34.02], ["M5", 52.572, 40.50], ["M5", 52.572, 46.98], ["M5", 52.572, 53.46], ["M5", 52.572, 59.94], ["M5", 52.572, 66.42], ["M5", 52.572, 72.90],
-  ["M5", 57.972, 1.62], ["M5", 57.972, 8.10], ["M5", 57.972, 14.58], ["M5", 57.972, 21.06], ["M5", 57.972, 27.54], ["M5", 57.972, 34.02], ["M5", 57.972, 40.50], ["M5", 57.972, 46.98], ["M5", 57.972, 53.46], ["M5", 57.972, 59.94], ["M5", 57.972, 66.42], ["M5", 57.972, 72.90],
-  ["M5", 63.372, 1.62], ["M5", 63.372, 8.10], ["M5", 63.372, 14.58], ["M5", 63.372, 21.06], ["M5", 63.372, 27.54], ["M5", 63.372, 34.02], ["M5", 63.372, 40.50], ["M5", 63.372, 46.98], ["M5", 63.372, 53.46], ["M5", 63.372, 59.94], ["M5", 63.372, 66.42], ["M5", 63.372, 72.90],
-  ["M5", 68.772, 1.62], ["M5", 68.772, 8.10], ["M5", 68.772, 14.58], ["M5", 68.772, 21.06], ["M5", 68.772, 27.54], ["M5", 68.772, 34.02], ["M5", 68.772, 40.50], ["M5", 68.772, 46.98], ["M5", 68.772, 53.46], ["M5", 68.772, 59.94], ["M5", 68.772, 66.42], ["M5", 68.772, 72.90],
-  ["M5", 74.172, 1.62], ["M5", 74.172, 8.10], ["M5", 74.172, 14.58], ["M5", 74.172, 21.06], ["M5", 74.172, 27.54], ["M5", 74.172, 34.02], ["M5", 74.172, 40.50], ["M5", 74.172, 46.98], ["M5", 74.172, 53.46], ["M5", 74.172, 59.94], ["M5", 74.172, 66.42], ["M5", 74.172, 72.90],
-  ["M5", 79.572, 1.62], ["M5", 79.572, 8.10], ["M5", 79.572, 14.58], ["M5", 79.572, 21.06], ["M5", 79.572, 27.54], ["M5", 79.572, 34.02], ["M5", 79.572, 40.50], ["M5", 79.572, 46.98], ["M5", 79.572, 53.46], ["M5", 79.572, 59.94], ["M5", 79.572, 66.42], ["M5", 79.572, 72.90],
-  ["M5", 84.972, 1.62], ["M5", 84.972, 8.10], ["M5", 84.972, 14.58], ["M5", 84.972, 21.06], ["M5", 84.972, 27.54], ["M5", 84.972, 34.02], ["M5", 84.972, 40.50], ["M5", 84.972, 46.98], ["M5", 84.972, 53.46], ["M5", 84.972, 59.94], ["M5", 84.972, 66.42], ["M5", 84.972, 72.90],
-  ["M5", 90.372, 1.62], ["M5", 90.372, 8.10], ["M5", 90.372, 14.58], ["M5", 90.372, 21.06], ["M5", 90.372, 27.54], ["M5", 90.372, 34.02], ["M5", 90.372, 40.50], ["M5", 90.372, 46.98], ["M5", 90.372, 53.46], ["M5", 90.372, 59.94], ["M5", 90.372, 66.42], ["M5", 90.372, 72.90],
-  ["M5", 95.772, 1.62], ["M5", 95.772, 8.10], ["M5", 95.772, 14.58], ["M5", 95.772, 21.06], ["M5", 95.772, 27.54], ["M5", 95.772, 34.02], ["M5", 95.772, 40.50], ["M5", 95.772, 46.98], ["M5", 95.772, 53.46], ["M5", 95.772, 59.94], ["M5", 95.772, 66.42], ["M5", 95.772, 72.90],
-  ["M5", 101.172, 1.62], ["M5", 101.172, 8.10], ["M5", 101.172, 14.58], ["M5", 101.172, 21.06], ["M5", 101.172, 27.54], ["M5", 101.172, 34.02], ["M5", 101.172, 40.50], ["M5", 101.172, 46.98], ["M5", 101.172, 53.46], ["M5", 101.172, 59.94], ["M5", 101.172, 66.42], ["M5", 101.172, 72.90],
-  ["M5", 106.572, 1.62], ["M5", 106.572, 8.10], ["M5", 106.572, 14.58], ["M5", 106.572, 21.06], ["M5", 106.572, 27.54], ["M5", 106.572, 34.02], ["M5", 106.572, 40.50], ["M5", 106.572, 46.98], ["M5", 106.572, 53.46], ["M5", 106.572, 59.94], ["M5", 106.572, 66.42], ["M5", 106.572, 72.90],
-  ["M5", 111.972, 1.62], ["M5", 111.972, 8.10], ["M5", 111.972, 14.58], ["M5", 111.972, 21.06], ["M5", 111.972, 27.54], ["M5", 111.972, 34.02], ["M5", 111.972, 40.50], ["M5", 111.972, 46.98], ["M5", 111.972, 53.46], ["M5", 111.972, 59.94], ["M5", 111.972, 66.42], ["M5", 111.972, 72.90],
-  ["M5", 117.372, 1.62], ["M5", 117.372, 8.10], ["M5", 117.372, 14.58], ["M5", 117.372, 21.06], ["M5", 117.372, 27.54], ["M5", 117.372, 34.02], ["M5", 117.372, 40.50], ["M5", 117.372, 46.98], ["M5", 117.372, 53.46], ["M5", 117.372, 59.94], ["M5", 117.372, 66.42], ["M5", 117.372, 72.90],
-  ["M5", 122.772, 1.62], ["M5", 122.772, 8.10], ["M5", 122.772, 14.58], ["M5", 122.772, 21.06], ["M5", 122.772, 27.54], ["M5", 122.772, 34.02], ["M5", 122.772, 40.50], ["M5", 122.772, 46.98], ["M5", 122.772, 53.46], ["M5", 122.772, 59.94], ["M5", 122.772, 66.42], ["M5", 122.772, 72.90],
-  ["M5", 128.172, 1.62], ["M5", 128.172, 8.10], ["M5", 128.172, 14.58], ["M5", 128.172, 21.06], ["M5", 128.172, 27.54], ["M5", 128.172, 34.02], ["M5", 128.172, 40.50], ["M5", 128.172, 46.98], ["M5", 128.172, 53.46], ["M5", 128.172, 59.94], ["M5", 128.172, 66.42], ["M5", 128.172, 72.90],
-  ["M5", 133.572, 1.62], ["M5", 133.572, 8.10], ["M5", 133.572, 14.58], ["M5", 133.572, 21.06], ["M5", 133.572, 27.54], ["M5", 133.572, 34.02], ["M5", 133.572, 40.50], ["M5", 133.572, 46.98], ["M5", 133.572, 53.46], ["M5", 133.572, 59.94], ["M5", 133.572, 66.42], ["M5", 133.572, 72.90],
-  ["M5", 138.972, 1.62], ["M5", 138.972, 8.10], ["M5", 138.972, 14.58], ["M5", 138.972, 21.06], ["M5", 138.972, 27.54], ["M5", 138.972, 34.02], ["M5", 138.972, 40.50], ["M5", 138.972, 46.98], ["M5", 138.972, 53.46], ["M5", 138.972, 59.94], ["M5", 138.972, 66.42], ["M5", 138.972, 72.90],
+  ["M5", 3.972, 4.216], ["M5", 3.972, 10.696], ["M5", 3.972, 17.176], ["M5", 3.972, 23.656], ["M5", 3.972, 30.136], ["M5", 3.972, 36.616], ["M5", 3.972, 43.096], ["M5", 3.972, 49.576], ["M5", 3.972, 56.056], ["M5", 3.972, 62.536], ["M5", 3.972, 69.016], ["M5", 3.972, 75.496], ["M5", 3.972, 81.976], ["M5", 3.972, 88.456], ["M5", 3.972, 94.936], ["M5", 3.972, 101.416], ["M5", 3.972, 107.896], ["M5", 3.972, 114.376], ["M5", 3.972, 120.856], ["M5", 3.972, 127.336], ["M5", 3.972, 133.816], ["M5", 3.972, 140.296],
+  ["M5", 9.372, 4.216], ["M5", 9.372, 10.696], ["M5", 9.372, 17.176], ["M5", 9.372, 23.656], ["M5", 9.372, 30.136], ["M5", 9.372, 36.616], ["M5", 9.372, 43.096], ["M5", 9.372, 49.576], ["M5", 9.372, 56.056], ["M5", 9.372, 62.536], ["M5", 9.372, 69.016], ["M5", 9.372, 75.496], ["M5", 9.372, 81.976], ["M5", 9.372, 88.456], ["M5", 9.372, 94.936], ["M5", 9.372, 101.416], ["M5", 9.372, 107.896], ["M5", 9.372, 114.376], ["M5", 9.372, 120.856], ["M5", 9.372, 127.336], ["M5", 9.372, 133.816], ["M5", 9.372, 140.296],
+  ["M5", 14.772, 4.216], ["M5", 14.772, 10.696], ["M5", 14.772, 17.176], ["M5", 14.772, 23.656], ["M5", 14.772, 30.136], ["M5", 14.772, 36.616], ["M5", 14.772, 43.096], ["M5", 14.772, 49.576], ["M5", 14.772, 56.056], ["M5", 14.772, 62.536], ["M5", 14.772, 69.016], ["M5", 14.772, 75.496], ["M5", 14.772, 81.976], ["M5", 14.772, 88.456], ["M5", 14.772, 94.936], ["M5", 14.772, 101.416], ["M5", 14.772, 107.896], ["M5", 14.772, 114.376], ["M5", 14.772, 120.856], ["M5", 14.772, 127.336], ["M5", 14.772, 133.816], ["M5", 14.772, 140.296],
+  ["M5", 20.172, 4.216], ["M5", 20.172, 10.696], ["M5", 20.172, 17.176], ["M5", 20.172, 23.656], ["M5", 20.172, 30.136], ["M5", 20.172, 36.616], ["M5", 20.172, 43.096], ["M5", 20.172, 49.576], ["M5", 20.172, 56.056], ["M5", 20.172, 62.536], ["M5", 20.172, 69.016], ["M5", 20.172, 75.496], ["M5", 20.172, 81.976], ["M5", 20.172, 88.456], ["M5", 20.172, 94.936], ["M5", 20.172, 101.416], ["M5", 20.172, 107.896], ["M5", 20.172, 114.376], ["M5", 20.172, 120.856], ["M5", 20.172, 127.336], ["M5", 20.172, 133.816], ["M5", 20.172, 140.296],
+  ["M5", 25.572, 4.216], ["M5", 25.572, 10.696], ["M5", 25.572, 17.176], ["M5", 25.572, 23.656], ["M5", 25.572, 30.136], ["M5", 25.572, 36.616], ["M5", 25.572, 43.096], ["M5", 25.572, 49.576], ["M5", 25.572, 56.056], ["M5", 25.572, 62.536], ["M5", 25.572, 69.016], ["M5", 25.572, 75.496], ["M5", 25.572, 81.976], ["M5", 25.572, 88.456], ["M5", 25.572, 94.936], ["M5", 25.572, 101.416], ["M5", 25.572, 107.896], ["M5", 25.572, 114.376], ["M5", 25.572, 120.856], ["M5", 25.572, 127.336], ["M5", 25.572, 133.816], ["M5", 25.572, 140.296],
+  ["M5", 30.972, 4.216], ["M5", 30.972, 10.696], ["M5", 30.972, 17.176], ["M5", 30.972, 23.656], ["M5", 30.972, 30.136], ["M5", 30.972, 36.616], ["M5", 30.972, 43.096], ["M5", 30.972, 49.576], ["M5", 30.972, 56.056], ["M5", 30.972, 62.536], ["M5", 30.972, 69.016], ["M5", 30.972, 75.496], ["M5", 30.972, 81.976], ["M5", 30.972, 88.456], ["M5", 30.972, 94.936], ["M5", 30.972, 101.416], ["M5", 30.972, 107.896], ["M5", 30.972, 114.376], ["M5", 30.972, 120.856], ["M5", 30.972, 127.336], ["M5", 30.972, 133.816], ["M5", 30.972, 140.296],
+  ["M5", 36.372, 4.216], ["M5", 36.372, 10.696], ["M5", 36.372, 17.176], ["M5", 36.372, 23.656], ["M5", 36.372, 30.136], ["M5", 36.372, 36.616], ["M5", 36.372, 43.096], ["M5", 36.372, 49.576], ["M5", 36.372, 56.056], ["M5", 36.372, 62.536], ["M5", 36.372, 69.016], ["M5", 36.372, 75.496], ["M5", 36.372, 81.976], ["M5", 36.372, 88.456], ["M5", 36.372, 94.936], ["M5", 36.372, 101.416], ["M5", 36.372, 107.896], ["M5", 36.372, 114.376], ["M5", 36.372, 120.856], ["M5", 36.372, 127.336], ["M5", 36.372, 133.816], ["M5", 36.372, 140.296],
+  ["M5", 41.772, 4.216], ["M5", 41.772, 10.696], ["M5", 41.772, 17.176], ["M5", 41.772, 23.656], ["M5", 41.772, 30.136], ["M5", 41.772, 36.616], ["M5", 41.772, 43.096], ["M5", 41.772, 49.576], ["M5", 41.772, 56.056], ["M5", 41.772, 62.536], ["M5", 41.772, 69.016], ["M5", 41.772, 75.496], ["M5", 41.772, 81.976], ["M5", 41.772, 88.456], ["M5", 41.772, 94.936], ["M5", 41.772, 101.416], ["M5", 41.772, 107.896], ["M5", 41.772, 114.376], ["M5", 41.772, 120.856], ["M5", 41.772, 127.336], ["M5", 41.772, 133.816], ["M5", 41.772, 140.296],
+  ["M5", 47.172, 4.216], ["M5", 47.172, 10.696], ["M5", 47.172, 17.176], ["M5", 47.172, 23.656], ["M5", 47.172, 30.136], ["M5", 47.172, 36.616], ["M5", 47.172, 43.096], ["M5", 47.172, 49.576], ["M5", 47.172, 56.056], ["M5", 47.172, 62.536], ["M5", 47.172, 69.016], ["M5", 47.172, 75.496], ["M5", 47.172, 81.976], ["M5", 47.172, 88.456], ["M5", 47.172, 94.936], ["M5", 47.172, 101.416], ["M5", 47.172, 107.896], ["M5", 47.172, 114.376], ["M5", 47.172, 120.856], ["M5", 47.172, 127.336], ["M5", 47.172, 133.816], ["M5", 47.172, 140.296],
+  ["M5", 52.572, 4.216], ["M5", 52.572, 10.696], ["M5", 52.572, 17.176], ["M5", 52.572, 23.656], ["M5", 52.572, 30.136], ["M5", 52.572, 36.616], ["M5", 52.572, 43.096], ["M5", 52.572, 49.576], ["M5", 52.572, 56.056], ["M5", 52.572, 62.536], ["M5", 52.572, 69.016], ["M5", 52.572, 75.496], ["M5", 52.572, 81.976], ["M5", 52.572, 88.456], ["M5", 52.572, 94.936], ["M5", 52.572, 101.416], ["M5", 52.572, 107.896], ["M5", 52.572, 114.376], ["M5", 52.572, 120.856], ["M5", 52.572, 127.336], ["M5", 52.572, 133.816], ["M5", 52.572, 140.296],
+  ["M5", 57.972, 4.216], ["M5", 57.972, 10.696], ["M5", 57.972, 17.176], ["M5", 57.972, 23.656], ["M5", 57.972, 30.136], ["M5", 57.972, 36.616], ["M5", 57.972, 43.096], ["M5", 57.972, 49.576], ["M5", 57.972, 56.056], ["M5", 57.972, 62.536], ["M5", 57.972, 69.016], ["M5", 57.972, 75.496], ["M5", 57.972, 81.976], ["M5", 57.972, 88.456], ["M5", 57.972, 94.936], ["M5", 57.972, 101.416], ["M5", 57.972, 107.896], ["M5", 57.972, 114.376], ["M5", 57.972, 120.856], ["M5", 57.972, 127.336], ["M5", 57.972, 133.816], ["M5", 57.972, 140.296],
+  ["M5", 63.372, 4.216], ["M5", 63.372, 10.696], ["M5", 63.372, 17.176], ["M5", 63.372, 23.656], ["M5", 63.372, 30.136], ["M5", 63.372, 36.616], ["M5", 63.372, 43.096], ["M5", 63.372, 49.576], ["M5", 63.372, 56.056], ["M5", 63.372, 62.536], ["M5", 63.372, 69.016], ["M5", 63.372, 75.496], ["M5", 63.372, 81.976], ["M5", 63.372, 88.456], ["M5", 63.372, 94.936], ["M5", 63.372, 101.416], ["M5", 63.372, 107.896], ["M5", 63.372, 114.376], ["M5", 63.372, 120.856], ["M5", 63.372, 127.336], ["M5", 63.372, 133.816], ["M5", 63.372, 140.296],
+  ["M5", 68.772, 4.216], ["M5", 68.772, 10.696], ["M5", 68.772, 17.176], ["M5", 68.772, 23.656], ["M5", 68.772, 30.136], ["M5", 68.772, 36.616], ["M5", 68.772, 43.096], ["M5", 68.772, 49.576], ["M5", 68.772, 56.056], ["M5", 68.772, 62.536], ["M5", 68.772, 69.016], ["M5", 68.772, 75.496], ["M5", 68.772, 81.976], ["M5", 68.772, 88.456], ["M5", 68.772, 94.936], ["M5", 68.772, 101.416], ["M5", 68.772, 107.896], ["M5", 68.772, 114.376], ["M5", 68.772, 120.856], ["M5", 68.772, 127.336], ["M5", 68.772, 133.816], ["M5", 68.772, 140.296],
+  ["M5", 74.172, 4.216], ["M5", 74.172, 10.696], ["M5", 74.172, 17.176], ["M5", 74.172, 23.656], ["M5", 74.172, 30.136], ["M5", 74.172, 36.616], ["M5", 74.172, 43.096], ["M5", 74.172, 49.576], ["M5", 74.172, 56.056], ["M5", 74.172, 62.536], ["M5", 74.172, 69.016], ["M5", 74.172, 75.496], ["M5", 74.172, 81.976], ["M5", 74.172, 88.456], ["M5", 74.172, 94.936], ["M5", 74.172, 101.416], ["M5", 74.172, 107.896], ["M5", 74.172, 114.376], ["M5", 74.172, 120.856], ["M5", 74.172, 127.336], ["M5", 74.172, 133.816], ["M5", 74.172, 140.296],
 ]
 sources.VSS = [
-  ["M5", 3.780, 4.86], ["M5", 3.780, 11.34], ["M5", 3.780, 17.82], ["M5", 3.780, 24.30], ["M5", 3.780, 30.78], ["M5", 3.780, 37.26], ["M5", 3.780, 43.74], ["M5", 3.780, 50.22], ["M5", 3.780, 56.70], ["M5", 3.780, 63.18], ["M5", 3.780, 69.66],
-  ["M5", 9.180, 4.86], ["M5", 9.180, 11.34], ["M5", 9.180, 17.82], ["M5", 9.180, 24.30], ["M5", 9.180, 30.78], ["M5", 9.180, 37.26], ["M5", 9.180, 43.74], ["M5", 9.180, 50.22], ["M5", 9.180, 56.70], ["M5", 9.180, 63.18], ["M5", 9.180, 69.66],
-  ["M5", 14.580, 4.86], ["M5", 14.580, 11.34], ["M5", 14.580, 17.82], ["M5", 14.580, 24.30], ["M5", 14.580, 30.78], ["M5", 14.580, 37.26], ["M5", 14.580, 43.74], ["M5", 14.580, 50.22], ["M5", 14.580, 56.70], ["M5", 14.580, 63.18], ["M5", 14.580, 69.66],
-  ["M5", 19.980, 4.86], ["M5", 19.980, 11.34], ["M5", 19.980, 17.82], ["M5", 19.980, 24.30], ["M5", 19.980, 30.78], ["M5", 19.980, 37.26], ["M5", 19.980, 43.74], ["M5", 19.980, 50.22], ["M5", 19.980, 56.70], ["M5", 19.980, 63.18], ["M5", 19.980, 69.66],
-  ["M5", 25.380, 4.86], ["M5", 25.380, 11.34], ["M5", 25.380, 17.82], ["M5", 25.380, 24.30], ["M5", 25.380, 30.78], ["M5", 25.380, 37.26], ["M5", 25.380, 43.74], ["M5", 25.380, 50.22], ["M5", 25.380, 56.70], ["M5", 25.380, 63.18], ["M5", 25.380, 69.66],
-  ["M5", 30.780, 4.86], ["M5", 30.780, 11.34], ["M5", 30.780, 17.82], ["M5", 30.780, 24.30], ["M5", 30.780, 30.78], ["M5", 30.780, 37.26], ["M5", 30.780, 43.74], ["M5", 30.780, 50.22], ["M5", 30.780, 56.70], ["M5", 30.780, 63.18], ["M5", 30.780, 69.66],
-  ["M5", 36.180, 4.86], ["M5", 36.180, 11.34], ["M5", 36.180, 17.82], ["M5", 36.180, 24.30], ["M5", 36.180, 30.78], ["M5", 36.180, 37.26], ["M5", 36.180, 43.74], ["M5", 36.180, 50.22], ["M5", 36.180, 56.70], ["M5", 36.180, 63.18], ["M5", 36.180, 69.66],
-  ["M5", 41.580, 4.86], ["M5", 41.580, 11.34], ["M5", 41.580, 17.82], ["M5", 41.580, 24.30], ["M5", 41.580, 30.78], ["M5", 41.580, 37.26], ["M5", 41.580, 43.74], ["M5", 41.580, 50.22], ["M5", 41.580, 56.70], ["M5", 41.580, 63.18], ["M5", 41.580, 69.66],
-  ["M5", 46.980, 4.86], ["M5", 46.980, 11.34], ["M5", 46.980, 17.82], ["M5", 46.980, 24.30], ["M5", 46.980, 30.78], ["M5", 46.980, 37.26], ["M5", 46.980, 43.74], ["M5", 46.980, 50.22], ["M5", 46.980, 56.70], ["M5", 46.980, 63.18], ["M5", 46.980, 69.66],
-  ["M5", 52.380, 4.86], ["M5", 52.380, 11.34], ["M5", 52.380, 17.82], ["M5", 52.380, 24.30], ["M5", 52.380, 30.78], ["M5", 52.380, 37.26], ["M5", 52.380, 43.74], ["M5", 52.380, 50.22], ["M5", 52.380, 56.70], ["M5", 52.380, 63.18], ["M5", 52.380, 69.66],
-  ["M5", 57.780, 4.86], ["M5", 57.780, 11.34], ["M5", 57.780, 17.82], ["M5", 57.780, 24.30], ["M5", 57.780, 30.78], ["M5", 57.780, 37.26], ["M5", 57.780, 43.74], ["M5", 57.780, 50.22], ["M5", 57.780, 56.70], ["M5", 57.780, 63.18], ["M5", 57.780, 69.66],
-  ["M5", 63.180, 4.86], ["M5", 63.180, 11.34], ["M5", 63.180, 17.82], ["M5", 63.180, 24.30], ["M5", 63.180, 30.78], ["M5", 63.180, 37.26], ["M5", 63.180, 43.74], ["M5", 63.180, 50.22], ["M5", 63.180, 56.70], ["M5", 63.180, 63.18], ["M5", 63.180, 69.66],
-  ["M5", 68.580, 4.86], ["M5", 68.580, 11.34], ["M5", 68.580, 17.82], ["M5", 68.580, 24.30], ["M5", 68.580, 30.78], ["M5", 68.580, 37.26], ["M5", 68.580, 43.74], ["M5", 68.580, 50.22], ["M5", 68.580, 56.70], ["M5", 68.580, 63.18], ["M5", 68.580, 69.66],
-  ["M5", 73.980, 4.86], ["M5", 73.980, 11.34], ["M5", 73.980, 17.82], ["M5", 73.980, 24.30], ["M5", 73.980, 30.78], ["M5", 73.980, 37.26], ["M5", 73.980, 43.74], ["M5", 73.980, 50.22], ["M5", 73.980, 56.70], ["M5", 73.980, 63.18], ["M5", 73.980, 69.66],
-  ["M5", 79.380, 4.86], ["M5", 79.380, 11.34], ["M5", 79.380, 17.82], ["M5", 79.380, 24.30], ["M5", 79.380, 30.78], ["M5", 79.380, 37.26], ["M5", 79.380, 43.74], ["M5", 79.380, 50.22], ["M5", 79.380, 56.70], ["M5", 79.380, 63.18], ["M5", 79.380, 69.66],
-  ["M5", 84.780, 4.86], ["M5", 84.780, 11.34], ["M5", 84.780, 17.82], ["M5", 84.780, 24.30], ["M5", 84.780, 30.78], ["M5", 84.780, 37.26], ["M5", 84.780, 43.74], ["M5", 84.780, 50.22], ["M5", 84.780, 56.70], ["M5", 84.780, 63.18], ["M5", 84.780, 69.66],
-  ["M5", 90.180, 4.86], ["M5", 90.180, 11.34], ["M5", 90.180, 17.82], ["M5", 90.180, 24.30], ["M5", 90.180, 30.78], ["M5", 90.180, 37.26], ["M5", 90.180, 43.74], ["M5", 90.180, 50.22], ["M5", 90.180, 56.70], ["M5", 90.180, 63.18], ["M5", 90.180, 69.66],
-  ["M5", 95.580, 4.86], ["M5", 95.580, 11.34], ["M5", 95.580, 17.82], ["M5", 95.580, 24.30], ["M5", 95.580, 30.78], ["M5", 95.580, 37.26], ["M5", 95.580, 43.74], ["M5", 95.580, 50.22], ["M5", 95.580, 56.70], ["M5", 95.580, 63.18], ["M5", 95.580, 69.66],
-  ["M5", 100.980, 4.86], ["M5", 100.980, 11.34], ["M5", 100.980, 17.82], ["M5", 100.980, 24.30], ["M5", 100.980, 30.78], ["M5", 100.980, 37.26], ["M5", 100.980, 43.74], ["M5", 100.980, 50.22], ["M5", 100.980, 56.70], ["M5", 100.980, 63.18], ["M5", 100.980, 69.66],
-  ["M5", 106.380, 4.86], ["M5", 106.380, 11.34], ["M5", 106.380, 17.82], ["M5", 106.380, 24.30], ["M5", 106.380, 30.78], ["M5", 106.380, 37.26], ["M5", 106.380, 43.74], ["M5", 106.380, 50.22], ["M5", 106.380, 56.70], ["M5", 106.380, 63.18], ["M5", 106.380, 69.66],
-  ["M5", 111.780, 4.86], ["M5", 111.780, 11.34], ["M5", 111.780, 17.82], ["M5", 111.780, 24.30], ["M5", 111.780, 30.78], ["M5", 111.780, 37.26], ["M5", 111.780, 43.74], ["M5", 111.780, 50.22], ["M5", 111.780, 56.70], ["M5", 111.780, 63.18], ["M5", 111.780, 69.66],
-  ["M5", 117.180, 4.86], ["M5", 117.180, 11.34], ["M5", 117.180, 17.82], ["M5", 117.180, 24.30], ["M5", 117.180, 30.78], ["M5", 117.180, 37.26], ["M5", 117.180, 43.74], ["M5", 117.180, 50.22], ["M5", 117.180, 56.70], ["M5", 117.180, 63.18], ["M5", 117.180, 69.66],
-  ["M5", 122.580, 4.86], ["M5", 122.580, 11.34], ["M5", 122.580, 17.82], ["M5", 122.580, 24.30], ["M5", 122.580, 30.78], ["M5", 122.580, 37.26], ["M5", 122.580, 43.74], ["M5", 122.580, 50.22], ["M5", 122.580, 56.70], ["M5", 122.580, 63.18], ["M5", 122.580, 69.66],
-  ["M5", 127.980, 4.86], ["M5", 127.980, 11.34], ["M5", 127.980, 17.82], ["M5", 127.980, 24.30], ["M5", 127.980, 30.78], ["M5", 127.980, 37.26], ["M5", 127.980, 43.74], ["M5", 127.980, 50.22], ["M5", 127.980, 56.70], ["M5", 127.980, 63.18], ["M5", 127.980, 69.66],
-  ["M5", 133.380, 4.86], ["M5", 133.380, 11.34], ["M5", 133.380, 17.82], ["M5", 133.380, 24.30], ["M5", 133.380, 30.78], ["M5", 133.380, 37.26], ["M5", 133.380, 43.74], ["M5", 133.380, 50.22], ["M5", 133.380, 56.70], ["M5", 133.380, 63.18], ["M5", 133.380, 69.66],
-  ["M5", 138.780, 4.86], ["M5", 138.780, 11.34], ["M5", 138.780, 17.82], ["M5", 138.780, 24.30], ["M5", 138.780, 30.78], ["M5", 138.780, 37.26], ["M5", 138.780, 43.74], ["M5", 138.780, 50.22], ["M5", 138.780, 56.70], ["M5", 138.780, 63.18], ["M5", 138.780, 69.66],
+  ["M5", 3.780, 7.456], ["M5", 3.780, 13.936], ["M5", 3.780, 20.416], ["M5", 3.780, 26.896], ["M5", 3.780, 33.376], ["M5", 3.780, 39.856], ["M5", 3.780, 46.336], ["M5", 3.780, 52.816], ["M5", 3.780, 59.296], ["M5", 3.780, 65.776], ["M5", 3.780, 72.256], ["M5", 3.780, 78.736], ["M5", 3.780, 85.216], ["M5", 3.780, 91.696], ["M5", 3.780, 98.176], ["M5", 3.780, 104.656], ["M5", 3.780, 111.136], ["M5", 3.780, 117.616], ["M5", 3.780, 124.096], ["M5", 3.780, 130.576], ["M5", 3.780, 137.056], ["M5", 3.780, 143.536],
+  ["M5", 9.180, 7.456], ["M5", 9.180, 13.936], ["M5", 9.180, 20.416], ["M5", 9.180, 26.896], ["M5", 9.180, 33.376], ["M5", 9.180, 39.856], ["M5", 9.180, 46.336], ["M5", 9.180, 52.816], ["M5", 9.180, 59.296], ["M5", 9.180, 65.776], ["M5", 9.180, 72.256], ["M5", 9.180, 78.736], ["M5", 9.180, 85.216], ["M5", 9.180, 91.696], ["M5", 9.180, 98.176], ["M5", 9.180, 104.656], ["M5", 9.180, 111.136], ["M5", 9.180, 117.616], ["M5", 9.180, 124.096], ["M5", 9.180, 130.576], ["M5", 9.180, 137.056], ["M5", 9.180, 143.536],
+  ["M5", 14.580, 7.456], ["M5", 14.580, 13.936], ["M5", 14.580, 20.416], ["M5", 14.580, 26.896], ["M5", 14.580, 33.376], ["M5", 14.580, 39.856], ["M5", 14.580, 46.336], ["M5", 14.580, 52.816], ["M5", 14.580, 59.296], ["M5", 14.580, 65.776], ["M5", 14.580, 72.256], ["M5", 14.580, 78.736], ["M5", 14.580, 85.216], ["M5", 14.580, 91.696], ["M5", 14.580, 98.176], ["M5", 14.580, 104.656], ["M5", 14.580, 111.136], ["M5", 14.580, 117.616], ["M5", 14.580, 124.096], ["M5", 14.580, 130.576], ["M5", 14.580, 137.056], ["M5", 14.580, 143.536],
+  ["M5", 19.980, 7.456], ["M5", 19.980, 13.936], ["M5", 19.980, 20.416], ["M5", 19.980, 26.896], ["M5", 19.980, 33.376], ["M5", 19.980, 39.856], ["M5", 19.980, 46.336], ["M5", 19.980, 52.816], ["M5", 19.980, 59.296], ["M5", 19.980, 65.776], ["M5", 19.980, 72.256], ["M5", 19.980, 78.736], ["M5", 19.980, 85.216], ["M5", 19.980, 91.696], ["M5", 19.980, 98.176], ["M5", 19.980, 104.656], ["M5", 19.980, 111.136], ["M5", 19.980, 117.616], ["M5", 19.980, 124.096], ["M5", 19.980, 130.576], ["M5", 19.980, 137.056], ["M5", 19.980, 143.536],
+  ["M5", 25.380, 7.456], ["M5", 25.380, 13.936], ["M5", 25.380, 20.416], ["M5", 25.380, 26.896], ["M5", 25.380, 33.376], ["M5", 25.380, 39.856], ["M5", 25.380, 46.336], ["M5", 25.380, 52.816], ["M5", 25.380, 59.296], ["M5", 25.380, 65.776], ["M5", 25.380, 72.256], ["M5", 25.380, 78.736], ["M5", 25.380, 85.216], ["M5", 25.380, 91.696], ["M5", 25.380, 98.176], ["M5", 25.380, 104.656], ["M5", 25.380, 111.136], ["M5", 25.380, 117.616], ["M5", 25.380, 124.096], ["M5", 25.380, 130.576], ["M5", 25.380, 137.056], ["M5", 25.380, 143.536],
+  ["M5", 30.780, 7.456], ["M5", 30.780, 13.936], ["M5", 30.780, 20.416], ["M5", 30.780, 26.896], ["M5", 30.780, 33.376], ["M5", 30.780, 39.856], ["M5", 30.780, 46.336], ["M5", 30.780, 52.816], ["M5", 30.780, 59.296], ["M5", 30.780, 65.776], ["M5", 30.780, 72.256], ["M5", 30.780, 78.736], ["M5", 30.780, 85.216], ["M5", 30.780, 91.696], ["M5", 30.780, 98.176], ["M5", 30.780, 104.656], ["M5", 30.780, 111.136], ["M5", 30.780, 117.616], ["M5", 30.780, 124.096], ["M5", 30.780, 130.576], ["M5", 30.780, 137.056], ["M5", 30.780, 143.536],
+  ["M5", 36.180, 7.456], ["M5", 36.180, 13.936], ["M5", 36.180, 20.416], ["M5", 36.180, 26.896], ["M5", 36.180, 33.376], ["M5", 36.180, 39.856], ["M5", 36.180, 46.336], ["M5", 36.180, 52.816], ["M5", 36.180, 59.296], ["M5", 36.180, 65.776], ["M5", 36.180, 72.256], ["M5", 36.180, 78.736], ["M5", 36.180, 85.216], ["M5", 36.180, 91.696], ["M5", 36.180, 98.176], ["M5", 36.180, 104.656], ["M5", 36.180, 111.136], ["M5", 36.180, 117.616], ["M5", 36.180, 124.096], ["M5", 36.180, 130.576], ["M5", 36.180, 137.056], ["M5", 36.180, 143.536],
+  ["M5", 41.580, 7.456], ["M5", 41.580, 13.936], ["M5", 41.580, 20.416], ["M5", 41.580, 26.896], ["M5", 41.580, 33.376], ["M5", 41.580, 39.856], ["M5", 41.580, 46.336], ["M5", 41.580, 52.816], ["M5", 41.580, 59.296], ["M5", 41.580, 65.776], ["M5", 41.580, 72.256], ["M5", 41.580, 78.736], ["M5", 41.580, 85.216], ["M5", 41.580, 91.696], ["M5", 41.580, 98.176], ["M5", 41.580, 104.656], ["M5", 41.580, 111.136], ["M5", 41.580, 117.616], ["M5", 41.580, 124.096], ["M5", 41.580, 130.576], ["M5", 41.580, 137.056], ["M5", 41.580, 143.536],
+  ["M5", 46.980, 7.456], ["M5", 46.980, 13.936], ["M5", 46.980, 20.416], ["M5", 46.980, 26.896], ["M5", 46.980, 33.376], ["M5", 46.980, 39.856], ["M5", 46.980, 46.336], ["M5", 46.980, 52.816], ["M5", 46.980, 59.296], ["M5", 46.980, 65.776], ["M5", 46.980, 72.256], ["M5", 46.980, 78.736], ["M5", 46.980, 85.216], ["M5", 46.980, 91.696], ["M5", 46.980, 98.176], ["M5", 46.980, 104.656], ["M5", 46.980, 111.136], ["M5", 46.980, 117.616], ["M5", 46.980, 124.096], ["M5", 46.980, 130.576], ["M5", 46.980, 137.056], ["M5", 46.980, 143.536],
+  ["M5", 52.380, 7.456], ["M5", 52.380, 13.936], ["M5", 52.380, 20.416], ["M5", 52.380, 26.896], ["M5", 52.380, 33.376], ["M5", 52.380, 39.856], ["M5", 52.380, 46.336], ["M5", 52.380, 52.816], ["M5", 52.380, 59.296], ["M5", 52.380, 65.776], ["M5", 52.380, 72.256], ["M5", 52.380, 78.736], ["M5", 52.380, 85.216], ["M5", 52.380, 91.696], ["M5", 52.380, 98.176], ["M5", 52.380, 104.656], ["M5", 52.380, 111.136], ["M5", 52.380, 117.616], ["M5", 52.380, 124.096], ["M5", 52.380, 130.576], ["M5", 52.380, 137.056], ["M5", 52.380, 143.536],
+  ["M5", 57.780, 7.456], ["M5", 57.780, 13.936], ["M5", 57.780, 20.416], ["M5", 57.780, 26.896], ["M5", 57.780, 33.376], ["M5", 57.780, 39.856], ["M5", 57.780, 46.336], ["M5", 57.780, 52.816], ["M5", 57.780, 59.296], ["M5", 57.780, 65.776], ["M5", 57.780, 72.256], ["M5", 57.780, 78.736], ["M5", 57.780, 85.216], ["M5", 57.780, 91.696], ["M5", 57.780, 98.176], ["M5", 57.780, 104.656], ["M5", 57.780, 111.136], ["M5", 57.780, 117.616], ["M5", 57.780, 124.096], ["M5", 57.780, 130.576], ["M5", 57.780, 137.056], ["M5", 57.780, 143.536],
+  ["M5", 63.180, 7.456], ["M5", 63.180, 13.936], ["M5", 63.180, 20.416], ["M5", 63.180, 26.896], ["M5", 63.180, 33.376], ["M5", 63.180, 39.856], ["M5", 63.180, 46.336], ["M5", 63.180, 52.816], ["M5", 63.180, 59.296], ["M5", 63.180, 65.776], ["M5", 63.180, 72.256], ["M5", 63.180, 78.736], ["M5", 63.180, 85.216], ["M5", 63.180, 91.696], ["M5", 63.180, 98.176], ["M5", 63.180, 104.656], ["M5", 63.180, 111.136], ["M5", 63.180, 117.616], ["M5", 63.180, 124.096], ["M5", 63.180, 130.576], ["M5", 63.180, 137.056], ["M5", 63.180, 143.536],
+  ["M5", 68.580, 7.456], ["M5", 68.580, 13.936], ["M5", 68.580, 20.416], ["M5", 68.580, 26.896], ["M5", 68.580, 33.376], ["M5", 68.580, 39.856], ["M5", 68.580, 46.336], ["M5", 68.580, 52.816], ["M5", 68.580, 59.296], ["M5", 68.580, 65.776], ["M5", 68.580, 72.256], ["M5", 68.580, 78.736], ["M5", 68.580, 85.216], ["M5", 68.580, 91.696], ["M5", 68.580, 98.176], ["M5", 68.580, 104.656], ["M5", 68.580, 111.136], ["M5", 68.580, 117.616], ["M5", 68.580, 124.096], ["M5", 68.580, 130.576], ["M5", 68.580, 137.056], ["M5", 68.580, 143.536],
+  ["M5", 73.980, 7.456], ["M5", 73.980, 13.936], ["M5", 73.980, 20.416], ["M5", 73.980, 26.896], ["M5", 73.980, 33.376], ["M5", 73.980, 39.856], ["M5", 73.980, 46.336], ["M5", 73.980, 52.816], ["M5", 73.980, 59.296], ["M5", 73.980, 65.776], ["M5", 73.980, 72.256], ["M5", 73.980, 78.736], ["M5", 73.980, 85.216], ["M5", 73.980, 91.696], ["M5", 73.980, 98.176], ["M5", 73.980, 104.656], ["M5", 73.980, 111.136], ["M5", 73.980, 117.616], ["M5", 73.980, 124.096], ["M5", 73.980, 130.576], ["M5", 73.980, 137.056], ["M5", 73.980, 143.536],
 ]

@@ -76,15 +76,17 @@ foreach ram $rams {
 # ---------------------------------------------------------------------------
 # Passing-bus stages
 # ---------------------------------------------------------------------------
-# The first register stage stands in the channel above u_slice0 and the
-# second in the channel above u_slice2, so that the three legs of the bus
-# are each at most two slice pitches long. Each region spans the core width.
-proc stage_region {name lower upper pattern} {
+# The first register stage stands in the south band beside the pass_in pins
+# and the second in the north band beside the pass_out pins, because each
+# port keeps only 445 ps of the cycle. In the channels above u_slice0 and
+# u_slice2 the first placement missed by up to 459 ps on those legs (run 007).
+# The register-to-register leg between the bands crosses all four slices.
+proc stage_region {name y_min y_max pattern} {
   set block  [ord::get_db_block]
   set core   [$block getCoreArea]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] [[$lower getBBox] yMax] [$core xMax] [[$upper getBBox] yMin]
+  odb::dbBox_create $region [$core xMin] $y_min [$core xMax] $y_max
   set members 0
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
@@ -97,5 +99,5 @@ proc stage_region {name lower upper pattern} {
   utl::info FLW 941 "$name holds $members registers."
 }
 
-stage_region pass_stage_one [lindex $slices 0] [lindex $slices 1] {u_pass_bus/stage_one*}
-stage_region pass_stage_two [lindex $slices 2] [lindex $slices 3] {u_pass_bus/pass_out*}
+stage_region pass_stage_one [$core yMin] [[[lindex $slices 0] getBBox] yMin] {u_pass_bus/stage_one*}
+stage_region pass_stage_two [[[lindex $slices 3] getBBox] yMax] [$core yMax] {u_pass_bus/pass_out*}

@@ -1,0 +1,52 @@
+=====================================
+Run 008: first whole slice sign-off
+=====================================
+
+The slice of run 005 was finished to GDS (``do-finish do-gds``) and signed off
+whole with ``signoff run signoff/tsb_slice.toml`` (slice flow and RTL of
+commit d83c68a, database before the post-route ECO stage). Detailed routing
+ended with 0 violations after 12 passes in 55 minutes on 8 threads.
+
+Every check that needs the layout passed: placement, grid, routing, antenna,
+macros, LVS (metal and vias traced to the cell pins; the kit has no device
+deck), DRC, parasitics and corners, together with equivalence, RTL, gate-level
+bench, coverage, mutants, crossings, clocks and the constraint checks. The
+failures that remain are listed below.
+
+==============  ==========================================================
+Check           Figure
+==============  ==========================================================
+slack           setup at SS -55.3 ps, store port address to a row mask
+                clock-gate enable, 90 of 16,916 endpoints; hold at SS
+                -14.8 ps (``store_valid`` to its port register) and at FF
+                -1.7 ps
+electrical      117 pins over the 0.32 ns slew limit at SS (worst 0.443 ns);
+                ``scan_in[0..3]`` meet a flop with no buffer
+ir              1.36% (VDD) and 1.26% (VSS) with landings every 12.96 um;
+                0.80% and 0.83% with landings every 6.48 um per net,
+                against 0.5%
+==============  ==========================================================
+
+.. code-block:: text
+
+   synth_cells=23663 die_area_um2=11448 cell_area_um2=4017.5
+   wire_length_um=3.1172e+05 power_mw=35.653 setup_slack_ns=-0.055279
+   hold_slack_ns=-0.014808 timed_endpoints=29959
+
+The flow's own final report read WNS -63.1 ps, on the ``scan_en`` paths that
+the flow constraints leave free and sign-off's functional mode holds at 0, so
+the functional miss was hidden behind them until sign-off.
+
+The IR drop peaks at the register files (granule 4 for VDD, granule 1 for VSS).
+Each draws its 2 mW and its access energy through the one or two M5 straps of
+each net that cross its 8.36 um width. The fix is denser M5 straps over the
+register files, which needs a rebuild of the slice.
+
+The post-route ECO stage (``flow/scripts/eco_repair.tcl``) was then written
+for the timing and electrical misses. On this database it took setup from
+-30.1 ps (functional, ``scan_en`` held at 0, estimated) to -11.8 ps and hold
+to +4.0 ps. Its first form rerouted only the touched nets and left the
+detailed router 1,168,497 violations in its first pass, because the untouched
+nets had no guides, so it now routes the whole block again.
+
+Not run in this record: a whole sign-off of the database after the ECO stage.

@@ -8,87 +8,85 @@ with fill rows. It is built in ASAP7 at 0.9 GHz with OpenROAD-flow-scripts,
 with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
-![Placed top level, run 004b](runs/tsb_placed.png)
+![Routed slice, run 008](runs/tsb_slice_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans. No level has a clock tree, routing or GDS yet, and the top misses
-its placed timing target.
+The design is **not signed off**. The slice is routed to GDS with 0 DRC
+violations and has had one whole sign-off run, which is open on timing, slew
+and IR drop. The top is not routed yet.
 
 ## Targets and results
 
-The figures below come from the runs named in the table, on commit 9846c73
-(RTL, bench and placement) unless the run says otherwise. The run table and
-records are in `runs/`.
+The figures below come from the runs named in the table. The run table and
+records are in `runs/`; open items with their figures are in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.111 ns, slice placed WNS at SS of -55 ps or better | -4.3 ps (only scan_en to SE pins) | run 003 |
-| Core clock 1.111 ns, top placed WNS at SS of -55 ps or better | -298.2 ps, missed | run 004b |
-| Verdict within 9 cycles | 6 cycles in every bench run | bench, `build/signoff/lead-mut` |
-| Merged row within 5 cycles of the fill | 3 cycles in every bench run | bench, same run |
-| One store row per cycle sustained | 1.0 store rows per cycle | bench workload, same run |
-| One merged row per cycle sustained | 1.0 merged rows per cycle | bench workload, same run |
-| Slice utilization 53% | 52.9% of a 142.02 x 76.68 um slice | run 003, floorplan check |
-| Channels between slices at most 12 um | 7.83 um by construction | run 004a floorplan |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | run 003 floorplan check |
-| About 115,000 cells, 41 SRAMs | 131,456 synthesized cells (4 x 23,671 + 36,772), 41 SRAMs | runs 003, 004b |
-| Uncertainty 35/8 ps, 5% OCV, port budgets | in the constraints; slice `signoff --early` passes sdc, constrained and exceptions | run 003 |
-| Static IR drop 3% (0.5% slice, 2.5% top) | not measured | none |
-| Hold at FF | not measured after a clock tree | none |
-| Passing bus exactly two cycles | checked by the bench on RTL; no netlist simulation yet | bench |
+| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | setup -55.3 ps before the ECO stage; the ECO stage reached -11.8 ps on estimates | runs 008 |
+| Hold at SS and FF, 8 ps uncertainty, slice | -14.8 ps (SS), -1.7 ps (FF) before the ECO stage, +4.0 ps after it on estimates | run 008 |
+| Core clock and hold at the top | not routed | TOP_STATUS |
+| Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
+| Merged row within 5 cycles of the fill | 3 cycles, same | same |
+| Passing bus exactly two cycles | 2 cycles, same | same |
+| One store row and one merged row per cycle | 1.0 and 1.0 rows per cycle over the workload | bench |
+| Slice utilization 53% | 52.3% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 008, `area_check` |
+| Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
+| Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
+| Slices route M1 to M5 | M2 to M5, 0 DRC violations | run 008 |
+| Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 008 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final slice |
+| About 115,000 cells and 41 SRAMs | 154,912 placed cells (4 x 26,668 + 48,240), 41 SRAMs | `area_check` |
+| Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 008 |
 
-`bash .ci/run` passed in 13 minutes from a clean clone of commit 46f4fbd with
-an empty HOME (lock was not applicable there, having no locked copy beside it).
-Mutants catch 29 of 30 overall and 18 of 20 in control logic (`signoff run
---only mutants` on the same commit). Both Murphi models run clean under
-`make model` (2.2 million and 0.3 million states, 134 s and 130 s).
+Both Murphi models run clean under `make model` (2,214,740 and 327,583
+states, 122 s and 132 s), the pipeline model following the RTL's registered
+unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
+30 at the slice; coverage is 100% of lines and branches at both levels.
 
 ## What is closed
 
-- Specification, interface and design review (`doc/`), with the review's 19
-  cases and their fixes. The two Murphi models found two faults, both fixed in
-  the RTL and covered by bench cases.
-- Full-size RTL of both levels, `PENDING_ROWS` = 22 set from trial synthesis.
-- Self-checking testbench with 12 runs, passing `signoff run --only
-  lock,design,bench,mutants` at the top and `lock,design,bench` at the slice.
-- Constraints by level and mode, the slice flow through detailed placement with
-  its floorplan check, and the top flow through detailed placement.
+- Specification, interface and design review (`doc/`), with the review's 24
+  cases and their fixes.
+- Full-size RTL of both levels and a self-checking testbench of 12 runs with
+  the reference model.
+- Slice flow from RTL to GDS with its own floorplan, power grid, scan stitch,
+  clock-tree hooks, post-route ECO stage and abstract views, and a whole
+  sign-off run in which every layout, equivalence and bench check passes.
+- Own checks, each seen to fail on a bad input: four-state reset (Icarus),
+  SLVT share, utilization and counts, scan shift through all 20 chains, the
+  netlist latencies, flat timing and port-register skew.
 
 ## What is open
 
-Every open sign-off item stands in `signoff/pending` with its figure. The main
-ones are listed here.
-
-- Top placed timing: the drain FIFO's head multiplexer (-298.2 ps) and the
-  fill tag decode at the pins (-226.2 ps) need RTL changes (run 004b).
-- Clock trees, routing, GDS, abstracts from routed slices, and every sign-off
-  check that needs them, at both levels. A slice clock-tree script is in trial.
-- The project's own checks for scan shift, four-state reset, flat timing,
-  port-register skew, netlist latencies and the bus plan are not written.
-- The top's outline in the flow (212.22 x 349.65 um at 81.0 um slices) and the
-  specification's derivation (210.02 x 336 um, slice pitch a whole number of
-  M8 pitches for the IR landings of DR-15) do not agree yet.
-- Mutant survivors that need better tests: the registered unblock condition
-  of the row table (DR-18), an age-matrix claim term, the mask clock-gate
-  enable of the last row, and the store-space counter's grow branch.
-- The configuration write data bits 31 to 8 are read by no register.
-- The top's scan chains are stitched by location and mix `clk` and `cfg_clk`
-  flops, so shift-mode hold between the two clock trees is not repaired yet.
-- The Murphi pipeline model has not been rerun with the RTL's registered
-  unblock (DR-18).
+- Top: clock tree, routing, GDS and its sign-off. The stacked floorplan of run
+  007 is the first that can route; the two-by-two array overflowed M6.
+- Slice IR drop (0.80%, 0.83% against 0.5%): denser M5 straps over the register
+  files need a rebuild of the slice.
+- Slice timing and slew after the ECO stage need a whole sign-off run.
+- Flat timing, port-register skew and the netlist simulations have run only on
+  trial data, since the top has no final netlist; the bus plan needs their
+  flat slack.
+- The outline ratio of about 1.6 and the cell count of about 115,000 are
+  missed, with their causes in `signoff/pending`.
+- RTL freeze is not declared.
+- Weaknesses: the top's scan chains mix `clk` and `cfg_clk` flops; the blocked
+  flag of rows 7 to 21 cannot change the ports; the slice clock nets lose the
+  tree's double-spacing rule (DR-24); `cfg_wdata` bits 31 to 8 are unread.
 
 ## Building and checking
 
 The project needs the machine's `signoff` command (its sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-read_slang, OpenROAD, Verilator, Python 3 with docutils, and Debian's rumur for
-`make model`. `build/` may be a link to a cache folder.
+read_slang, OpenROAD, OpenSTA, Icarus Verilog, Verilator, KLayout, Python 3
+with docutils, and Debian's rumur for `make model`. `build/` may be a link to a
+cache folder.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | reference model self-test, documents, sign-off of RTL, bench and mutants, slice flow through placement with its checks, both levels' early sign-off |
+| `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
+| `make signoff` | both levels from RTL to GDS (ECO stages included), both sign-off runs and every own check |
 | `make model` | both Murphi models (outside CI) |
-| `make slice-place`, `make top-place` | the flows through detailed placement, restarting from the stage whose inputs changed |
+| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the stage whose inputs changed |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
 | `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
+| `make checks`, `make scan-shift-sim`, `make netlist-latency-sim`, `make flat-timing`, `make port-skew` | the own checks; each has a `-bad` twin |
