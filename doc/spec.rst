@@ -356,10 +356,10 @@ Passing bus
 The L2's 544-bit fill bus to the matrix engine crosses the outline from south to
 north. It passes through two 544-bit register stages with no logic and no reset,
 so ``pass_out`` is ``pass_in`` delayed by two ``clk`` cycles. The owners of the
-bus fix its latency. The first stage is placed in the channel above
-``u_slice0`` and the second in the channel above ``u_slice2``. The legs from
-``pass_in`` to the first stage, between the stages and from the second stage to
-``pass_out`` are then about 173, 311 and 171 um long.
+bus fix its latency. The first stage is placed in the south band beside the
+``pass_in`` pins and the second in the north band beside the ``pass_out``
+pins, because each port keeps only 445 ps of the cycle. The leg between the
+stages crosses the four slices on M7 and has the whole cycle (run 007).
 
 Configuration
 -------------
@@ -439,8 +439,8 @@ X     ``drain_done`` register                west column
 X+1   slice port register                    slice
 X+2   row freed                              slice
 X+3   rows blocked on the slot unblocked     slice
-P1    passing bus stage 1                    channel above ``u_slice0``
-P2    passing bus stage 2                    channel above ``u_slice2``
+P1    passing bus stage 1                    south band
+P2    passing bus stage 2                    north band
 ====  =====================================  =================================
 
 The fill error rows hold for a fill whose tag is not pending and that leaves F1
@@ -564,12 +564,12 @@ The arrangement is sketched below, not to scale.
 
       N                     pass_out (M7)
      +----------+------------------------+-----------+
-     |          | north band             |      SRAM |
+     |          | north band: P2         |      SRAM |
      |          +------------------------+           |
      |          | u_slice3               |      SRAM |
      |          |                        |           |
      |          +------------------------+      SRAM |
-     |          | channel: P2            |           |
+     |          | channel                |           |
      |  west    +------------------------+   east    |
      |  column  | u_slice2               |   column  |
      |          |                        |      SRAM |
@@ -580,12 +580,12 @@ The arrangement is sketched below, not to scale.
      |  FIFO    |                        |  register |
      |  crossbar|                        |  merge    |
      |          +------------------------+      SRAM |
-     |  config  | channel: P1            |      SRAM |
+     |  config  | channel                |      SRAM |
      |          +------------------------+           |
      |          | u_slice0               |      SRAM |
      |          |                        |           |
      |          +------------------------+      SRAM |
-     |          | south band             |      SRAM |
+     |          | south band: P1         |      SRAM |
      +----------+------------------------+-----------+
       S  cfg, scan              pass_in (M7)
 
@@ -595,21 +595,25 @@ corner of each slice.
 =========  ============  ============  ======================================
 Instance   x (um)        y (um)        Neighbours
 =========  ============  ============  ======================================
-u_slice0   33.080        27.024        south band, channel with P1
-u_slice1   33.080        182.544       channel with P1, open channel
-u_slice2   33.080        338.064       open channel, channel with P2
-u_slice3   33.080        493.584       channel with P2, north band
+u_slice0   33.080        27.024        south band with P1, channel
+u_slice1   33.080        182.544       two channels
+u_slice2   33.080        338.064       two channels
+u_slice3   33.080        493.584       channel, north band with P2
 =========  ============  ============  ======================================
 
 The slice pitch of 155.52 um is 24 periods of the M8 straps and a whole number
 of placement row pairs, so every slice sees the same power landings and rail
 polarity. Each passing-bus stage is confined to a placement region that spans
-the core width over its channel, from y = 172.824 to 182.544 um for P1 and from
-y = 483.864 to 493.584 um for P2.
+the core width over its band, from y = 1.08 to 27.024 um for P1 and from
+y = 639.384 to 663.39 um for P2.
 
 The forward-buffer SRAMs are placed in R0 at x = 133.282 um, each centred in
-one ninth of the core height and rounded down to the row grid, at the heights
-listed below.
+one ninth of the core height and rounded down to the row grid, data granules
+0 to 3 below the byte mask and 4 to 7 above it, at the heights listed below.
+Each granule's fill and drain bits take the west edge, and its store and
+merged bits the east edge, in the band of its SRAM, so the 64-bit parts of the
+rows run straight across the column. The band of the byte mask takes the
+control links and ``clk``.
 
 ===============================  ==========
 SRAM                             y (um)
@@ -618,11 +622,11 @@ data granule 0                   23.760
 data granule 1                   97.200
 data granule 2                   170.928
 data granule 3                   244.656
-data granule 4                   318.096
-data granule 5                   391.776
-data granule 6                   465.216
-data granule 7                   538.944
-byte mask                        612.384
+byte mask                        318.096
+data granule 4                   391.776
+data granule 5                   465.216
+data granule 6                   538.944
+data granule 7                   612.384
 ===============================  ==========
 
 Slice floorplan
@@ -681,9 +685,8 @@ below. Their worst flat slack is recorded in the bus plan once routed.
 =================  =====  ======================  ===============================
 Bus                Width  Layers                  Stations
 =================  =====  ======================  ===============================
-passing bus        544    M7, south to north      P1 in the channel above
-                                                  ``u_slice0``, P2 in the channel
-                                                  above ``u_slice2``
+passing bus        544    M7, south to north      P1 in the south band, P2 in
+                                                  the north band
 fill row           518    M6, west to east over   F1 west column, F2 east column
                           the slices
 forwarded row      583    M4 and M5 in the west   slice read row register (5),
