@@ -39,7 +39,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/tsb/outline.tcl 
 	$(TOP_ORFS) do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/global_place.tcl \
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/pass_stages.tcl flow/tsb/global_place.tcl \
 		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/tsb/resize.tcl
 	$(TOP_ORFS) do-place
 

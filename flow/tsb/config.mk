@@ -92,6 +92,7 @@ export PLACE_DENSITY = 0.50
 # The top's own chains use the last four scan ports. They are stitched after
 # global placement and the ports are buffered after that. No chain may end
 # on a synchronizer flop.
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_HOOKS)/pass_stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
 export DONT_BUFFER_PORTS     = 1
 export SCAN_IN_PORTS         = scan_in[16] scan_in[17] scan_in[18] scan_in[19]

@@ -1,6 +1,21 @@
 # ---------------------------------------------------------------------------
 # global_place.tcl  Top scan chains and port buffers
 # ---------------------------------------------------------------------------
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+
+# ---------------------------------------------------------------------------
+# Passing-bus stages
+# ---------------------------------------------------------------------------
+# pass_stages.tcl held them fixed through global placement. The detailed
+# placer may now move them onto legal sites.
+foreach inst [$block getInsts] {
+  if {[string match {u_pass_bus/*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Chains by place, then a buffer on every port, as in the slice
 source $::env(SHARED_HOOKS)/slice_global_place.tcl
 
@@ -11,7 +26,6 @@ source $::env(SHARED_HOOKS)/slice_global_place.tcl
 # the slices, where the nearest rows are a slice height away and the detailed
 # placer gives up, so every port buffer is moved to the mean place of the
 # cells or macro pins that it meets inside.
-set block [ord::get_db_block]
 set moved 0
 foreach bterm [$block getBTerms] {
   set outer [$bterm getNet]

@@ -72,32 +72,3 @@ foreach ram $rams {
     [expr {[$box xMin] - [ord::microns_to_dbu $::env(REGFILE_PIN_CHANNEL)]}] [$box yMin] [$box xMin] [$box yMax]]
   $channel setSoft
 }
-
-# ---------------------------------------------------------------------------
-# Passing-bus stages
-# ---------------------------------------------------------------------------
-# The first register stage stands in the south band beside the pass_in pins
-# and the second in the north band beside the pass_out pins, because each
-# port keeps only 445 ps of the cycle. In the channels above u_slice0 and
-# u_slice2 the first placement missed by up to 459 ps on those legs (run 007).
-# The register-to-register leg between the bands crosses all four slices.
-proc stage_region {name y_min y_max pattern} {
-  set block  [ord::get_db_block]
-  set core   [$block getCoreArea]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] $y_min [$core xMax] $y_max
-  set members 0
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    $region addInst $inst
-    incr members
-  }
-  if {$members != $::env(PASS_BUS_WIDTH)} {
-    error "$name: $members registers match $pattern, expected $::env(PASS_BUS_WIDTH)"
-  }
-  utl::info FLW 941 "$name holds $members registers."
-}
-
-stage_region pass_stage_one [$core yMin] [[[lindex $slices 0] getBBox] yMin] {u_pass_bus/stage_one*}
-stage_region pass_stage_two [[[lindex $slices 3] getBBox] yMax] [$core yMax] {u_pass_bus/pass_out*}
