@@ -769,6 +769,15 @@ The slice area comes from the final database of run 005. The other figures in
 this section are estimates from the numbers given here, to be corrected by
 placement or clock tree as noted.
 
+RTL freeze
+----------
+
+The RTL is frozen with its last change in commit fae3aac. From then on the
+RTL and the scripts that rebuild the frozen database stay as they are, and a
+change is made as an ECO on that database, with any RTL or test change as a
+patch in ``eco/``. The outlines of both levels below are those of the frozen
+RTL: the slice is 78.516 x 145.8 um and the top 142.722 x 664.470 um.
+
 Slice area
 ----------
 

@@ -60,16 +60,14 @@ foreach bterm [$block getBTerms] {
     -buffer_name "${name}_buffer" -net_name "${name}_buffered"
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# Rerouted nets come out longer than the extracted ones that the repair
+# sees, so slew is repaired with a quarter to spare.
+repair_design -slew_margin 25 -cap_margin 10
 
-# Setup is judged as in functional mode, where scan_en is 0, so that the
-# scan enable's own tree, timed at the shift clock, takes no repair. Hold
-# is repaired with scan_en free, which covers both modes.
-set_case_analysis 0 [get_ports scan_en]
-report_worst_slack -max -digits 1
+# scan_en stays free, as in sign-off's functional mode, where its tree to
+# every scan flop is timed at the core clock.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 4 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 detailed_placement
 check_placement -verbose
 
