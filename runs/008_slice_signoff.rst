@@ -49,4 +49,22 @@ to +4.0 ps. Its first form rerouted only the touched nets and left the
 detailed router 1,168,497 violations in its first pass, because the untouched
 nets had no guides, so it now routes the whole block again.
 
-Not run in this record: a whole sign-off of the database after the ECO stage.
+Run 008b is the whole sign-off of the database after one round of the ECO
+stage (``eco_repair.tcl`` of commit 7d5131e), recorded with ``--record``. It
+passed 24 checks and left slack, slew and IR open.
+
+==========================  ==================  ==================
+Figure                      Run 008             Run 008b
+==========================  ==================  ==================
+Setup at SS (functional)    -55.3 ps            -90.8 ps
+Hold at SS                  -14.8 ps            -9.0 ps
+Hold at FF                  -1.7 ps             -2.6 ps
+Pins over the slew limit    117                 48 (worst 0.509 ns)
+Detailed route violations   0                   0
+==========================  ==================  ==================
+
+The setup miss of run 008b is ``scan_en`` to the store port flops' SE pins.
+That round held ``scan_en`` at 0 for its setup repair, on the belief that
+sign-off's functional mode does the same; it does not, and times the enable's
+tree at the core clock. The stage now repairs with ``scan_en`` free and slew
+with 25% to spare.
