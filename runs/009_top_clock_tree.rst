@@ -37,14 +37,29 @@ The clock tree stage then stopped.
    RSZ-0032  Inserted 12723 hold buffers.
    ERROR RSZ-0060  Max buffer count reached.
 
-The four slices' clock pins stand on the tree builder's macro tree (24
-sinks), apart from the register tree, and their internal insertion delay (about 365 ps at
-SS to the slice port registers, run 008) is not balanced against the top's
-registers. The worst hold endpoints are scan inputs, whose chains were
-stitched by location across the 664 um column and across both clocks. The
-next run hangs the slices' clock pins on the register tree with the
-insertion delay that their Liberty view states, restitches the top's chains
-by clock and leaf, and reads the skew at the port registers before any
-repair.
+A tree built the same way without any repair (scratch run, same database)
+shows the cause. Register clock latency at SS spreads from 205 ps (the
+clock-gate inputs) to 780 ps, a setup skew of 610 ps, and single leaf
+buffers of the register tree take 218 to 257 ps, because their clusters
+span long stretches of the 664 um column.
+
+.. code-block:: text
+
+   124.3  479.6 ^ clkbuf_3_1_0_clk_regs/Y (BUFx12f_ASAP7_75t_R)
+   256.5  782.8 ^ clkbuf_leaf_67_clk_regs/Y (BUFx12f_ASAP7_75t_R)
+    40.7  823.6 ^ u_load_port/tag_pending_error/CLK
+        -303.0   hold slack (SS), launched from u_verdict/forward_data[166]
+                 at 477.7 ps on the forward register's gated branch
+
+The worst hold endpoints are scan inputs between flops on the gated and free
+branches. The first passing-bus stage is clocked about 180 ps after the mean
+register arrival that the port budgets count from, so its input leg misses
+hold as well. The four slices' clock pins stand on the tree builder's macro
+tree (24 sinks), and their insertion delay (about 365 ps at SS to the slice
+port registers, run 008) is not balanced against the top's registers. The
+next run limits the register tree's cluster diameter, balances the gated
+branches, hangs the slices' clock pins on the register tree with the
+insertion delay that their Liberty view states, and reads the skew at the
+port registers before any repair.
 
 Not run: global and detailed routing of the top.
