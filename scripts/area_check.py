@@ -7,6 +7,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import fail, failures, finish, note, run, say  # noqa: E402
+
 import odb
 
 # ===========================================================================
@@ -29,22 +32,6 @@ REPORT         = "build/checks/area_check.txt"
 FILL_TYPES     = ("CORE_SPACER",)
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP")
 
-lines = []
-failures = []
-
-
-def say(message):
-    lines.append(message)
-    print(message)
-
-
-def fail(message):
-    failures.append(message)
-    say("FAIL  " + message)
-
-
-def note(message):
-    say("      " + message)
 
 
 def read_block(path):
@@ -225,26 +212,8 @@ def main():
     if srams != SRAMS:
         fail(f"{srams} SRAMs in all, not {SRAMS}")
 
-    say(f"{len(failures)} failures" if failures else "PASS")
-    return 1 if failures else 0
-
-
-def write_report(path):
-    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
-    with open(path, "w") as report:
-        report.write("\n".join(lines) + "\n")
+    return finish()
 
 
 if __name__ == "__main__":
-    report = REPORT
-    if "--report" in sys.argv[1:-1]:
-        report = sys.argv[sys.argv.index("--report") + 1]
-    try:
-        status = main()
-    except SystemExit as exit_request:
-        status = exit_request.code
-    except Exception as error:
-        say(f"FAIL  the check could not run: {error!r}")
-        status = 1
-    write_report(report)
-    sys.exit(status)
+    run(main, REPORT)

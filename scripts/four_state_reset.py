@@ -9,6 +9,9 @@ import re
 import shutil
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import fail, failures, finish, note, run, say  # noqa: E402
 import tempfile
 
 # ===========================================================================
@@ -54,22 +57,6 @@ UNSUPPORTED = re.compile(r"^(.+?):(\d+): error: A reference to a net or variable
                          r"is not allowed in a constant expression\.")
 IGNORED     = re.compile(r"sorry: ifnone with an edge-sensitive path is not supported")
 
-lines = []
-failures = []
-
-
-def say(message):
-    lines.append(message)
-    print(message, flush=True)
-
-
-def fail(message):
-    failures.append(message)
-    say("FAIL  " + message)
-
-
-def note(message):
-    say("      " + message)
 
 
 def reset_lengths():
@@ -223,26 +210,8 @@ def main():
         say(f"Level {level}")
         run_level(level, dict(settings), arguments[level], work, source_root)
 
-    say(f"{len(failures)} failures" if failures else "PASS")
-    return 1 if failures else 0
-
-
-def write_report(path):
-    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
-    with open(path, "w") as report:
-        report.write("\n".join(lines) + "\n")
+    return finish()
 
 
 if __name__ == "__main__":
-    report = REPORT
-    if "--report" in sys.argv[1:-1]:
-        report = sys.argv[sys.argv.index("--report") + 1]
-    try:
-        status = main()
-    except SystemExit as exit_request:
-        status = exit_request.code
-    except Exception as error:
-        say(f"FAIL  the check could not run: {error!r}")
-        status = 1
-    write_report(report)
-    sys.exit(status)
+    run(main, REPORT)

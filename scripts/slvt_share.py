@@ -7,6 +7,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import fail, failures, finish, note, run, say  # noqa: E402
+
 import odb
 
 # ===========================================================================
@@ -23,22 +26,6 @@ PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP")
 SLVT_LEF       = "asap7sc7p5t_28_SL_1x_220121a.lef"
 BREAK_SHARE    = 0.50
 
-lines = []
-failures = []
-
-
-def say(message):
-    lines.append(message)
-    print(message)
-
-
-def fail(message):
-    failures.append(message)
-    say("FAIL  " + message)
-
-
-def note(message):
-    say("      " + message)
 
 
 def is_physical(master):
@@ -125,26 +112,8 @@ def main():
         if share > SLVT_SHARE:
             fail(f"total SLVT share {share:.2f}% is over {SLVT_SHARE}%")
 
-    say(f"{len(failures)} failures" if failures else "PASS")
-    return 1 if failures else 0
-
-
-def write_report(path):
-    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
-    with open(path, "w") as report:
-        report.write("\n".join(lines) + "\n")
+    return finish()
 
 
 if __name__ == "__main__":
-    report = REPORT
-    if "--report" in sys.argv[1:-1]:
-        report = sys.argv[sys.argv.index("--report") + 1]
-    try:
-        status = main()
-    except SystemExit as exit_request:
-        status = exit_request.code
-    except Exception as error:
-        say(f"FAIL  the check could not run: {error!r}")
-        status = 1
-    write_report(report)
-    sys.exit(status)
+    run(main, REPORT)
