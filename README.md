@@ -76,6 +76,8 @@ unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
 - Flat timing, port-register skew and the netlist simulations have run only on
   trial data, since the top has no final netlist; the bus plan needs their
   flat slack.
+- `make signoff` is written but has not been run from a clean checkout; the
+  slice's databases of runs 008 and 008b were built stage by stage.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, with their causes in `signoff/pending`.
 - Weaknesses: the top's scan chains mix `clk` and `cfg_clk` flops; the blocked
