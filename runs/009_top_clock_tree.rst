@@ -21,6 +21,8 @@ drain_ready in              +164.0       passing bus out             +382.4
 configuration in            +886.9       configuration to slices     +512.1
 ==========================  ===========  ==========================  ===========
 
+.. image:: tsb_stacked_placed.png
+
 The flow's placement figures were -152.4 ps WNS and -17,428 ps TNS, from
 internal paths into the forward buffer's tag flags and read clock-gate
 enables (about -63 ps on the same estimates).
