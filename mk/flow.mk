@@ -89,11 +89,14 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_ROUTE_INPUTS)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The last violations are repaired on the routed database against its
-# extracted parasitics, and the block is routed again. The result stands in
+# extracted parasitics, and the block is routed again, in two rounds, since
+# each new route moves the slew and hold of the first. The result stands in
 # for the density fill stage, which this platform skips.
 slice-eco: $(SLICE_RESULTS)/6_1_fill.odb
 $(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_ECO_INPUTS)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		ECO_INPUT=6_1_fill.odb
 
 slice-final: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_FINAL_INPUTS)

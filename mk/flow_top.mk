@@ -62,6 +62,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		ECO_INPUT=6_1_fill.odb
 
 top-final: $(TOP_RESULTS)/6_final.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl

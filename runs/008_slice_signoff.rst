@@ -53,18 +53,31 @@ Run 008b is the whole sign-off of the database after one round of the ECO
 stage (``eco_repair.tcl`` of commit 7d5131e), recorded with ``--record``. It
 passed 24 checks and left slack, slew and IR open.
 
-==========================  ==================  ==================
-Figure                      Run 008             Run 008b
-==========================  ==================  ==================
-Setup at SS (functional)    -55.3 ps            -90.8 ps
-Hold at SS                  -14.8 ps            -9.0 ps
-Hold at FF                  -1.7 ps             -2.6 ps
-Pins over the slew limit    117                 48 (worst 0.509 ns)
-Detailed route violations   0                   0
-==========================  ==================  ==================
+==========================  ============  ============  ============
+Figure                      Run 008       Run 008b      Run 008c
+==========================  ============  ============  ============
+Setup at SS (functional)    -55.3 ps      -90.8 ps      -15.9 ps
+Setup endpoints missing     90            364           23
+Hold at SS                  -14.8 ps      -9.0 ps       -10.9 ps
+Hold at FF                  -1.7 ps       -2.6 ps       -31.6 ps
+Pins over the slew limit    117           48            20
+Worst slew at SS            0.443 ns      0.509 ns      0.433 ns
+Detailed route violations   0             0             0
+Cell area                   4,017.5 um2   4,025.6 um2   4,053.7 um2
+==========================  ============  ============  ============
 
 The setup miss of run 008b is ``scan_en`` to the store port flops' SE pins.
 That round held ``scan_en`` at 0 for its setup repair, on the belief that
 sign-off's functional mode does the same; it does not, and times the enable's
 tree at the core clock. The stage now repairs with ``scan_en`` free and slew
 with 25% to spare.
+
+Run 008c is the whole sign-off after a second round of the stage, run on the
+first round's database (commit f7927f7 script; ``make slice-eco`` now runs
+both rounds, and these two were run by hand in scratch folders). It was
+recorded with ``--record`` and gave SIGNOFF OPEN: 24 checks pass and the
+three open ones are listed in ``signoff/pending``. The worst setup path is
+inside the slice's load compare (``u_load/port_addr[36]`` to
+``compare_draining[10]``). The reroute moved hold: the worst FF endpoint is
+now a scan link between two row mask flops (-31.6 ps, 15 endpoints), and
+``load_addr`` port registers miss at SS by up to 10.9 ps.

@@ -19,16 +19,17 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 006    tsb        4b4e721  grt      n/a        n/a          n/a        227,835   n/a           n/a
 007    tsb        fae3aac  place    -464.9     -68,802.7    -32.4      n/a       n/a           n/a
 008    tsb_slice  d83c68a  signoff  -55.3      -1,618       -14.8      0         0             29,963
-008b   tsb_slice  7d5131e  signoff  -90.8      -11,460      -9.0       0         0             29,963
+008b   tsb_slice  7d5131e  signoff  -90.8      -11,460      -9.0       0         0             30,045
+008c   tsb_slice  f7927f7  signoff  -15.9      -233.9       -31.6      0         0             30,319
 009    tsb        c134045  cts      -356.2     -101,561     -252.2     n/a       n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
 top) and synthesized cells otherwise; run 004b gives the synthesized count of
-the top alone. Run 008 reads hold at SS, where it is worst, and counts cells
+the top alone. Sign-off rows give the worst hold of any corner and count cells
 without fill and taps as the flow reports them. Records:
 ``001_slice_trial_synthesis.rst``, ``002_slice_placement.rst``,
 ``003_slice_placement_22_rows.rst``, ``004_top_placement.rst``,
 ``005_slice_two_rows.rst``, ``006_top_two_by_two.rst``,
-``007_top_stacked.rst``, ``008_slice_signoff.rst`` (with 008b, the first
-round of the ECO stage) and ``009_top_clock_tree.rst``.
+``007_top_stacked.rst``, ``008_slice_signoff.rst`` (with 008b and 008c,
+the first and second rounds of the ECO stage) and ``009_top_clock_tree.rst``.

@@ -6,7 +6,13 @@
 # straight from the pin, routes the block again, and writes the result as
 # the finishing stage's input (6_1_fill.odb).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+# A second round starts from the first round's result (ECO_INPUT).
+set input 5_route.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+load_design $input 5_route.sdc
 set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]

@@ -11,13 +11,13 @@ carries two register stages of the L2's 544-bit passing bus.
 ![Routed slice, run 008](runs/tsb_slice_routed.png)
 
 The design is **not signed off**. The slice is routed to GDS with 0 DRC
-violations, and its whole sign-off run passes 24 checks (every layout,
-equivalence, bench, coverage and mutant check among them) and is open on
-timing, slew and IR drop. The top is placed in its stacked floorplan; its
+violations, and its whole sign-off run (SIGNOFF OPEN) passes 24 checks,
+every layout, equivalence, bench, coverage and mutant check among them, and
+is open on timing, slew and IR drop. The top is placed in its stacked floorplan; its
 clock tree stage has not completed, so it has no routing or GDS yet.
 
 The RTL is frozen (last change in commit fae3aac). The figures below were
-measured on commits up to 49af982, each in the run that the table names.
+measured on commits up to f7927f7, each in the run that the table names.
 
 ## Targets and results
 
@@ -26,21 +26,21 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -90.8 ps, `scan_en` to the store port flops (-55.3 ps before the ECO stage, on a store address path) | runs 008, 008b |
-| Hold at SS and FF, 8 ps uncertainty, slice | -9.0 ps (SS), -2.6 ps (FF) | run 008b |
+| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -15.9 ps, 23 endpoints in the load compare (-55.3 ps before the ECO stage) | runs 008, 008c |
+| Hold at SS and FF, 8 ps uncertainty, slice | -10.9 ps (SS, `load_addr` port registers), -31.6 ps (FF, scan links) | run 008c |
 | Core clock and hold at the top | every long bus met at placement on estimates; clock tree stage stopped (setup -356.2 ps, hold -252.2 ps) | run 009 |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
 | One store row and one merged row per cycle | 1.0 and 1.0 rows per cycle over the workload | bench |
-| Slice utilization 53% | 52.3% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 008, `area_check` |
+| Slice utilization 53% | 52.6% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 008c, `area_check` |
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
-| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 008b |
-| Slew at most 0.32 ns (Liberty) | 48 slice pins over at SS, worst 0.509 ns | run 008b |
-| Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | runs 008, 008b |
+| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 008c |
+| Slew at most 0.32 ns (Liberty) | 20 slice pins over at SS, worst 0.433 ns | run 008c |
+| Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 008c |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final slice |
-| About 115,000 cells and 41 SRAMs | 154,912 placed cells (4 x 26,668 + 48,240), 41 SRAMs | `area_check` |
+| About 115,000 cells and 41 SRAMs | 158,348 placed cells (4 x 27,024 + 50,252 at the top before its clock tree), 41 SRAMs, **over** | `area_check`, runs 008c, 009 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
 `bash .ci/run` passed from a clean clone of commit c134045 with an empty HOME
@@ -71,13 +71,15 @@ unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
   delay before hold can be repaired.
 - Slice IR drop (0.80%, 0.83% against 0.5%): denser M5 straps over the register
   files need a rebuild of the slice.
-- Slice timing and slew: the ECO stage now repairs with `scan_en` free and more
-  slew margin; its second round has no whole sign-off run in this record.
+- Slice timing, hold and slew after two ECO rounds (-15.9 ps setup, -31.6 ps
+  hold, 20 slew pins): each reroute moves hold on scan links and port
+  registers, so the next round needs hold margin per corner.
 - Flat timing, port-register skew and the netlist simulations have run only on
   trial data, since the top has no final netlist; the bus plan needs their
   flat slack.
 - `make signoff` is written but has not been run from a clean checkout; the
-  slice's databases of runs 008 and 008b were built stage by stage.
+  slice's databases of runs 008 to 008c were built stage by stage, the two ECO
+  rounds by hand in scratch folders.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, with their causes in `signoff/pending`.
 - Weaknesses: the top's scan chains mix `clk` and `cfg_clk` flops; the blocked
