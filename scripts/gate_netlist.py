@@ -2,10 +2,12 @@
 # gate_netlist.py  Netlist reading and Icarus runs for netlist checks
 # ---------------------------------------------------------------------------
 import glob
+import hashlib
 import os
 import random
 import re
 import subprocess
+import sys
 
 KIT_MODELS  = "platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v"
 SRAM_MODEL  = "sim/fakeregfile_64x64.sv"
@@ -24,6 +26,55 @@ class NetlistError(Exception):
 # ===========================================================================
 # Structural Verilog
 # ===========================================================================
+class Report:
+    """Lines of a netlist check's report and its misses."""
+
+    def __init__(self, title, path):
+        self.title = title
+        self.path = path
+        self.lines = []
+        self.misses = []
+
+    def say(self, text=""):
+        self.lines.append(text)
+        print(text, flush=True)
+
+    def miss(self, text):
+        self.misses.append(text)
+        self.say("MISS  " + text)
+
+    def finish(self):
+        self.say()
+        self.say(f"{self.title} {'FAIL' if self.misses else 'PASS'}: {len(self.misses)} misses")
+        open(self.path, "w").write("\n".join(self.lines) + "\n")
+        sys.exit(1 if self.misses else 0)
+
+
+def name_netlists(report, args):
+    """Lists both netlists with their digests; a missing one ends the check."""
+    for label, netlist, odb in (("top", args.top, args.top_odb), ("slice", args.slice, args.slice_odb)):
+        if not os.path.isfile(netlist):
+            report.miss(f"no {label} netlist {netlist}")
+            report.finish()
+        digest = hashlib.md5(open(netlist, "rb").read()).hexdigest()[:12]
+        report.say(f"{label:<6} {netlist} (md5 {digest}), written from {odb or 'an unnamed database'}")
+        if odb and os.path.isfile(odb) and os.path.getmtime(odb) > os.path.getmtime(netlist):
+            report.miss(f"{netlist} is older than {odb}")
+    final = all(os.path.basename(odb) == "6_final.odb" for odb in (args.top_odb, args.slice_odb))
+    report.say(f"final netlists: {'yes' if final else 'no, a trial on earlier stages'}")
+
+
+def read_netlists(args):
+    """Kit models, their port directions, the top netlist's modules and the slice module."""
+    models = kit_models(args.flow_home)
+    directions = port_directions(models + [SRAM_MODEL])
+    modules = read_verilog(args.top)
+    slice_modules = read_verilog(args.slice)
+    if "tsb" not in modules or "tsb_slice" not in slice_modules:
+        raise NetlistError("the netlists must hold modules tsb and tsb_slice")
+    return models, directions, modules, slice_modules["tsb_slice"]
+
+
 class Instance:
     def __init__(self, master, name):
         self.master = master

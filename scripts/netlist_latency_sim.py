@@ -3,7 +3,6 @@
 # netlist_latency_sim.py  Latencies of the top and slice netlists
 # ---------------------------------------------------------------------------
 import argparse
-import hashlib
 import os
 import re
 import sys
@@ -36,46 +35,17 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    lines = []
-    misses = []
-
-    def say(text=""):
-        lines.append(text)
-        print(text, flush=True)
-
-    def miss(text):
-        misses.append(text)
-        say("MISS  " + text)
-
-    def finish():
-        say()
-        say(f"NETLIST LATENCY {'FAIL' if misses else 'PASS'}: {len(misses)} misses")
-        open(args.report, "w").write("\n".join(lines) + "\n")
-        sys.exit(1 if misses else 0)
+    report = gate.Report("NETLIST LATENCY", args.report)
+    say, miss, finish = report.say, report.miss, report.finish
 
     say("Netlist latency simulation")
     say()
-    for label, netlist, odb in (("top", args.top, args.top_odb), ("slice", args.slice, args.slice_odb)):
-        if not os.path.isfile(netlist):
-            miss(f"no {label} netlist {netlist}")
-            finish()
-        digest = hashlib.md5(open(netlist, "rb").read()).hexdigest()[:12]
-        say(f"{label:<6} {netlist} (md5 {digest}), written from {odb or 'an unnamed database'}")
-        if odb and os.path.isfile(odb) and os.path.getmtime(odb) > os.path.getmtime(netlist):
-            miss(f"{netlist} is older than {odb}")
-    final = all(os.path.basename(odb) == "6_final.odb" for odb in (args.top_odb, args.slice_odb))
-    say(f"final netlists: {'yes' if final else 'no, a trial on earlier stages'}")
+    gate.name_netlists(report, args)
 
     # Simulation inputs
     try:
-        models = gate.kit_models(args.flow_home)
-        directions = gate.port_directions(models + [gate.SRAM_MODEL])
-        modules = gate.read_verilog(args.top)
-        slice_modules = gate.read_verilog(args.slice)
-        if "tsb" not in modules or "tsb_slice" not in slice_modules:
-            raise gate.NetlistError("the netlists must hold modules tsb and tsb_slice")
+        models, directions, modules, slice_module = gate.read_netlists(args)
         top = modules["tsb"]
-        slice_module = slice_modules["tsb_slice"]
         gate.write_start_state(top, slice_module, SLICE_SCOPES,
                                os.path.join(args.out, "netlist_start.svh"), SEED)
         sources = [gate.PACKAGE, BENCH,
