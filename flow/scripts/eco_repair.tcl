@@ -30,15 +30,6 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Every instance's master, place and orientation before the repair
-proc instance_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-set before [instance_states $block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -80,14 +71,6 @@ check_placement -verbose
 # Every signal net is routed again. Rerouting only the touched nets left
 # the detailed router over a million violations in its first pass, since the
 # untouched nets had no guides.
-set after [instance_states $block]
-set changed 0
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    incr changed
-  }
-}
-utl::info FLW 961 "$changed instances added, resized or moved by the repair."
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # geometry.tcl  Slice stack pitch and channels
 # ---------------------------------------------------------------------------
-# Needs slice_width, slice_height, site_width and row_height in um.
+# Needs slice_height in um.
 
 # The slices stand in one column. The slice pitch is a whole number of M8
 # periods, so that every slice meets the top's M8 straps at the same places,

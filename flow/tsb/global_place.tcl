@@ -2,8 +2,6 @@
 # global_place.tcl  Top scan chains and port buffers
 # ---------------------------------------------------------------------------
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set site  [[lindex [$block getRows] 0] getSite]
 
 # ---------------------------------------------------------------------------
 # Passing-bus stages

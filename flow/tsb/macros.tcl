@@ -34,10 +34,7 @@ proc place_fixed {inst x y} {
 # in R0, so the load, verdict and read-row pins face the west column and the
 # store pins face the east column.
 set slices [instances_of tsb_slice 4]
-set slice_master [[lindex $slices 0] getMaster]
-set slice_width  [ord::dbu_to_microns [$slice_master getWidth]]
-set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
-set site_width   [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set slice_height [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getHeight]]
 source [file join [file dirname [info script]] geometry.tcl]
 
 foreach slice $slices {
@@ -53,9 +50,8 @@ foreach slice $slices {
 # height, data granules 0 to 3 below the byte mask and 4 to 7 above it, the
 # same bands that the fill, merged, store and drain pins of each granule
 # take on the edges (pins.tcl).
-set data_rams [lrange [instances_of fakeregfile_64x64 9] 0 7]
-set mask_ram  [lindex [instances_of fakeregfile_64x64 9] 8]
-set rams [concat [lrange $data_rams 0 3] [list $mask_ram] [lrange $data_rams 4 7]]
+set by_name [instances_of fakeregfile_64x64 9]
+set rams [concat [lrange $by_name 0 3] [lrange $by_name 8 8] [lrange $by_name 4 7]]
 set ram_master [[lindex $rams 0] getMaster]
 set ram_x      [expr {$right - [ord::dbu_to_microns [$ram_master getWidth]]}]
 set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
