@@ -44,7 +44,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/pass_stages.
 	$(TOP_ORFS) do-place
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb constraints/tsb.func.sdc \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb constraints/tsb.func.sdc flow/tsb/clock_tree.tcl \
 		flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl flow/scripts/slice_cts_scan.tcl
 	$(TOP_ORFS) do-cts
 

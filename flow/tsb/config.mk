@@ -112,11 +112,24 @@ export MAX_ROUTING_LAYER     = M7
 # ===========================================================================
 # Clock tree
 # ===========================================================================
-# As in the slice: the forward buffer's register file gates are hung on the
-# register tree after it is built, and the SDC is read again so that the
-# port budgets follow the tree.
+# clk is built by location (clock_tree.tcl): a spine on each side with one
+# tap for each of CLOCK_REGIONS bands of the column, branch buffers of at
+# most CLOCK_BRANCH_FANOUT leaf drivers, and leaf drivers, buffers or gate
+# copies, of at most CLOCK_LEAF_SINKS registers. The slices hang on the net
+# named by CLOCK_SLICE_SOURCE, which puts their pins about their insertion
+# delay ahead of the top's registers (run 010). As in the slice, the
+# forward buffer's register file gates are hung on the register tree after
+# it is built, and the SDC is read again so that the port budgets follow
+# the tree.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
-export PRE_CTS_TCL            = $(SHARED_HOOKS)/slice_cts.tcl
+export CLOCK_REGIONS          = 16
+export CLOCK_LEAF_SINKS       = 20
+export CLOCK_BRANCH_FANOUT    = 8
+export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_R
+export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_R
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_R
+export CLOCK_SLICE_SOURCE     = clk_port_clk
+export PRE_CTS_TCL            = $(TOP_HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SHARED_HOOKS)/slice_cts_repair.tcl
 export CTS_SDC                = $(TOP_ROOT)/constraints/tsb.func.sdc
