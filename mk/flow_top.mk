@@ -40,7 +40,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/tsb/outline.tcl 
 
 top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/pass_stages.tcl flow/tsb/global_place.tcl \
-		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/tsb/resize.tcl
+		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/tsb/resize.tcl \
+		flow/tsb/pass_repeaters.tcl
 	$(TOP_ORFS) do-place
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -58,12 +59,11 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair and a second route, as in the slice
+# Post-route repair and a second route, as in the slice, but one round
+# only: each round routes the whole top again.
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco \
-		ECO_INPUT=6_1_fill.odb
 
 top-final: $(TOP_RESULTS)/6_final.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl

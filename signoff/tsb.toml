@@ -102,3 +102,77 @@ lib  = { slow = "build/tsb_slice/abstract/tsb_slice_slow.lib", typical = "build/
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+# ===========================================================================
+# Power sources
+# ===========================================================================
+# Bumps as the specification assumes them: one array of 50 um pitch for each
+# rail, offset by 25 um from the other, 16 um square over the M9 straps,
+# centred on the die. The list below is printed from the top's floorplan by
+# flow/scripts/top_bump_sources.py.
+[power]
+# VDD: 39 bumps, 117 points
+sources.VDD = [
+  ["M9", 9.330, 13.735], ["M9", 9.330, 19.735], ["M9", 9.330, 25.735], ["M9", 59.330, 13.735], ["M9", 59.330, 19.735], ["M9", 59.330, 25.735],
+  ["M9", 109.330, 13.735], ["M9", 109.330, 19.735], ["M9", 109.330, 25.735], ["M9", 9.330, 63.735], ["M9", 9.330, 69.735], ["M9", 9.330, 75.735],
+  ["M9", 59.330, 63.735], ["M9", 59.330, 69.735], ["M9", 59.330, 75.735], ["M9", 109.330, 63.735], ["M9", 109.330, 69.735], ["M9", 109.330, 75.735],
+  ["M9", 9.330, 113.735], ["M9", 9.330, 119.735], ["M9", 9.330, 125.735], ["M9", 59.330, 113.735], ["M9", 59.330, 119.735], ["M9", 59.330, 125.735],
+  ["M9", 109.330, 113.735], ["M9", 109.330, 119.735], ["M9", 109.330, 125.735], ["M9", 9.330, 163.735], ["M9", 9.330, 169.735], ["M9", 9.330, 175.735],
+  ["M9", 59.330, 163.735], ["M9", 59.330, 169.735], ["M9", 59.330, 175.735], ["M9", 109.330, 163.735], ["M9", 109.330, 169.735], ["M9", 109.330, 175.735],
+  ["M9", 9.330, 213.735], ["M9", 9.330, 219.735], ["M9", 9.330, 225.735], ["M9", 59.330, 213.735], ["M9", 59.330, 219.735], ["M9", 59.330, 225.735],
+  ["M9", 109.330, 213.735], ["M9", 109.330, 219.735], ["M9", 109.330, 225.735], ["M9", 9.330, 263.735], ["M9", 9.330, 269.735], ["M9", 9.330, 275.735],
+  ["M9", 59.330, 263.735], ["M9", 59.330, 269.735], ["M9", 59.330, 275.735], ["M9", 109.330, 263.735], ["M9", 109.330, 269.735], ["M9", 109.330, 275.735],
+  ["M9", 9.330, 313.735], ["M9", 9.330, 319.735], ["M9", 9.330, 325.735], ["M9", 59.330, 313.735], ["M9", 59.330, 319.735], ["M9", 59.330, 325.735],
+  ["M9", 109.330, 313.735], ["M9", 109.330, 319.735], ["M9", 109.330, 325.735], ["M9", 9.330, 363.735], ["M9", 9.330, 369.735], ["M9", 9.330, 375.735],
+  ["M9", 59.330, 363.735], ["M9", 59.330, 369.735], ["M9", 59.330, 375.735], ["M9", 109.330, 363.735], ["M9", 109.330, 369.735], ["M9", 109.330, 375.735],
+  ["M9", 9.330, 413.735], ["M9", 9.330, 419.735], ["M9", 9.330, 425.735], ["M9", 59.330, 413.735], ["M9", 59.330, 419.735], ["M9", 59.330, 425.735],
+  ["M9", 109.330, 413.735], ["M9", 109.330, 419.735], ["M9", 109.330, 425.735], ["M9", 9.330, 463.735], ["M9", 9.330, 469.735], ["M9", 9.330, 475.735],
+  ["M9", 59.330, 463.735], ["M9", 59.330, 469.735], ["M9", 59.330, 475.735], ["M9", 109.330, 463.735], ["M9", 109.330, 469.735], ["M9", 109.330, 475.735],
+  ["M9", 9.330, 513.735], ["M9", 9.330, 519.735], ["M9", 9.330, 525.735], ["M9", 59.330, 513.735], ["M9", 59.330, 519.735], ["M9", 59.330, 525.735],
+  ["M9", 109.330, 513.735], ["M9", 109.330, 519.735], ["M9", 109.330, 525.735], ["M9", 9.330, 563.735], ["M9", 9.330, 569.735], ["M9", 9.330, 575.735],
+  ["M9", 59.330, 563.735], ["M9", 59.330, 569.735], ["M9", 59.330, 575.735], ["M9", 109.330, 563.735], ["M9", 109.330, 569.735], ["M9", 109.330, 575.735],
+  ["M9", 9.330, 613.735], ["M9", 9.330, 619.735], ["M9", 9.330, 625.735], ["M9", 59.330, 613.735], ["M9", 59.330, 619.735], ["M9", 59.330, 625.735],
+  ["M9", 109.330, 613.735], ["M9", 109.330, 619.735], ["M9", 109.330, 625.735],
+]
+# VSS: 39 bumps, 234 points
+sources.VSS = [
+  ["M9", 28.080, 38.735], ["M9", 28.080, 44.735], ["M9", 28.080, 50.735], ["M9", 40.580, 38.735], ["M9", 40.580, 44.735], ["M9", 40.580, 50.735],
+  ["M9", 78.080, 38.735], ["M9", 78.080, 44.735], ["M9", 78.080, 50.735], ["M9", 90.580, 38.735], ["M9", 90.580, 44.735], ["M9", 90.580, 50.735],
+  ["M9", 128.080, 38.735], ["M9", 128.080, 44.735], ["M9", 128.080, 50.735], ["M9", 140.580, 38.735], ["M9", 140.580, 44.735], ["M9", 140.580, 50.735],
+  ["M9", 28.080, 88.735], ["M9", 28.080, 94.735], ["M9", 28.080, 100.735], ["M9", 40.580, 88.735], ["M9", 40.580, 94.735], ["M9", 40.580, 100.735],
+  ["M9", 78.080, 88.735], ["M9", 78.080, 94.735], ["M9", 78.080, 100.735], ["M9", 90.580, 88.735], ["M9", 90.580, 94.735], ["M9", 90.580, 100.735],
+  ["M9", 128.080, 88.735], ["M9", 128.080, 94.735], ["M9", 128.080, 100.735], ["M9", 140.580, 88.735], ["M9", 140.580, 94.735], ["M9", 140.580, 100.735],
+  ["M9", 28.080, 138.735], ["M9", 28.080, 144.735], ["M9", 28.080, 150.735], ["M9", 40.580, 138.735], ["M9", 40.580, 144.735], ["M9", 40.580, 150.735],
+  ["M9", 78.080, 138.735], ["M9", 78.080, 144.735], ["M9", 78.080, 150.735], ["M9", 90.580, 138.735], ["M9", 90.580, 144.735], ["M9", 90.580, 150.735],
+  ["M9", 128.080, 138.735], ["M9", 128.080, 144.735], ["M9", 128.080, 150.735], ["M9", 140.580, 138.735], ["M9", 140.580, 144.735], ["M9", 140.580, 150.735],
+  ["M9", 28.080, 188.735], ["M9", 28.080, 194.735], ["M9", 28.080, 200.735], ["M9", 40.580, 188.735], ["M9", 40.580, 194.735], ["M9", 40.580, 200.735],
+  ["M9", 78.080, 188.735], ["M9", 78.080, 194.735], ["M9", 78.080, 200.735], ["M9", 90.580, 188.735], ["M9", 90.580, 194.735], ["M9", 90.580, 200.735],
+  ["M9", 128.080, 188.735], ["M9", 128.080, 194.735], ["M9", 128.080, 200.735], ["M9", 140.580, 188.735], ["M9", 140.580, 194.735], ["M9", 140.580, 200.735],
+  ["M9", 28.080, 238.735], ["M9", 28.080, 244.735], ["M9", 28.080, 250.735], ["M9", 40.580, 238.735], ["M9", 40.580, 244.735], ["M9", 40.580, 250.735],
+  ["M9", 78.080, 238.735], ["M9", 78.080, 244.735], ["M9", 78.080, 250.735], ["M9", 90.580, 238.735], ["M9", 90.580, 244.735], ["M9", 90.580, 250.735],
+  ["M9", 128.080, 238.735], ["M9", 128.080, 244.735], ["M9", 128.080, 250.735], ["M9", 140.580, 238.735], ["M9", 140.580, 244.735], ["M9", 140.580, 250.735],
+  ["M9", 28.080, 288.735], ["M9", 28.080, 294.735], ["M9", 28.080, 300.735], ["M9", 40.580, 288.735], ["M9", 40.580, 294.735], ["M9", 40.580, 300.735],
+  ["M9", 78.080, 288.735], ["M9", 78.080, 294.735], ["M9", 78.080, 300.735], ["M9", 90.580, 288.735], ["M9", 90.580, 294.735], ["M9", 90.580, 300.735],
+  ["M9", 128.080, 288.735], ["M9", 128.080, 294.735], ["M9", 128.080, 300.735], ["M9", 140.580, 288.735], ["M9", 140.580, 294.735], ["M9", 140.580, 300.735],
+  ["M9", 28.080, 338.735], ["M9", 28.080, 344.735], ["M9", 28.080, 350.735], ["M9", 40.580, 338.735], ["M9", 40.580, 344.735], ["M9", 40.580, 350.735],
+  ["M9", 78.080, 338.735], ["M9", 78.080, 344.735], ["M9", 78.080, 350.735], ["M9", 90.580, 338.735], ["M9", 90.580, 344.735], ["M9", 90.580, 350.735],
+  ["M9", 128.080, 338.735], ["M9", 128.080, 344.735], ["M9", 128.080, 350.735], ["M9", 140.580, 338.735], ["M9", 140.580, 344.735], ["M9", 140.580, 350.735],
+  ["M9", 28.080, 388.735], ["M9", 28.080, 394.735], ["M9", 28.080, 400.735], ["M9", 40.580, 388.735], ["M9", 40.580, 394.735], ["M9", 40.580, 400.735],
+  ["M9", 78.080, 388.735], ["M9", 78.080, 394.735], ["M9", 78.080, 400.735], ["M9", 90.580, 388.735], ["M9", 90.580, 394.735], ["M9", 90.580, 400.735],
+  ["M9", 128.080, 388.735], ["M9", 128.080, 394.735], ["M9", 128.080, 400.735], ["M9", 140.580, 388.735], ["M9", 140.580, 394.735], ["M9", 140.580, 400.735],
+  ["M9", 28.080, 438.735], ["M9", 28.080, 444.735], ["M9", 28.080, 450.735], ["M9", 40.580, 438.735], ["M9", 40.580, 444.735], ["M9", 40.580, 450.735],
+  ["M9", 78.080, 438.735], ["M9", 78.080, 444.735], ["M9", 78.080, 450.735], ["M9", 90.580, 438.735], ["M9", 90.580, 444.735], ["M9", 90.580, 450.735],
+  ["M9", 128.080, 438.735], ["M9", 128.080, 444.735], ["M9", 128.080, 450.735], ["M9", 140.580, 438.735], ["M9", 140.580, 444.735], ["M9", 140.580, 450.735],
+  ["M9", 28.080, 488.735], ["M9", 28.080, 494.735], ["M9", 28.080, 500.735], ["M9", 40.580, 488.735], ["M9", 40.580, 494.735], ["M9", 40.580, 500.735],
+  ["M9", 78.080, 488.735], ["M9", 78.080, 494.735], ["M9", 78.080, 500.735], ["M9", 90.580, 488.735], ["M9", 90.580, 494.735], ["M9", 90.580, 500.735],
+  ["M9", 128.080, 488.735], ["M9", 128.080, 494.735], ["M9", 128.080, 500.735], ["M9", 140.580, 488.735], ["M9", 140.580, 494.735], ["M9", 140.580, 500.735],
+  ["M9", 28.080, 538.735], ["M9", 28.080, 544.735], ["M9", 28.080, 550.735], ["M9", 40.580, 538.735], ["M9", 40.580, 544.735], ["M9", 40.580, 550.735],
+  ["M9", 78.080, 538.735], ["M9", 78.080, 544.735], ["M9", 78.080, 550.735], ["M9", 90.580, 538.735], ["M9", 90.580, 544.735], ["M9", 90.580, 550.735],
+  ["M9", 128.080, 538.735], ["M9", 128.080, 544.735], ["M9", 128.080, 550.735], ["M9", 140.580, 538.735], ["M9", 140.580, 544.735], ["M9", 140.580, 550.735],
+  ["M9", 28.080, 588.735], ["M9", 28.080, 594.735], ["M9", 28.080, 600.735], ["M9", 40.580, 588.735], ["M9", 40.580, 594.735], ["M9", 40.580, 600.735],
+  ["M9", 78.080, 588.735], ["M9", 78.080, 594.735], ["M9", 78.080, 600.735], ["M9", 90.580, 588.735], ["M9", 90.580, 594.735], ["M9", 90.580, 600.735],
+  ["M9", 128.080, 588.735], ["M9", 128.080, 594.735], ["M9", 128.080, 600.735], ["M9", 140.580, 588.735], ["M9", 140.580, 594.735], ["M9", 140.580, 600.735],
+  ["M9", 28.080, 638.735], ["M9", 28.080, 644.735], ["M9", 28.080, 650.735], ["M9", 40.580, 638.735], ["M9", 40.580, 644.735], ["M9", 40.580, 650.735],
+  ["M9", 78.080, 638.735], ["M9", 78.080, 644.735], ["M9", 78.080, 650.735], ["M9", 90.580, 638.735], ["M9", 90.580, 644.735], ["M9", 90.580, 650.735],
+  ["M9", 128.080, 638.735], ["M9", 128.080, 644.735], ["M9", 128.080, 650.735], ["M9", 140.580, 638.735], ["M9", 140.580, 644.735], ["M9", 140.580, 650.735],
+]

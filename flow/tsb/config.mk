@@ -99,8 +99,10 @@ export SCAN_IN_PORTS         = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
 export SCAN_OUT_PORTS        = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 export SCAN_NO_CHAIN_END     = *_sync/stage*
 
-# The port buffers need their supply pins joined after the resizer.
-export POST_RESIZE_TCL = $(TOP_HOOKS)/resize.tcl
+# After the resizer, each passing-bus leg gets one repeater in each channel
+# between slices (pass_repeaters.tcl), and new buffers their supply pins.
+export POST_RESIZE_TCL    = $(TOP_HOOKS)/resize.tcl
+export PASS_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 
 # ===========================================================================
 # Routing
