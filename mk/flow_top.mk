@@ -5,7 +5,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 TOP_CONFIG  := flow/tsb/config.mk
 TOP_BUILD   := $(CURDIR)/build/tsb
 TOP_RESULTS := $(TOP_BUILD)/results
-TOP_CORES   := 8
+TOP_CORES   := 12
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
 # scan twin.
@@ -60,18 +60,26 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Post-route repair and a second route, as in the slice, but one round
-# only: each round routes the whole top again.
+# only: each round routes the whole top again. TOP_ECO_ROUNDS=0 skips it and
+# finishes the routed database as it is, with the stock fill step.
+TOP_ECO_ROUNDS ?= 1
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl
+ifeq ($(TOP_ECO_ROUNDS),0)
+	$(TOP_ORFS) do-6_1_fill
+else
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+endif
 
 top-final: $(TOP_RESULTS)/6_final.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 top-gds: $(TOP_RESULTS)/6_final.gds
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
-	$(TOP_ORFS) do-gds
+# The slices' own GDS is merged in; the register files have no layout.
+TOP_SLICE_GDS := $(CURDIR)/build/tsb_slice/results/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(TOP_SLICE_GDS)
 
 # ===========================================================================
 # Early sign-off
@@ -84,7 +92,7 @@ top-early: $(TOP_RESULTS)/1_synth.odb
 # ===========================================================================
 # Timing report and picture
 # ===========================================================================
-.PHONY: top-timing top-image
+.PHONY: top-timing top-image top-image-final
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_timing.tcl RUN_LOG_NAME_STEM=3_timing \
@@ -93,3 +101,9 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 top-image: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/image.tcl RUN_LOG_NAME_STEM=3_image \
 		IMAGE_ODB=$< IMAGE_PNG=$(TOP_BUILD)/tsb_placed.png
+
+# The routed top as the OpenROAD viewer draws it, reduced for runs/
+top-image-final: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/image.tcl RUN_LOG_NAME_STEM=6_image \
+		IMAGE_ODB=$< IMAGE_PNG=$(TOP_BUILD)/tsb_routed_full.png
+	convert $(TOP_BUILD)/tsb_routed_full.png -resize x1000 -colors 16 $(TOP_BUILD)/tsb_routed.png

@@ -4,6 +4,10 @@
 include = "signoff/tsb.limits.toml"
 design  = "design.json"
 
+# The top holds four slices and about 70,000 cells of its own, and its decks
+# read all of them flat, so every tool gets four times its time-out.
+patience = 4
+
 [files]
 synth = "build/tsb/results/1_2_yosys.v"
 odb   = "build/tsb/results/6_final.odb"
@@ -70,9 +74,10 @@ reason = "both resets are asserted at the pins and released through two-stage sy
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift both resets are held inactive by the tester and the chains carry no reset"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "the slices' scan inputs come straight from the top's scan_in pins, which carry no data while scan_en is 0 and are timed in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -176,3 +181,19 @@ sources.VSS = [
   ["M9", 78.080, 638.735], ["M9", 78.080, 644.735], ["M9", 78.080, 650.735], ["M9", 90.580, 638.735], ["M9", 90.580, 644.735], ["M9", 90.580, 650.735],
   ["M9", 128.080, 638.735], ["M9", 128.080, 644.735], ["M9", 128.080, 650.735], ["M9", 140.580, 638.735], ["M9", 140.580, 644.735], ["M9", 140.580, 650.735],
 ]
+
+# ===========================================================================
+# Reserved configuration bits
+# ===========================================================================
+# The configuration registers use at most bits 7 to 0 of a write, and no
+# register reads back bits 15 and 14, 23 and 22, or 31 and 30 (interface
+# description, section Registers: bits not listed read 0 and ignore writes).
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "write data bits above bit 7 belong to no configuration register and are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no configuration register has these bits, so they always read 0"

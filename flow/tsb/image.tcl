@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# image.tcl  Picture of the placed top
+# image.tcl  Picture of the placed or routed top
 # ---------------------------------------------------------------------------
 read_db $::env(IMAGE_ODB)
 
