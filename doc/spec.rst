@@ -721,6 +721,22 @@ slice ports are balanced against the internal insertion delay that the slice
 Liberty view states, so both ends of a crossing path see the same clock arrival.
 ``cfg_clk`` drives a small tree in the south of the west column.
 
+At the top the register tree is built by location, since twenty clock gates
+each drive 500 to 630 registers spread over the whole 664 um column (run
+010). A buffer beside the ``clk`` pin drives a root at mid height, and the
+root drives a binary spine on each side. Each spine node stands at the middle
+of the bands that it serves, so that every one of the sixteen taps a side is
+as far from the root as any other. In each band a tap drives branch buffers of
+at most eight leaf drivers, and each leaf driver clocks at most 20 registers.
+A leaf driver is a buffer, or a copy of the clock gate of the registers that
+it clocks, with that gate's enable and test enable, so each register keeps
+its gating function and sign-off equivalence holds. The slices' clock pins
+hang on a branch of their own from the buffer beside the pin, chosen so that
+the slice insertion delay brings the slice port registers level with the top
+registers. On the routed top that branch came out slower than on the clock
+tree stage's estimate, and the slices were clocked late (run 010); the next
+pass drives each slice pin from a buffer beside it.
+
 SRAM clock pins are tapped about 25 ps ahead of the flops at both levels. Their
 inputs need 55 ps of hold at FF while a scan flop gives about 45 ps on a
 balanced tree, so without the early tap about 5,800 SRAM inputs would each need

@@ -22,6 +22,9 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 008b   tsb_slice  7d5131e  signoff  -90.8      -11,460      -9.0       0         0             30,045
 008c   tsb_slice  f7927f7  signoff  -15.9      -233.9       -31.6      0         0             30,319
 009    tsb        c134045  cts      -356.2     -101,561     -252.2     n/a       n/a           n/a
+010a   tsb        205f5bd  cts      -119.9     n/a          +8.1       n/a       n/a           n/a
+010b   tsb        205f5bd  grt      -237.7     -52,244.6    -83.4      0         n/a           n/a
+010c   tsb        205f5bd  signoff  -251.7     -46,050      -429.4     0         0             64,680
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -32,4 +35,7 @@ without fill and taps as the flow reports them. Records:
 ``003_slice_placement_22_rows.rst``, ``004_top_placement.rst``,
 ``005_slice_two_rows.rst``, ``006_top_two_by_two.rst``,
 ``007_top_stacked.rst``, ``008_slice_signoff.rst`` (with 008b and 008c,
-the first and second rounds of the ECO stage) and ``009_top_clock_tree.rst``.
+the first and second rounds of the ECO stage), ``009_top_clock_tree.rst``
+and ``010_top_clock_tree_by_location.rst`` (010a the clock tree stage, 010b
+global route after its repair, 010c the routed top without the post-route
+repair stage, with the worst hold of either mode).
