@@ -43,3 +43,35 @@ configuration        73     M7 south pins, west column   cfg_clk port registers,
                                                          configuration registers
 ===================  =====  ===========================  ===================================
 
+
+2 Worst flat slack
+==================
+
+``make bus-slack`` runs flat timing of both levels (the final netlists and
+SPEFs of run 010, functional mode) with ``scripts/bus_slack.tcl`` as its hook,
+which takes the worst path through each bus's top ports, slice pins or
+register file write pins. Run 010 finished the top without its post-route
+repair, so these are first-pass figures.
+
+===================  ========  ==============  =============
+Bus                  Pins      Setup, SS (ps)  Hold, FF (ps)
+===================  ========  ==============  =============
+load request         238       -51.3           +25.3
+verdict              360       -207.2          +19.8
+read rows            2,048     -171.9          +42.1
+drain                1,100     -206.6          -35.5
+forwarded row        1,152     +432.5          -1.3
+fill                 520       -314.5          +21.9
+merged               520       -89.4           -28.0
+store                3,092     -326.7          -31.2
+passing bus          1,088     +204.9          -29.1
+configuration        143       -564.5          -31.8
+===================  ========  ==============  =============
+
+The slices' clock pins arrive 90 to 274 ps after the top's registers on the
+routed top (``port_register_skew``): paths that a slice launches lose that
+much setup, and paths that it captures lose that much hold. The configuration
+broadcast into slice 3 also has its slew degrade inside the slice. The fill
+row's worst path is the fill stage's gate enable from ``fill_valid``. Each
+figure is the worst of the paths through the bus, which may begin or end
+away from it.

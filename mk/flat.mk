@@ -123,3 +123,16 @@ flat-timing-estimate: flat-estimate
 	$(MAKE) --no-print-directory flat-timing port-skew -k FLAT_OUT=$(FLAT_ESTIMATE) FLAT_ESTIMATED=1 \
 		FLAT_TOP_VERILOG=$(FLAT_ESTIMATE)/tsb.v FLAT_TOP_SPEF=$(FLAT_ESTIMATE)/tsb.spef \
 		FLAT_SLICE_VERILOG=$(FLAT_ESTIMATE)/tsb_slice.v FLAT_SLICE_SPEF=$(FLAT_ESTIMATE)/tsb_slice.spef
+
+# ===========================================================================
+# Worst slack of each long bus
+# ===========================================================================
+# The same flat runs with scripts/bus_slack.tcl as their hook. The runs
+# themselves fail while flat timing fails, so only the hook's own failures
+# and a missing table fail this target.
+.PHONY: bus-slack
+bus-slack:
+	-$(flat_runs) FLAT_OUT=$(FLAT)/bus FLAT_HOOK=scripts/bus_slack.tcl \
+		$(FLAT)/bus/timing-func-slow.rpt $(FLAT)/bus/timing-func-fast.rpt
+	! grep -h '^FAIL  bus ' $(FLAT)/bus/timing-func-slow.rpt $(FLAT)/bus/timing-func-fast.rpt
+	grep -h -A11 '^Worst' $(FLAT)/bus/timing-func-slow.rpt $(FLAT)/bus/timing-func-fast.rpt

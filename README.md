@@ -97,7 +97,7 @@ unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
   takes about seven hours here, and the make stages are keyed on file dates,
   so a new checkout reruns them all.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
-  missed, and the bus plan lacks the flat slack of each bus; causes and
+  missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
 - Weaknesses: the top's scan chains mix `clk` and `cfg_clk` flops; the blocked
   flag of rows 7 to 21 cannot change the ports; the slice clock nets lose the
@@ -121,3 +121,4 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
 | `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
 | `make checks`, `make scan-shift-sim`, `make netlist-latency-sim`, `make flat-timing`, `make port-skew` | the own checks; each has a `-bad` twin |
+| `make bus-slack` | the worst flat slack of each long bus, for `doc/bus_plan.rst` |
