@@ -114,9 +114,14 @@ three channels, and the four slices.
 Sign-off
 ========
 
-``signoff run signoff/tsb.toml --record`` on the final database and GDS.
-The groups that failed on their figures (the other failures were pending
-rows written before the run, since removed):
+``signoff run signoff/tsb.toml --record`` on the final database and GDS
+(commit 646d45c's configuration without its allow and crossing entries)
+ended in SIGNOFF FAIL: 8 groups passed; 14 failed only because their pending
+rows, written before the top had a layout, had nothing left under them
+(gatesim, size, equiv, rtl, placement, macros, grid, routing, antenna,
+power, corners, parasitics, goals, record; those rows are removed); the
+slice's OPEN run holds levels open. The groups that failed on their
+figures:
 
 .. code-block:: text
 
@@ -131,6 +136,11 @@ rows written before the run, since removed):
                       124.8 ps at TT against 60 ps at 482 of 13,741 pins
    OPEN  lvs          3 shorts between top nets and the inside of slices 0, 2 and 3
    OPEN  ir           drop/VDD 6.846 % (47.9 mV inside u_slice0), drop/VSS 4.6311 %, against 2.5
+   OPEN  drc          M6.W.2 at 1,086 places in 201 of the die's 1,005 windows: M6 shapes
+                      54 nm wide and 756 nm tall, such as at (14.58, 397.36)
+
+The run wrote its figures to ``runs/signoff.csv``. The whole run took 58
+minutes, most of it in the DRC deck.
 
 Equivalence of the final netlist with the RTL passed, so the gate copies
 clock every register as its gate did. With ``[[allow]]`` entries for the

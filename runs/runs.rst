@@ -24,7 +24,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 009    tsb        c134045  cts      -356.2     -101,561     -252.2     n/a       n/a           n/a
 010a   tsb        205f5bd  cts      -119.9     n/a          +8.1       n/a       n/a           n/a
 010b   tsb        205f5bd  grt      -237.7     -52,244.6    -83.4      0         n/a           n/a
-010c   tsb        205f5bd  signoff  -251.7     -46,050      -429.4     0         0             64,680
+010c   tsb        205f5bd  signoff  -251.7     -46,050      -429.4     0         1,086+        64,680
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -38,4 +38,5 @@ without fill and taps as the flow reports them. Records:
 the first and second rounds of the ECO stage), ``009_top_clock_tree.rst``
 and ``010_top_clock_tree_by_location.rst`` (010a the clock tree stage, 010b
 global route after its repair, 010c the routed top without the post-route
-repair stage, with the worst hold of either mode).
+repair stage, with the worst hold of either mode; its DRC count is from 201
+of the 1,005 windows that the deck sampled).

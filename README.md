@@ -16,9 +16,9 @@ passes 24 checks, every layout, equivalence, bench, coverage and mutant
 check among them, and is open on timing, slew and IR drop. The top has a
 clock tree built by location (run 010), routes with 0 detailed-route
 violations, and its first whole sign-off run is open on timing, clock skew
-and slew, electrical limits, IR drop and three LVS shorts into the slices;
-equivalence of its final netlist with the RTL passes. Its post-route repair
-stage has not run yet.
+and slew, electrical limits, IR drop, an M6 width rule in DRC and three LVS
+shorts into the slices; equivalence of its final netlist with the RTL
+passes. Its post-route repair stage has not run yet.
 
 The RTL is frozen (last change in commit fae3aac). The figures below were
 measured on commits up to 205f5bd, each in the run that the table names.
@@ -87,7 +87,8 @@ unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
   branch, so flat port-register skew reaches 274.2 ps, and clock-pin slew
   reaches 124.8 ps at TT behind gate copies.
 - Top LVS: three shorts into the slices, where the slice abstract leaves
-  strips at its north and south edges unobstructed.
+  strips at its north and south edges unobstructed. Top DRC: M6.W.2 at
+  1,086 places in the sampled windows, not yet traced.
 - IR drop: 6.85% and 4.63% at the top, 0.80% and 0.83% in the slice; denser
   M5 over the slice's register files and more M9 under the bumps need both
   levels rebuilt.
