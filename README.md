@@ -52,9 +52,9 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 
 `bash .ci/run` passed from a clean clone of commit 7f65266 with an empty HOME
 and no environment beyond PATH in about 14 minutes (lock was not applicable
-there, having no locked copy beside it). Both Murphi models run clean under `make model` (2,214,740 and 327,583
-states, 122 s and 132 s), the pipeline model following the RTL's registered
-unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
+there, having no locked copy beside it). Both Murphi models run clean under
+`make model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline
+model following the RTL's registered unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
 30 at the slice; coverage is 100% of lines and branches at both levels.
 
 ## What is closed
