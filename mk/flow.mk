@@ -38,24 +38,26 @@ $(shell mkdir -p $(SLICE_STAMPS) && \
 endef
 $(foreach section,Design Corners Synthesis Floorplan Placement Routing Clock_tree Global_route Finishing,$(eval $(call slice_section,$(section))))
 
-SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/tsb_slice.func.sdc \
+SLICE_SYNTH_INPUTS := $(call content_stamp,slice-synth,$(SLICE_RTL) constraints/tsb_slice.func.sdc) \
 	$(addprefix $(SLICE_STAMPS)/,Design.cfg Corners.cfg Synthesis.cfg)
 SLICE_FLOORPLAN_INPUTS := $(SLICE_RESULTS)/1_synth.odb \
-	flow/scripts/slice_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_pdn.tcl \
+	$(call content_stamp,slice-floorplan,flow/scripts/slice_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_pdn.tcl) \
 	$(addprefix $(SLICE_STAMPS)/,Floorplan.cfg Routing.cfg)
 SLICE_PLACE_INPUTS := $(SLICE_RESULTS)/2_floorplan.odb \
-	flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl \
+	$(call content_stamp,slice-place,flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_resize.tcl) \
 	$(SLICE_STAMPS)/Placement.cfg
-SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.odb constraints/tsb_slice.func.sdc \
-	flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl flow/scripts/slice_cts_scan.tcl \
+SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.odb \
+	$(call content_stamp,slice-cts,constraints/tsb_slice.func.sdc flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl flow/scripts/slice_cts_scan.tcl) \
 	$(SLICE_STAMPS)/Clock_tree.cfg
-SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb constraints/tsb_slice.func.sdc \
-	$(wildcard flow/scripts/slice_route_global*.tcl) $(SLICE_STAMPS)/Global_route.cfg
+SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb \
+	$(call content_stamp,slice-grt,constraints/tsb_slice.func.sdc $(wildcard flow/scripts/slice_route_global*.tcl)) \
+	$(SLICE_STAMPS)/Global_route.cfg
 SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb
-SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl \
-	$(wildcard flow/scripts/slice_route_global*.tcl)
-SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb constraints/tsb_slice.func.sdc \
-	$(wildcard flow/scripts/slice_final*.tcl) $(SLICE_STAMPS)/Finishing.cfg
+SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.odb \
+	$(call content_stamp,slice-eco,flow/scripts/eco_repair.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
+SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb \
+	$(call content_stamp,slice-final,constraints/tsb_slice.func.sdc $(wildcard flow/scripts/slice_final*.tcl)) \
+	$(SLICE_STAMPS)/Finishing.cfg
 
 # ===========================================================================
 # Stages

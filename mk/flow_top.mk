@@ -30,29 +30,34 @@ TOP_ABSTRACT := $(wildcard build/tsb_slice/abstract/tsb_slice.lef build/tsb_slic
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_ABSTRACT) constraints/tsb.func.sdc $(TOP_CONFIG)
+# The slice abstract counts by content too, since every run of
+# slice-abstract writes it again.
+$(TOP_RESULTS)/1_synth.odb: $(call content_stamp,top-synth,$(TOP_RTL) constraints/tsb.func.sdc $(TOP_CONFIG)) \
+		$(if $(TOP_ABSTRACT),$(call content_stamp,top-abstract,$(TOP_ABSTRACT)))
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/tsb/outline.tcl flow/tsb/pins.tcl \
-		flow/tsb/macros.tcl flow/tsb/geometry.tcl flow/tsb/pdn.tcl flow/tsb/parasitics.tcl flow/scripts/scan_swap.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content_stamp,top-floorplan,flow/tsb/outline.tcl \
+		flow/tsb/pins.tcl flow/tsb/macros.tcl flow/tsb/geometry.tcl flow/tsb/pdn.tcl flow/tsb/parasitics.tcl \
+		flow/scripts/scan_swap.tcl)
 	$(TOP_ORFS) do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/tsb/pass_stages.tcl flow/tsb/global_place.tcl \
-		flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl flow/tsb/resize.tcl \
-		flow/tsb/pass_repeaters.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,top-place,flow/tsb/pass_stages.tcl \
+		flow/tsb/global_place.tcl flow/scripts/slice_global_place.tcl flow/scripts/scan_stitch.tcl \
+		flow/tsb/resize.tcl flow/tsb/pass_repeaters.tcl)
 	$(TOP_ORFS) do-place
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb constraints/tsb.func.sdc flow/tsb/clock_tree.tcl \
-		flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl flow/scripts/slice_cts_scan.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top-cts,constraints/tsb.func.sdc \
+		flow/tsb/clock_tree.tcl flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl \
+		flow/scripts/slice_cts_scan.tcl)
 	$(TOP_ORFS) do-cts
 
 # Global route stops on overflow, so that congestion is judged before the
 # long detailed route starts.
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/tsb/route_global.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top-grt,flow/tsb/route_global.tcl)
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -64,7 +69,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # finishes the routed database as it is, with the stock fill step.
 TOP_ECO_ROUNDS ?= 1
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
+		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl)
 ifeq ($(TOP_ECO_ROUNDS),0)
 	$(TOP_ORFS) do-6_1_fill
 else
@@ -72,7 +78,8 @@ else
 endif
 
 top-final: $(TOP_RESULTS)/6_final.odb
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb \
+		$(call content_stamp,top-final,flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl)
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 top-gds: $(TOP_RESULTS)/6_final.gds

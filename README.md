@@ -95,8 +95,9 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
 - Slice timing, hold and slew after two ECO rounds (-15.9 ps setup, -31.6 ps
   hold, 20 slew pins).
 - `make signoff` is written but has not been run from a clean checkout: it
-  takes about seven hours here, and the make stages are keyed on file dates,
-  so a new checkout reruns them all.
+  takes about seven hours here. The flow stages restart on a change of
+  their sources' content, not of their dates, so a new checkout with the
+  build folder kept restarts nothing.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
@@ -118,7 +119,7 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 | `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
 | `make signoff` | both levels from RTL to GDS (ECO stages included), both sign-off runs and every own check |
 | `make model` | both Murphi models (outside CI) |
-| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the stage whose inputs are newer; `TOP_ECO_ROUNDS=0` finishes the routed top without its post-route repair, as in run 010 |
+| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; `TOP_ECO_ROUNDS=0` finishes the routed top without its post-route repair, as in run 010 |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
 | `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
 | `make checks`, `make scan-shift-sim`, `make netlist-latency-sim`, `make flat-timing`, `make port-skew` | the own checks; each has a `-bad` twin |
