@@ -148,6 +148,10 @@ reserved configuration bits and a ``[[crossing]]`` entry for the slices'
 scan inputs, a rerun of those two groups passed (``--only
 structure,crossings``).
 
+The DRC markers lie on DRCFILL shapes on M6, 54 nm wide and 756 nm tall,
+that the power grid generator drew beside each via stack from an M5 strap up
+to a 0.8 um M8 strap (final DEF, at (14.58, 397.36) among others).
+
 The LVS shorts come from the slice abstract: its obstructions on M1 to M5
 end 0.715 um below each slice's north edge and 0.139 um above its south
 edge, and the top's router used those strips beside the channels.

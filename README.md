@@ -88,7 +88,8 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   reaches 124.8 ps at TT behind gate copies.
 - Top LVS: three shorts into the slices, where the slice abstract leaves
   strips at its north and south edges unobstructed. Top DRC: M6.W.2 at
-  1,086 places in the sampled windows, not yet traced.
+  1,086 places in the sampled windows, on M6 fill shapes that the power grid
+  generator draws beside the via stacks to the 0.8 um M8 straps.
 - IR drop: 6.85% and 4.63% at the top, 0.80% and 0.83% in the slice; denser
   M5 over the slice's register files and more M9 under the bumps need both
   levels rebuilt.
