@@ -66,11 +66,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Post-route repair and a second route, as in the slice, but one round
 # only: each round routes the whole top again. TOP_ECO_ROUNDS=0 skips it and
-# finishes the routed database as it is, with the stock fill step.
+# finishes the routed database as it is, with the stock fill step. The
+# choice is part of the stage's stamp, so changing it restarts the stage.
 TOP_ECO_ROUNDS ?= 1
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
-		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl)
+		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl,TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 ifeq ($(TOP_ECO_ROUNDS),0)
 	$(TOP_ORFS) do-6_1_fill
 else
