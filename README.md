@@ -50,7 +50,7 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | About 115,000 cells and 41 SRAMs | 172,776 placed cells (4 x 27,024 + 64,680 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 010 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
-`bash .ci/run` passed from a clean clone of commit 72e9dac with an empty HOME
+`bash .ci/run` passed from a clean clone of commit f16fe1d with an empty HOME
 and no environment beyond PATH in about 14 minutes (lock was not applicable
 there, having no locked copy beside it). Both Murphi models run clean under
 `make model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline
