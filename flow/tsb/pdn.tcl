@@ -43,8 +43,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Stock via arrays break the V6, V7 and V8 spacing rules, so the stacks get
-# explicit cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# explicit cut pitches. A stack from M5 to an M8 strap is at most eight cuts
+# tall: with ten, its M6 landings were 756 nm tall, over M6's maximum width
+# of 640 nm (M6.W.2 at 1,086 sampled places, run 010); eight make 600 nm.
+set stack_rows 8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
@@ -54,7 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # crosses them.
 define_pdn_grid -macro -name slices -cells [masters_named tsb_slice] \
   -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # ---------------------------------------------------------------------------
 # Register files
