@@ -10,7 +10,10 @@
 #     > tap > branch buffers > leaf drivers > registers
 #
 # A leaf driver is a buffer, or a copy of the clock gate whose registers it
-# clocks, so that each gate copy serves registers of one region only. Every
+# clocks, so that each gate copy serves registers of one region only. A leaf
+# group holds at most CLOCK_LEAF_SINKS registers within CLOCK_LEAF_SPAN um
+# of width plus height: in run 010, 76 gate copies drove registers over more
+# than 40 um, up to 95 um, and their clock pins saw slews up to 125 ps. Every
 # copy keeps its gate's enable and test enable, and so each register sees
 # the same gating function as before. The slices' clock pins hang on a
 # branch of their own, taken from the net named by CLOCK_SLICE_SOURCE, so
@@ -28,6 +31,7 @@ set die_h [$die yMax]
 
 set regions   $::env(CLOCK_REGIONS)
 set leaf_max  $::env(CLOCK_LEAF_SINKS)
+set leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * $dbu)}]
 set fan_max   $::env(CLOCK_BRANCH_FANOUT)
 set trunk_cell [$db findMaster $::env(CLOCK_TRUNK_CELL)]
 set leaf_cell  [$db findMaster $::env(CLOCK_LEAF_CELL)]
@@ -50,9 +54,10 @@ proc ::ct_xy {iterm} {
 }
 
 # Splits a list of {object x y} in halves across its longer extent until no
-# part holds more than max.
-proc ::ct_bisect {items max} {
-  if {[llength $items] <= $max} {
+# part holds more than max items, nor, when span is given (in database
+# units), spans more than span in width plus height.
+proc ::ct_bisect {items max {span 0}} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs {}
@@ -63,10 +68,13 @@ proc ::ct_bisect {items max} {
   }
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max && ($span <= 0 || $wide + $tall <= $span)} {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$wide > $tall ? 1 : 2}] $items]
   set half [expr {([llength $sorted] + 1) / 2}]
-  return [concat [::ct_bisect [lrange $sorted 0 [expr {$half - 1}]] $max] \
-                 [::ct_bisect [lrange $sorted $half end] $max]]
+  return [concat [::ct_bisect [lrange $sorted 0 [expr {$half - 1}]] $max $span] \
+                 [::ct_bisect [lrange $sorted $half end] $max $span]]
 }
 
 proc ::ct_centroid {items} {
@@ -167,7 +175,7 @@ set copy_count 0
 dict for {key members} $groups {
   lassign $key region gate
   set part 0
-  foreach chunk [::ct_bisect $members $leaf_max] {
+  foreach chunk [::ct_bisect $members $leaf_max $leaf_span] {
     lassign [::ct_centroid $chunk] x y
     if {$gate eq ""} {
       set driver [::ct_driver $leaf_cell "clk_leaf_${region}_$leaf_count" $x $y]
@@ -287,31 +295,46 @@ foreach side {w e} {
 # ===========================================================================
 # Slices
 # ===========================================================================
-# Two levels: one buffer for each pair of slices, one for all four.
+# Each slice's clock pin has a driver of its own, CLOCK_SLICE_OFFSET west of
+# the pin, so that no long wire loads the pin. The branch hangs on the port
+# net itself, one buffer ahead of the top's root, because the slice's own
+# insertion delay (about 300 ps at SS) must come before its pins. The drivers of each pair of
+# slices hang on a pair buffer between them, and each pair buffer on a
+# repeater halfway to the branch root. In run 010 the root drove both pair
+# buffers, 155 um away each, and the pair buffers the slice pins, 78 um away:
+# the root's net took 150 ps with a 443 ps slew, and the pins saw their edge
+# at 357 to 416 ps with slews of 170 to 254 ps, too late for the top's port
+# registers.
+set slice_offset [expr {round($::env(CLOCK_SLICE_OFFSET) * $dbu)}]
 set slice_pins [lsort -command {apply {{a b} {
   expr {[lindex [::ct_xy $a] 1] - [lindex [::ct_xy $b] 1]}
 }}} $slices]
 set pairs {}
-set xs {}
 for {set i 0} {$i < [llength $slice_pins]} {incr i 2} {
-  set pair [lrange $slice_pins $i [expr {$i + 1}]]
-  set items {}
-  foreach iterm $pair {
+  set drivers {}
+  foreach iterm [lrange $slice_pins $i [expr {$i + 1}]] {
     lassign [::ct_xy $iterm] x y
-    lappend items [list $iterm [expr {$x - 4 * $dbu}] $y]
-  }
-  lassign [::ct_centroid $items] x y
-  set pair_buf [::ct_driver $trunk_cell "clk_slices_$i" $x $y]
-  foreach iterm $pair {
+    set slice [[$iterm getInst] getName]
+    set driver [::ct_driver $trunk_cell "clk_${slice}_driver" [expr {$x - $slice_offset}] $y]
     $iterm disconnect
-    $iterm connect [::ct_output $pair_buf]
+    $iterm connect [::ct_output $driver]
+    lappend drivers [list $driver [expr {$x - $slice_offset}] $y]
+  }
+  lassign [::ct_centroid $drivers] x y
+  set pair_buf [::ct_driver $trunk_cell "clk_slices_$i" $x $y]
+  foreach driver $drivers {
+    [::ct_input [lindex $driver 0]] connect [::ct_output $pair_buf]
   }
   lappend pairs [list $pair_buf $x $y]
 }
-lassign [::ct_centroid $pairs] x y
-set slice_root [::ct_driver $trunk_cell clk_slices $x $y]
+lassign [::ct_centroid $pairs] root_x root_y
+set slice_root [::ct_driver $trunk_cell clk_slices $root_x $root_y]
 foreach pair $pairs {
-  [::ct_input [lindex $pair 0]] connect [::ct_output $slice_root]
+  lassign $pair pair_buf x y
+  set repeater [::ct_driver $trunk_cell "[$pair_buf getName]_repeater" \
+    [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]]
+  [::ct_input $pair_buf] connect [::ct_output $repeater]
+  [::ct_input $repeater] connect [::ct_output $slice_root]
 }
 set source [$block findNet $::env(CLOCK_SLICE_SOURCE)]
 if {$source eq "NULL" || $source eq ""} {
@@ -319,8 +342,11 @@ if {$source eq "NULL" || $source eq ""} {
 }
 [::ct_input $slice_root] connect $source
 
-if {[llength [$clk getITerms]] != 1} {
-  utl::error FLW 956 "clk still has [llength [$clk getITerms]] pins besides the port."
+# Only the port buffer, and the slices' root when it hangs on the port, stay
+# on clk.
+set expected [expr {[$source getName] eq [$clk getName] ? 2 : 1}]
+if {[llength [$clk getITerms]] != $expected} {
+  utl::error FLW 956 "clk has [llength [$clk getITerms]] pins besides the port, not $expected."
 }
 
 # ===========================================================================

@@ -117,20 +117,25 @@ export MAX_ROUTING_LAYER     = M7
 # clk is built by location (clock_tree.tcl): a spine on each side with one
 # tap for each of CLOCK_REGIONS bands of the column, branch buffers of at
 # most CLOCK_BRANCH_FANOUT leaf drivers, and leaf drivers, buffers or gate
-# copies, of at most CLOCK_LEAF_SINKS registers. The slices hang on the net
-# named by CLOCK_SLICE_SOURCE, which puts their pins about their insertion
-# delay ahead of the top's registers (run 010). As in the slice, the
-# forward buffer's register file gates are hung on the register tree after
-# it is built, and the SDC is read again so that the port budgets follow
-# the tree.
+# copies, of at most CLOCK_LEAF_SINKS registers within CLOCK_LEAF_SPAN um of
+# width plus height. The slices hang on CLOCK_SLICE_SOURCE, the port net,
+# through a root, two repeaters, two pair buffers and a driver
+# CLOCK_SLICE_OFFSET um beside each slice's clock pin, so that the pins see
+# the edge about the slice's insertion delay ahead of the top's registers.
+# In run 010, with the drivers far from the pins, they saw it late (flat
+# port skew). As in the slice, the forward buffer's register file gates are
+# hung on the register tree after it is built, and the SDC is read again so
+# that the port budgets follow the tree.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
 export CLOCK_REGIONS          = 16
 export CLOCK_LEAF_SINKS       = 20
+export CLOCK_LEAF_SPAN        = 40
 export CLOCK_BRANCH_FANOUT    = 8
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_R
 export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_R
-export CLOCK_SLICE_SOURCE     = clk_port_clk
+export CLOCK_SLICE_SOURCE     = clk
+export CLOCK_SLICE_OFFSET     = 3
 export PRE_CTS_TCL            = $(TOP_HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SHARED_HOOKS)/slice_cts_repair.tcl
