@@ -65,8 +65,9 @@ port-skew:
 # Bad inputs
 # ===========================================================================
 # Each run must fail, and for the planted reason: u_slice2 without its
-# SPEF, the core clock at 0.5 ns, and the leaf clock buffer of one slice
-# port register made five times slower.
+# SPEF, the core clock at 0.5 ns, a clock gate of u_slice1 with case
+# analysis on its own scan enable pin in shift mode, and the leaf clock
+# buffer of one slice port register made five times slower.
 FLAT_BAD := $(FLAT)/bad
 FLAT_TMP := $(TMPDIR)/tsb_flat
 
@@ -82,6 +83,11 @@ flat-timing-bad:
 	! $(flat_runs) FLAT_OUT=$(FLAT_BAD)/tight_clock FLAT_SDC=$(FLAT_TMP)/tsb.func.sdc \
 		$(FLAT_BAD)/tight_clock/timing-func-slow.rpt
 	grep -q '^FAIL  setup WNS -[0-9.]* ps at slow' $(FLAT_BAD)/tight_clock/timing-func-slow.rpt
+	printf '%s\n' 'set_case_analysis 1 [get_pins u_slice1/u_store/u_port_gate/u_icg/SE]' > $(FLAT_TMP)/stopped_gate.tcl
+	! $(flat_runs) FLAT_OUT=$(FLAT_BAD)/stopped_gate FLAT_HOOK=$(FLAT_TMP)/stopped_gate.tcl \
+		$(FLAT_BAD)/stopped_gate/timing-shift-slow.rpt
+	grep -q '^FAIL  1 clock arcs stopped by case analysis, first u_slice1/u_store/u_port_gate/u_icg/CLK ' \
+		$(FLAT_BAD)/stopped_gate/timing-shift-slow.rpt
 
 port-skew-bad:
 	mkdir -p $(FLAT_BAD) $(FLAT_TMP)

@@ -141,9 +141,61 @@ foreach {slice spef} $slice_spefs {
 # ===========================================================================
 # Constraints
 # ===========================================================================
+# Clock arcs that case analysis disables while the cell's output is not
+# held, each with the transitions that no other arc from its pin still carries
+proc stopped_clock_arcs {} {
+  set found {}
+  foreach edge [sta::disabled_edges_sorted] {
+    if {![$edge is_disabled_constant] || [$edge role] eq "wire" || [$edge sim_timing_sense] eq "none"} {
+      continue
+    }
+    set from [[$edge from] pin]
+    if {![sta::is_clock $from] || [sta::pin_sim_logic_value [[$edge to] pin]] in {0 1}} {
+      continue
+    }
+    set kept {}
+    set others [[$edge to] in_edge_iterator]
+    while {[$others has_next]} {
+      set other [$others next]
+      if {[[$other from] pin] eq $from && ![$other is_disabled_constant]} {
+        lappend kept {*}[lmap arc [$other timing_arcs] {$arc to_edge_name}]
+      }
+    }
+    $others finish
+    set lost [lsort -unique [lmap arc [$edge timing_arcs] {
+      if {[$arc to_edge_name] in $kept} continue
+      $arc to_edge_name
+    }]]
+    if {[llength $lost]} {
+      lappend found [list $edge $lost]
+    }
+  }
+  return $found
+}
+
+# This OpenSTA drops the plain CLK to GCLK arc of a clock gate once one of
+# its conditional arcs is true, and the kit's conditional arcs carry the
+# falling edge only. With scan_en held high the rising clock then stops at
+# every gate. The constant gate pins behind each stopped arc are set to X
+# as soon as the SDC's case analysis is set, before the SDC measures the
+# mean clock arrival, and they still count as held below.
+set released [dict create]
+proc release_stopped_clocks {args} {
+  foreach item [stopped_clock_arcs] {
+    foreach pin [[lindex $item 0] disabled_constant_pins] {
+      dict set ::released [get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $::released]} {
+    set_logic_dc [dict values $::released]
+  }
+}
+
 # The tree is built, so the port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
+trace add execution ::sta::set_case_analysis leave release_stopped_clocks
 read_sdc $::env(FLAT_SDC)
+trace remove execution ::sta::set_case_analysis leave release_stopped_clocks
 set_propagated_clock [all_clocks]
 
 # Planted faults of the bad-input runs
@@ -151,6 +203,15 @@ if {$::env(FLAT_HOOK) ne ""} {
   say "Planted fault from $::env(FLAT_HOOK)"
   source $::env(FLAT_HOOK)
 }
+
+say "Clock gate pins released from case analysis: [dict size $released]"
+set stopped [stopped_clock_arcs]
+if {[llength $stopped]} {
+  lassign [lindex $stopped 0] edge lost
+  fail "[llength $stopped] clock arcs stopped by case analysis, first\
+        [get_full_name [[$edge from] pin]] to [get_full_name [[$edge to] pin]] ($lost)"
+}
+say ""
 
 # Arrivals for the reports below
 sta::worst_slack_cmd max
@@ -240,6 +301,9 @@ say ""
 # An endpoint that the mode's case analysis holds, itself or at every setup
 # check, is left untimed on purpose and is not counted.
 proc held {name} {
+  if {[dict exists $::released $name]} {
+    return 1
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     return 0
