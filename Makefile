@@ -19,7 +19,11 @@ content_stamp = $(strip \
 	$(if $(strip $(2)),,$(error $(1): no files to stamp)) \
 	$(shell mkdir -p $(STAMPS) && tmp=$(STAMPS)/$(1).$$$$ && sha1sum $(sort $(2)) > $$tmp && \
 		$(if $(3),echo '$(3)' >> $$tmp &&) \
-		{ cmp -s $$tmp $(STAMPS)/$(1).sha || mv $$tmp $(STAMPS)/$(1).sha; }; rm -f $$tmp) \
+		$(call replace_if_changed,$$tmp,$(STAMPS)/$(1).sha)) \
 	$(STAMPS)/$(1).sha)
+
+# Shell words that move a new file over an old one only when their content
+# differs, so that the old file keeps its date otherwise
+replace_if_changed = { cmp -s $(1) $(2) || mv $(1) $(2); }; rm -f $(1)
 
 include $(sort $(wildcard mk/*.mk))

@@ -29,12 +29,15 @@ SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # ===========================================================================
 # Each section of the configuration is copied to a stamp when it changes, so
 # that an edit restarts only the stage that reads it. A title is the line
-# between two rules, and its words are joined by underscores.
+# between two rules, and its words are joined by underscores. Each make
+# writes its own temporary copy: with one shared name, two makes parsing at
+# once compared a half-written copy, and the stamp took a new date with the
+# same content.
 define slice_section
-$(shell mkdir -p $(SLICE_STAMPS) && \
+$(shell mkdir -p $(SLICE_STAMPS) && tmp=$(SLICE_STAMPS)/$(1).$$$$ && \
 	awk -v want=$(1) '/^# =+$$/ {rules++; next} rules % 2 {section = $$2; for (i = 3; i <= NF; i++) section = section "_" $$i} section == want' \
-	$(SLICE_CONFIG) > $(SLICE_STAMPS)/$(1).new && \
-	(cmp -s $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg || cp $(SLICE_STAMPS)/$(1).new $(SLICE_STAMPS)/$(1).cfg))
+	$(SLICE_CONFIG) > $$tmp && \
+	$(call replace_if_changed,$$tmp,$(SLICE_STAMPS)/$(1).cfg))
 endef
 $(foreach section,Design Corners Synthesis Floorplan Placement Routing Clock_tree Global_route Finishing,$(eval $(call slice_section,$(section))))
 
