@@ -50,7 +50,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top-cts,constraints/tsb.func.sdc \
-		flow/tsb/clock_tree.tcl flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl \
+		flow/tsb/clock_tree.tcl flow/tsb/cts_post.tcl flow/scripts/slice_cts.tcl flow/scripts/slice_cts_repair.tcl \
 		flow/scripts/slice_cts_scan.tcl)
 	$(TOP_ORFS) do-cts
 

@@ -100,9 +100,12 @@ export SCAN_OUT_PORTS        = scan_out[16] scan_out[17] scan_out[18] scan_out[1
 export SCAN_NO_CHAIN_END     = *_sync/stage*
 
 # After the resizer, each passing-bus leg gets one repeater in each channel
-# between slices (pass_repeaters.tcl), and new buffers their supply pins.
+# between slices (pass_repeaters.tcl), an input buffer farther than
+# PORT_BUFFER_REACH um from its pin is placed beside the pin, and new buffers
+# get their supply pins.
 export POST_RESIZE_TCL    = $(TOP_HOOKS)/resize.tcl
 export PASS_REPEATER_CELL = BUFx4f_ASAP7_75t_R
+export PORT_BUFFER_REACH  = 20
 
 # ===========================================================================
 # Routing
@@ -125,7 +128,9 @@ export MAX_ROUTING_LAYER     = M7
 # In run 010, with the drivers far from the pins, they saw it late (flat
 # port skew). As in the slice, the forward buffer's register file gates are
 # hung on the register tree after it is built, and the SDC is read again so
-# that the port budgets follow the tree.
+# that the port budgets follow the tree. cfg_clk is left to the tree
+# builder, and a chain of CFG_CLOCK_DELAY_CELL at its port then brings its
+# registers level with the clk registers, for the scan links between them.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
 export CLOCK_REGIONS          = 16
 export CLOCK_LEAF_SINKS       = 20
@@ -138,7 +143,9 @@ export CLOCK_SLICE_SOURCE     = clk
 export CLOCK_SLICE_OFFSET     = 3
 export PRE_CTS_TCL            = $(TOP_HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(SHARED_HOOKS)/slice_cts_repair.tcl
+export POST_CTS_TCL           = $(TOP_HOOKS)/cts_post.tcl
+export CFG_CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_R
+export CFG_CLOCK_DELAY_MAX    = 40
 export CTS_SDC                = $(TOP_ROOT)/constraints/tsb.func.sdc
 export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 10

@@ -34,8 +34,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 2.70
 # The M8 period divides the slice pitch, so every slice gets the same
-# landings, one for each net every 6.48 um along its M5 straps.
-add_pdn_stripe -grid core -layer M8 -width 0.800 -spacing [expr {$::env(M8_PERIOD) / 2 - 0.8}] \
+# landings, one for each net every 6.48 um along its M5 straps. M8 carries
+# no signal, and its straps are as wide as the 2 um maximum (M8.W.5): the
+# east column, 34 um east of the last VDD bump column, dropped 29.5 mV over
+# 0.8 um straps (run 010).
+set m8_width 2.000
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$::env(M8_PERIOD) / 2 - $m8_width}] \
   -pitch $::env(M8_PERIOD) -offset 1.00
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.00
 
