@@ -727,15 +727,26 @@ each drive 500 to 630 registers spread over the whole 664 um column (run
 root drives a binary spine on each side. Each spine node stands at the middle
 of the bands that it serves, so that every one of the sixteen taps a side is
 as far from the root as any other. In each band a tap drives branch buffers of
-at most eight leaf drivers, and each leaf driver clocks at most 20 registers.
-A leaf driver is a buffer, or a copy of the clock gate of the registers that
-it clocks, with that gate's enable and test enable, so each register keeps
-its gating function and sign-off equivalence holds. The slices' clock pins
-hang on a branch of their own from the buffer beside the pin, chosen so that
-the slice insertion delay brings the slice port registers level with the top
-registers. On the routed top that branch came out slower than on the clock
-tree stage's estimate, and the slices were clocked late (run 010); the next
-pass drives each slice pin from a buffer beside it.
+at most eight leaf drivers, and each leaf driver clocks at most 20 registers
+within 40 um of width plus height. A leaf driver is a buffer, or a copy of the
+clock gate of the registers that it clocks, with that gate's enable and test
+enable, so each register keeps its gating function and sign-off equivalence
+holds. The slices' clock pins hang on the ``clk`` port net itself, one buffer
+ahead of the top's root, through a root, a repeater and a pair buffer for
+each two slices, and a driver 3 um from each slice pin. The slice insertion
+delay then brings the slice port registers close to the top registers. In run
+010 one root drove both pair buffers 155 um away, and each pair buffer drove
+two slice pins 78 um away, so the pins saw the edge late and slow.
+
+``cfg_clk`` is left to the tree builder, which gives its registers about
+80 ps of insertion delay against about 550 ps for ``clk`` at SS. The scan
+chains are stitched by location through flops of both clocks, and in
+``shift`` mode both clocks are pulsed together, so every scan link from a
+``cfg_clk`` flop to a ``clk`` flop missed hold by up to 429 ps (run 010). A
+chain of BUFx2 at the ``cfg_clk`` port, sized after the tree, brings the
+``cfg_clk`` registers level with the mean ``clk`` register at SS. The
+functional crossings are bounded with ``-ignore_clock_latency`` and the
+configuration port budgets follow the tree, so neither moves.
 
 SRAM clock pins are tapped about 25 ps ahead of the flops at both levels. Their
 inputs need 55 ps of hold at FF while a scan flop gives about 45 ps on a
@@ -761,11 +772,15 @@ Power grid
 ----------
 
 Slices have M1 and M2 rails and vertical M5 straps at 5.4 um per net, and the
-M5 straps are their power pins. The top has horizontal M8 straps 0.8 um wide,
-one VDD and one VSS strap every 6.48 um with 3.24 um between them, and vertical
-M9 straps at 12.5 um per net. M8 straps reach the slice M5 straps and the top's
-own M5 straps through stacked vias, so each net lands on every slice M5 strap
-once every 6.48 um. Over every slice the landings lie at slice
+M5 straps are their power pins. The top has horizontal M8 straps 2 um wide,
+the layer's maximum, one VDD and one VSS strap every 6.48 um with 3.24 um
+between their centres, and vertical M9 straps at 12.5 um per net. M8 carries
+no signal. In run 010 the straps were 0.8 um wide, and the east column, 34 um
+east of the last VDD bump column, dropped 29.5 mV across them. M8 straps reach
+the slice M5 straps and the top's own M5 straps through stacked vias of at
+most eight cuts a layer, so that their M6 landings stay within M6's maximum
+width of 640 nm, and each net lands on every slice M5 strap once every
+6.48 um. Over every slice the landings lie at slice
 y = 4.216 + 6.48 *k* um for VDD and 7.456 + 6.48 *k* um for VSS, as read from
 the top's floorplan. The VSS strap at slice y = 0.976 um overlaps only the
 south ends of the M5 straps, and the slice analysis leaves its few stacks out.
@@ -1057,8 +1072,9 @@ sources at those landings read 1.36% on VDD and 1.26% on VSS (run 006, DR-22),
 close to this estimate. The same slice analysed with ideal straps would pass at
 any landing pitch, which is why its sources sit only at the landings. At the
 top, each landing over the SRAMs carries 106 uA/um x 6.48 um = 0.69 mA. Keeping
-that stack below 3 mV needs at most 4.3 ohm from M8 to M5, so the stacks are
-built from multi-cut power vias, and the M8 and M9 mesh with the bumps keeps
+that stack below 3 mV needs at most 4.3 ohm from M8 to M5. With eight cuts
+on each of V5, V6 and V7 a stack has about 3.5 ohm, and the M8 and M9 mesh
+with the bumps keeps
 the remaining 12.75 mV. The signoff ``ir`` check at each level, on the
 workload's activity, replaces these estimates. The slice check with sources at
 the 6.48 um landings has not been read yet.
