@@ -15,6 +15,11 @@ if {[info exists ::env(ECO_INPUT)]} {
 load_design $input 5_route.sdc
 set block [ord::get_db_block]
 
+# The flow's own stages set the cells that are not to be used, and a script
+# of its own must do the same: without it the repair of run 011 buffered
+# long top nets with 3,630 HB1xp67 cells, whose slews reached 830 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set_propagated_clock [all_clocks]
 
 # ===========================================================================

@@ -253,6 +253,7 @@ set ::ct_taps       $taps
 set ::ct_levels     $levels
 set ::ct_spine_x    $spine_x
 set ::ct_trunk_cell $trunk_cell
+set ::ct_spine_reach [expr {round($::env(CLOCK_SPINE_REACH) * $dbu)}]
 proc ::ct_spine {side level index} {
   set levels $::ct_levels
   if {$level == $levels} {
@@ -274,8 +275,18 @@ proc ::ct_spine {side level index} {
   set span [expr {1 << ($levels - $level)}]
   set y    [expr {($index + 0.5) * $span * $::ct_region_h}]
   set node [::ct_driver $::ct_trunk_cell "clk_spine_${side}_${level}_$index" [dict get $::ct_spine_x $side] $y]
+
+  # Both children of a node stand as far from it, so a repeater on a long
+  # segment keeps the spine balanced.
   foreach child $children {
-    [::ct_input $child] connect [::ct_output $node]
+    set target $child
+    set child_y [lindex [$child getLocation] 1]
+    if {abs($child_y - $y) > $::ct_spine_reach} {
+      set target [::ct_driver $::ct_trunk_cell "[$child getName]_repeater" \
+        [dict get $::ct_spine_x $side] [expr {($child_y + $y) / 2}]]
+      [::ct_input $child] connect [::ct_output $target]
+    }
+    [::ct_input $target] connect [::ct_output $node]
   }
   return $node
 }
@@ -298,9 +309,9 @@ foreach side {w e} {
 # Each slice's clock pin has a driver of its own, CLOCK_SLICE_OFFSET west of
 # the pin, so that no long wire loads the pin. The branch hangs on the port
 # net itself, one buffer ahead of the top's root, because the slice's own
-# insertion delay (about 300 ps at SS) must come before its pins. The drivers of each pair of
-# slices hang on a pair buffer between them, and each pair buffer on a
-# repeater halfway to the branch root. In run 010 the root drove both pair
+# insertion delay (about 300 ps at SS) must come before its pins. The
+# drivers of each pair of slices hang on a pair buffer between them, and
+# each pair buffer on a repeater halfway to the branch root. In run 010 the root drove both pair
 # buffers, 155 um away each, and the pair buffers the slice pins, 78 um away:
 # the root's net took 150 ps with a 443 ps slew, and the pins saw their edge
 # at 357 to 416 ps with slews of 170 to 254 ps, too late for the top's port

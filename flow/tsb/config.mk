@@ -118,7 +118,8 @@ export MAX_ROUTING_LAYER     = M7
 # Clock tree
 # ===========================================================================
 # clk is built by location (clock_tree.tcl): a spine on each side with one
-# tap for each of CLOCK_REGIONS bands of the column, branch buffers of at
+# tap for each of CLOCK_REGIONS bands of the column and a repeater on each
+# segment longer than CLOCK_SPINE_REACH um, branch buffers of at
 # most CLOCK_BRANCH_FANOUT leaf drivers, and leaf drivers, buffers or gate
 # copies, of at most CLOCK_LEAF_SINKS registers within CLOCK_LEAF_SPAN um of
 # width plus height. The slices hang on CLOCK_SLICE_SOURCE, the port net,
@@ -136,6 +137,7 @@ export CLOCK_REGIONS          = 16
 export CLOCK_LEAF_SINKS       = 20
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_BRANCH_FANOUT    = 8
+export CLOCK_SPINE_REACH      = 100
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_R
 export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_R
