@@ -25,6 +25,10 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 010a   tsb        205f5bd  cts      -119.9     n/a          +8.1       n/a       n/a           n/a
 010b   tsb        205f5bd  grt      -237.7     -52,244.6    -83.4      0         n/a           n/a
 010c   tsb        205f5bd  signoff  -251.7     -46,050      -429.4     0         1,086+        64,680
+011a   tsb        4f4cc9a  cts      -111.6     n/a          +8.0       n/a       n/a           n/a
+011b   tsb        4f4cc9a  grt      -217.3     -55,719.4    -22.4      0         n/a           n/a
+011c   tsb        4f4cc9a  signoff  -1,648     -1,232,000   -637.1     0         0+            69,022
+011d   tsb        ca4795d  grt      -220.0     -67,304.3    +8.0       0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -39,4 +43,8 @@ the first and second rounds of the ECO stage), ``009_top_clock_tree.rst``
 and ``010_top_clock_tree_by_location.rst`` (010a the clock tree stage, 010b
 global route after its repair, 010c the routed top without the post-route
 repair stage, with the worst hold of either mode; its DRC count is from 201
-of the 1,005 windows that the deck sampled).
+of the 1,005 windows that the deck sampled), and ``011_make_signoff.rst``
+(011a to 011c the first ``make signoff``, from a clean clone with the build
+folder of run 010 kept, whose top was rebuilt with one post-route repair
+round that used excluded cells; 011d the trial of the next top, carried to
+global route only).

@@ -13,15 +13,18 @@ carries two register stages of the L2's 544-bit passing bus.
 The design is **not signed off**. Both levels are routed to GDS. The slice
 is routed with 0 DRC violations, and its whole sign-off run (SIGNOFF OPEN)
 passes 24 checks, every layout, equivalence, bench, coverage and mutant
-check among them, and is open on timing, slew and IR drop. The top has a
-clock tree built by location (run 010), routes with 0 detailed-route
-violations, and its first whole sign-off run is open on timing, clock skew
-and slew, electrical limits, IR drop, an M6 width rule in DRC and three LVS
-shorts into the slices; equivalence of its final netlist with the RTL
-passes. Its post-route repair stage has not run yet.
+check among them, and is open on timing, slew and IR drop. `make signoff`
+ran once from a clean clone (run 011): the top was rebuilt with a driver
+beside each slice's clock pin, routed with 0 detailed-route violations and
+given its first post-route repair round, and its LVS now passes. That
+repair round used cells that the flow excludes, so the top's timing,
+slew and capacitance are far worse than before it; the fix is committed
+and not yet run. Equivalence of both final netlists with the RTL passes.
 
 The RTL is frozen (last change in commit fae3aac). The figures below were
-measured on commits up to 205f5bd, each in the run that the table names.
+measured on commits up to 4f4cc9a, each in the run that the table names;
+commits 6ecaf8c and fbe68fc were tried up to global route and the clock
+tree stage only.
 
 ## Targets and results
 
@@ -32,10 +35,10 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 |---|---|---|
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -15.9 ps, 23 endpoints in the load compare (-55.3 ps before the ECO stage) | runs 008, 008c |
 | Hold at SS and FF, 8 ps uncertainty, slice | -10.9 ps (SS, `load_addr` port registers), -31.6 ps (FF, scan links) | run 008c |
-| Core clock and hold at the top | setup -251.7 ps at SS (fill gate enables, 870 endpoints), hold -35.4 ps at FF, shift hold -429.4 ps, without post-route repair | run 010 |
-| Flat timing across both levels | setup -564.5 ps at SS, hold -35.5 ps at FF (functional), -268.7 ps at FF (shift) | run 010, `flat_timing` |
-| Port-register skew at most 30 ps, flat | 274.2 ps at SS: the slices are clocked late, **missed** | run 010, `port_register_skew` |
-| Static IR drop 2.5% at the top | 6.85% (VDD), 4.63% (VSS) at the assumed bumps, **missed** | run 010 |
+| Core clock and hold at the top | setup -1,648 ps at SS, hold -114.9 ps at FF, shift hold -637.1 ps at SS, after a repair with excluded cells; -216.8 ps and -30.7 ps before it | run 011 |
+| Flat timing across both levels | setup -1,653.4 ps at SS, hold -125.5 ps at FF (functional), -404.1 ps at FF (shift, with 50,032 endpoints unclocked, fixed since) | run 011, `flat_timing` |
+| Port-register skew at most 30 ps, flat | -197.6 ps at SS: the top's registers are spread by the rerouted spine, **missed** | run 011, `port_register_skew` |
+| Static IR drop 2.5% at the top | 7.12% (VDD), 5.07% (VSS) at the assumed bumps, **missed** | run 011 |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
@@ -44,10 +47,10 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 008c |
-| Slew at most 0.32 ns (Liberty) | 20 slice pins over at SS, worst 0.433 ns; 1,826 top pins over at SS, worst 0.725 ns | runs 008c, 010 |
+| Slew at most 0.32 ns (Liberty) | 20 slice pins over at SS, worst 0.433 ns; 9,943 top pins over at SS, worst 2.367 ns | runs 008c, 011 |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 008c |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final databases of both levels |
-| About 115,000 cells and 41 SRAMs | 172,776 placed cells (4 x 27,024 + 64,680 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 010 |
+| About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
 `bash .ci/run` passed from a clean clone of commit f16fe1d with an empty HOME
@@ -67,44 +70,53 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   clock-tree hooks, post-route ECO stage and abstract views, and a whole
   sign-off run in which every layout, equivalence and bench check passes.
 - Top flow from RTL to GDS: stacked floorplan, clock tree built by location
-  with clock-gate copies in each band, passing-bus repeaters in the channels,
-  global and detailed route without overflow or violations, and a whole
-  sign-off run (run 010); scan shift through all 20 chains and the netlist
-  latencies pass on the final netlists of both levels.
+  with clock-gate copies in each band and a driver beside each slice's clock
+  pin, passing-bus repeaters in the channels, global and detailed route
+  without overflow or violations, and a post-route repair round (run 011).
+- `make signoff` has run once from a clean clone (run 011), with the build
+  folder of run 010 kept, so the slice's stages were reused and the top was
+  rebuilt from synthesis.
 - Own checks, each seen to fail on a bad input: four-state reset (Icarus),
   SLVT share, utilization and counts, scan shift through all 20 chains, the
-  netlist latencies, flat timing and port-register skew.
+  netlist latencies, flat timing (shift mode now with clocks through the
+  scan-enabled gates) and port-register skew.
 
 ## What is open
 
-- Top timing without post-route repair: the fill stage's clock-gate copies
-  miss setup by 251.7 ps, because their enable comes from the `fill_valid`
-  pin and reaches copies in every band; hold misses by 35.4 ps (functional)
-  and 429.4 ps (shift, between `cfg_clk` and `clk` flops); 1,826 pins are
-  over the slew limit. The post-route repair stage routes the whole top
-  again in each round, so it was left out of this pass.
-- Top clocks: the slices' clock pins arrive late on the routed wire of their
-  branch, so flat port-register skew reaches 274.2 ps, and clock-pin slew
-  reaches 124.8 ps at TT behind gate copies.
-- Top LVS: three shorts into the slices, where the slice abstract leaves
-  strips at its north and south edges unobstructed. Top DRC: M6.W.2 at
-  1,086 places in the sampled windows, on M6 fill shapes that the power grid
-  generator draws beside the via stacks to the 0.8 um M8 straps.
-- IR drop: 6.85% and 4.63% at the top, 0.80% and 0.83% in the slice; denser
-  M5 over the slice's register files and more M9 under the bumps need both
-  levels rebuilt.
+- The top of run 011 is worse than run 010's: its post-route repair round
+  set no dont-use list and buffered long nets with 3,630 HB1xp67 cells, so
+  the routed top reads -1,648 ps of setup at SS, -114.9 ps of hold at FF and
+  9,943 pins over the slew limit (-216.8 ps and -30.7 ps before that
+  repair). Commit fbe68fc sets the list, and has not been run.
+- The fill stage's clock-gate copies miss setup by about 220 ps at global
+  route, because their enable comes combinationally from the `fill_valid`
+  pin and reaches copies in every band of the 664 um column. Registering
+  `fill_valid` would cost one of the two spare cycles of merge latency and
+  needs a change to the frozen RTL.
+- Top clocks: port-register skew of 160.7 ps at SS against 55.6 ps, and 233
+  clock pins over the 60 ps slew limit (worst 73.4 ps, against 124.8 ps in
+  run 010). The clock spine's first segments are 166 um long; commit fbe68fc
+  puts a repeater on each.
+- Shift-mode hold between the `cfg_clk` and `clk` flops that share the scan
+  chains (-637.1 ps at SS); commit 6ecaf8c levels the two trees with a delay
+  chain, which closed hold at global route in a trial, not yet routed.
+- IR drop: 7.12% and 5.07% at the top against 2.5%, and 0.80% and 0.83% in
+  the slice against 0.5%. The top's worst node is the solver's single supply
+  node of a slice, which meets each of the slice's M5 pin straps at one
+  point; the top's own cells dropped up to 4.2% in the east column, and
+  commit 6ecaf8c widens the M8 straps to 2 um.
 - Slice timing, hold and slew after two ECO rounds (-15.9 ps setup, -31.6 ps
-  hold, 20 slew pins).
-- `make signoff` is written but has not been run from a clean checkout: it
-  takes about seven hours here. The flow stages restart on a change of
-  their sources' content, not of their dates, so a new checkout with the
-  build folder kept restarts nothing.
+  hold, 20 slew pins), and 274 HB1xp67 and HB4xp67 cells in its netlist from
+  the same missing dont-use list.
+- `make signoff` has not been run from an empty build folder: that takes
+  about 8.5 hours here, longer than a working session. Each ECO round routes
+  a whole level again, since this OpenROAD's detailed router cannot route
+  only the touched nets.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
-- Weaknesses: the top's scan chains mix `clk` and `cfg_clk` flops; the blocked
-  flag of rows 7 to 21 cannot change the ports; the slice clock nets lose the
-  tree's double-spacing rule (DR-24).
+- Weaknesses: the blocked flag of rows 7 to 21 cannot change the ports, and
+  the slice clock nets lose the tree's double-spacing rule (DR-24).
 
 ## Building and checking
 
@@ -118,7 +130,7 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
-| `make signoff` | both levels from RTL to GDS (ECO stages included), both sign-off runs and every own check |
+| `make signoff` | both levels from RTL to GDS (ECO stages included), both sign-off runs and every own check; the slice's sign-off run goes beside the top's flow, and the own checks beside the top's sign-off run |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; `TOP_ECO_ROUNDS=0` finishes the routed top without its post-route repair, as in run 010 |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
