@@ -311,11 +311,11 @@ foreach side {w e} {
 # net itself, one buffer ahead of the top's root, because the slice's own
 # insertion delay (about 300 ps at SS) must come before its pins. The
 # drivers of each pair of slices hang on a pair buffer between them, and
-# each pair buffer on a repeater halfway to the branch root. In run 010 the root drove both pair
-# buffers, 155 um away each, and the pair buffers the slice pins, 78 um away:
-# the root's net took 150 ps with a 443 ps slew, and the pins saw their edge
-# at 357 to 416 ps with slews of 170 to 254 ps, too late for the top's port
-# registers.
+# each pair buffer on a repeater halfway to the branch root. In run 010 the
+# root drove both pair buffers, 155 um away each, and the pair buffers the
+# slice pins, 78 um away: the root's net took 150 ps with a 443 ps slew, and
+# the pins saw their edge at 357 to 416 ps with slews of 170 to 254 ps, too
+# late for the top's port registers.
 set slice_offset [expr {round($::env(CLOCK_SLICE_OFFSET) * $dbu)}]
 set slice_pins [lsort -command {apply {{a b} {
   expr {[lindex [::ct_xy $a] 1] - [lindex [::ct_xy $b] 1]}

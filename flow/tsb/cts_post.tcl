@@ -29,21 +29,18 @@ proc cfg_clock_lag {} {
 }
 
 # Adds a stage at the port end of the chain, so the chain grows away from
-# the tree.
+# the tree. The stage is made by clock_tree.tcl's driver helper, which
+# centres it on the given x.
 proc cfg_clock_stage {block master index x y} {
   set port_net [[$block findBTerm cfg_clk] getNet]
-  set name "cfg_clk_delay_$index"
-  set inst [odb::dbInst_create $block $master $name]
-  set net  [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
+  set loads    [$port_net getITerms]
+  set inst [::ct_driver $master "cfg_clk_delay_$index" \
+    [expr {$x + [$master getWidth] / 2}] [expr {$y + $index * [$master getHeight]}]]
+  foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect [::ct_output $inst]
   }
-  [$inst findITerm A] connect $port_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation $x [expr {$y + $index * [$master getHeight]}]
-  $inst setPlacementStatus PLACED
+  [::ct_input $inst] connect $port_net
 }
 
 # Delay chain
