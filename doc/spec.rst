@@ -323,7 +323,13 @@ handshake, and the flags are decoded from that register in the next cycle, so
 reset or as a second fill, is merged at once with mask 0 and sets a sticky
 error bit, so that ``fill_ready`` never waits on an entry that will not be
 written (DR-2). A fill that arrives before its entry is written waits in F1 or
-its skid entry (DR-5).
+its skid entry (DR-5). The clock gates of F1 and of the skid entry are enabled
+from registers only: F1's gate opens when F1 is free and either the skid entry
+holds a fill or ``fill_ready`` is high, and the skid entry's gate opens when
+F1 is held and ``fill_ready`` is high. ``fill_ready`` is high only while the
+skid entry is empty, so a held skid entry is never overwritten, and an entry
+loaded from the pins with no fill there keeps its valid flag low.
+``fill_valid`` drives single flops only.
 
 The fill of a load that was replayed clears the tag and gives no merged row,
 because its entry does not describe the data that the retried load will need
@@ -803,11 +809,19 @@ placement or clock tree as noted.
 RTL freeze
 ----------
 
-The RTL is frozen with its last change in commit fae3aac. From then on the
-RTL and the scripts that rebuild the frozen database stay as they are, and a
-change is made as an ECO on that database, with any RTL or test change as a
-patch in ``eco/``. The outlines of both levels below are those of the frozen
-RTL: the slice is 78.516 x 145.8 um and the top 142.722 x 664.470 um.
+The RTL was frozen at commit fae3aac. One change has been made since, to the
+top's fill stage: the clock gates of F1 and of its skid entry open on the
+registered ``fill_ready`` in place of the fill handshake (section Forward buffer
+and merge), because the global route of the top missed setup by 221.5 ps from the
+``fill_valid`` pin through the enables' buffering to the gate copies along the
+west column, and those were the only failing setup endpoints there on the
+placement estimate (78 endpoints). The change leaves every port's behaviour
+and every latency as they were: an entry is loaded from the pins while no fill
+comes only when its valid flag stays low. The slice RTL has not changed since
+the freeze. Flow scripts and constraints keep changing, and every level is
+rebuilt from the RTL by make. The outlines of both levels below are those of
+the frozen RTL: the slice is 78.516 x 145.8 um and the top 142.722 x
+664.470 um.
 
 Slice area
 ----------
@@ -1003,30 +1017,33 @@ Item                              ps          Note
 ================================  ==========  ===================================
 Period                            1,111
 Setup uncertainty                 -35
-Clock-to-output                   -118
+Clock-to-output                   -124        SDFHx1 at SS with its load
 Setup                             -35
 Clock derate                      -15         5% of 2 x 150 ps
-Skew between levels               -30
-Left before OCV                   878
-Left for wire and buffers         836         after 5% OCV
+Left for wire and logic           902
 ================================  ==========  ===================================
 
-The slice keeps 150 ps of wire for an input, because the port register sits at
-the pin, and 250 ps for an output, because the read row register sits in the
-logic band up to about 78 um from the west pins. The rest belongs to the top. In
-the slice constraints the budgets become external delays counted from the mean
-clock arrival at the slice registers.
+The slice keeps 300 ps behind an input, for the port register at the pin and
+the buffering of its clock-gated loads, and 250 ps ahead of an output, because
+the read row register sits in the logic band up to about 78 um from the west
+pins. The top gets the rest, 602 ps ahead of a slice input and 652 ps behind a
+slice output. In the slice constraints the budgets become external delays
+counted from the mean clock arrival at the slice registers, with half of the
+clock derate on each level.
 
 ====================  ===============  ================  =======================
-Direction             Slice wire (ps)  Top wire (ps)     Slice SDC delay (ps)
+Direction             Slice (ps)       Top (ps)          Slice SDC delay (ps)
 ====================  ===============  ================  =======================
-slice input           150              686               input 876
-slice output          250              586               output 688
+slice input           300              602               input 734
+slice output          250              652               output 694
 ====================  ===============  ================  =======================
 
-The input delay is 1,111 - 35 - 35 - 7.5 - 1.05 x 150 = 876 ps, and the output
-delay is 1,111 - 35 - 118 - 7.5 - 1.05 x 250 = 688 ps, with half of the clock
-derate on each level. Flat timing across both levels with extracted parasitics
+The input delay is 1,111 - 35 - 35 - 7.5 - 300 = 733.5 ps, set to 734 ps, and
+the output delay is 1,111 - 35 - 124 - 7.5 - 250 = 694.5 ps, set to 694 ps.
+These are the figures of the slice's functional constraints, which sign-off
+reads. No margin for skew between the levels is kept in them: the top
+registers facing the slice are balanced to the slice's clock pin plus its
+insertion delay, and flat timing across both levels with extracted parasitics
 is the final check of the split.
 
 IR split and strap pitches

@@ -169,9 +169,17 @@ module tsb_fill_merge
   assign f1_leave = f1_advance | f1_drop | arrived_drop_f1;
   assign f1_free = ~f1_valid | f1_leave;
 
-  // F1 takes the skid entry first, then the pins
-  assign f1_load = f1_free & (skid_keep | fill_fire);
-  assign f1_skid_load = fill_fire & ~f1_free;
+  // F1 takes the skid entry first, then the pins.
+  // The clock gates of F1 and of the skid entry open on fill_ready, a
+  // register, in place of the handshake, so that fill_valid reaches only
+  // single flops and no gate enable: from the pin through the enable's
+  // buffering to the gates spread along the west column, it missed setup by
+  // 221 ps at global route. When ready is high and no fill comes, the pins'
+  // contents are taken into an entry whose valid flag stays low, and no
+  // logic reads an entry that is not valid. Ready is high only while the
+  // skid entry is empty, so a held skid entry is never overwritten.
+  assign f1_load = f1_free & (skid_keep | fill_ready);
+  assign f1_skid_load = fill_ready & ~f1_free;
 
   always_comb begin
     if (f1_free) begin
