@@ -5,6 +5,11 @@ SIGNOFF_CHECKS := four-state-reset slvt-share area-check scan-shift-sim \
 	netlist-latency-sim flat-timing port-skew
 SIGNOFF_FAILED := build/signoff.txt
 
+# After a change that moves the main figures, 'make signoff
+# SIGNOFF_RECORD=--record' writes them to runs/signoff.csv, to be committed
+# with the run; without it the record check compares against that file.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff signoff-slice signoff-top-build signoff-top signoff-checks
 
 # The slice is built first, since the top reads its abstract. The slice's
@@ -21,14 +26,14 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-slice:
-	signoff run signoff/tsb_slice.toml -j 4 --out build/signoff/tsb_slice \
+	signoff run signoff/tsb_slice.toml $(SIGNOFF_RECORD) -j 4 --out build/signoff/tsb_slice \
 		> build/signoff_tsb_slice.log 2>&1 || echo tsb_slice >> $(SIGNOFF_FAILED)
 
 signoff-top-build:
 	$(MAKE) top-gds
 
 signoff-top:
-	signoff run signoff/tsb.toml -j 4 --out build/signoff/tsb \
+	signoff run signoff/tsb.toml $(SIGNOFF_RECORD) -j 4 --out build/signoff/tsb \
 		> build/signoff_tsb.log 2>&1 || echo tsb >> $(SIGNOFF_FAILED)
 
 signoff-checks:
