@@ -132,15 +132,20 @@ export MAX_ROUTING_LAYER     = M7
 # that the port budgets follow the tree. cfg_clk is left to the tree
 # builder, and a chain of CFG_CLOCK_DELAY_CELL at its port then brings its
 # registers level with the clk registers, for the scan links between them.
+# Gate copies are ICGx5 with at most 16 registers each: with ICGx4 and 20,
+# 233 register clock pins of run 011 saw more than the 60 ps slew limit at
+# TT (worst 73.4 ps); on the placed top of commit f2f0832 the clock tree
+# stage's estimate at SS fell from 93.3 ps (3,174 pins over 60 ps) to
+# 66.8 ps (263 pins).
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
 export CLOCK_REGIONS          = 16
-export CLOCK_LEAF_SINKS       = 20
+export CLOCK_LEAF_SINKS       = 16
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_BRANCH_FANOUT    = 8
 export CLOCK_SPINE_REACH      = 100
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_R
 export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_R
-export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_R
+export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_R
 export CLOCK_SLICE_SOURCE     = clk
 export CLOCK_SLICE_OFFSET     = 3
 export PRE_CTS_TCL            = $(TOP_HOOKS)/clock_tree.tcl
