@@ -780,8 +780,9 @@ Power grid
 Slices have M1 and M2 rails and vertical M5 straps at 5.4 um per net, and the
 M5 straps are their power pins. The top has horizontal M8 straps 2 um wide,
 the layer's maximum, one VDD and one VSS strap every 6.48 um with 3.24 um
-between their centres, and vertical M9 straps at 12.5 um per net. M8 carries
-no signal. In run 010 the straps were 0.8 um wide, and the east column, 34 um
+between their centres, and vertical M9 straps 2 um wide, also the layer's
+maximum, at 6.25 um per net, so that each bump covers two or three straps of
+its rail. M8 carries no signal. In run 010 the straps were 0.8 um wide, and the east column, 34 um
 east of the last VDD bump column, dropped 29.5 mV across them. M8 straps reach
 the slice M5 straps and the top's own M5 straps through stacked vias of at
 most eight cuts a layer, so that their M6 landings stay within M6's maximum
@@ -792,6 +793,16 @@ the top's floorplan. The VSS strap at slice y = 0.976 um overlaps only the
 south ends of the M5 straps, and the slice analysis leaves its few stacks out.
 The top is fed from bumps, assumed as one array of 50 um pitch for each rail,
 offset by 25 um from the other rail, each 16 um square over the M9 straps.
+
+The slice's abstract states each M5 supply strap as abutting pieces of one M8
+period, 6.48 um long; the metal is the same. A drop analysis draws a block's
+current at the middle of each of its pin shapes and joins those points in the
+block without resistance. With whole straps, the top's analysis of run 011
+sent each slice's current along its 0.12 um straps to their midpoints, and
+32 mV of the 49.9 mV at the slices lay there; in pieces the current enters
+along the straps, as the slice's rails draw it, and the same database read
+6.0 mV at the slices. The drop inside a slice from its landings is then the
+slice's own analysis.
 
 The static IR limit of 3% per rail is shared as 0.5% inside a slice and 2.5% at
 the top (DR-3). The slice analysis places its sources only where the top's via

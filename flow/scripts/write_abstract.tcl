@@ -41,10 +41,51 @@ if {$view eq "lef"} {
   if {$widened == 0} {
     utl::error FLW 970 "no obstruction found in $lef"
   }
-  set channel [open $lef w]
-  puts -nonewline $channel [join $text "\n"]
-  close $channel
   utl::info FLW 971 "$widened obstructions widened to the outline $outline"
+
+  # Each supply strap of the pins is stated as abutting pieces of one M8
+  # period (6.48 um), the pitch at which the top's stacks land on it. The
+  # metal is the same. A drop analysis draws a block's current at the middle
+  # of each pin shape, so with whole straps the top's analysis sent each
+  # slice's current along 0.12 um straps to their midpoints (up to 72 um):
+  # 32 mV of the 49.9 mV at the slices' nodes of run 011 lay there. In
+  # pieces, the current enters along the straps, as the slice's cells draw
+  # it, and the drop inside the slice from its landings is the slice's own
+  # analysis.
+  set piece 6.48
+  set pin ""
+  set supply 0
+  set layer ""
+  set pieces 0
+  set split {}
+  foreach line $text {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set supply 0
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set layer $name
+    } elseif {$supply && $layer eq "M5" \
+                && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      for {set y $y0} {$y < $y1 - 1e-6} {set y [expr {$y + $piece}]} {
+        lappend split [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $y $x1 [expr {min($y + $piece, $y1)}]]
+        incr pieces
+      }
+      continue
+    }
+    lappend split $line
+  }
+  if {$pieces == 0} {
+    utl::error FLW 972 "no M5 supply strap found in $lef"
+  }
+  utl::info FLW 973 "supply straps stated as $pieces pieces of $piece um"
+
+  set channel [open $lef w]
+  puts -nonewline $channel [join $split "\n"]
+  close $channel
   exit
 }
 
