@@ -29,6 +29,9 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 011b   tsb        4f4cc9a  grt      -217.3     -55,719.4    -22.4      0         n/a           n/a
 011c   tsb        4f4cc9a  signoff  -1,648     -1,232,000   -637.1     0         0+            69,022
 011d   tsb        ca4795d  grt      -220.0     -67,304.3    +8.0       0         n/a           n/a
+012a   tsb        c70d814  cts      +9.8       n/a          +8.1       n/a       n/a           n/a
+012b   tsb        c70d814  grt      -61.7      -2,516.3     met        0         n/a           n/a
+012c   tsb        c70d814  signoff  -261.8     -51,020      -71.4      0         0+            62,339
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -47,4 +50,7 @@ of the 1,005 windows that the deck sampled), and ``011_make_signoff.rst``
 (011a to 011c the first ``make signoff``, from a clean clone with the build
 folder of run 010 kept, whose top was rebuilt with one post-route repair
 round that used excluded cells; 011d the trial of the next top, carried to
-global route only).
+global route only), and ``012_top_trial.rst`` (the top of commit c70d814 on
+run 008c's slice in a separate clone at 6 threads, without the post-route
+repair round; 012c's hold is shift mode at FF, functional hold at FF is
+-31.9 ps, and its DRC count is from 201 of the 1,005 windows).

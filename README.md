@@ -14,17 +14,18 @@ The design is **not signed off**. Both levels are routed to GDS. The slice
 is routed with 0 DRC violations, and its whole sign-off run (SIGNOFF OPEN)
 passes 24 checks, every layout, equivalence, bench, coverage and mutant
 check among them, and is open on timing, slew and IR drop. `make signoff`
-ran once from a clean clone (run 011): the top was rebuilt with a driver
-beside each slice's clock pin, routed with 0 detailed-route violations and
-given its first post-route repair round, and its LVS now passes. That
-repair round used cells that the flow excludes, so the top's timing,
-slew and capacitance are far worse than before it; the fix is committed
-and not yet run. Equivalence of both final netlists with the RTL passes.
+ran once from a clean clone (run 011, commit 4f4cc9a). The top of commit
+c70d814 was then built in a trial (run 012) on run 008c's slice, at 6
+threads and without its post-route repair round: it routes with 0
+violations, its LVS and 22 sign-off checks pass, setup is met at TT and FF
+and misses by 261.8 ps at SS on the slices' read rows, the clock-pin slew
+passes, and the static drop is 2.52% on VDD against 2.5% (VSS passes).
 
-The RTL is frozen (last change in commit fae3aac). The figures below were
-measured on commits up to 4f4cc9a, each in the run that the table names;
-commits 6ecaf8c and fbe68fc were tried up to global route and the clock
-tree stage only.
+The RTL was frozen at commit fae3aac; one change followed, in commit
+f2f0832, to the top's fill clock gates (see the specification's RTL freeze
+section), which left every port's behaviour and latency as they were. The
+figures below come from the runs that the table names: runs 008c and 011
+of commits up to 4f4cc9a, and run 012 of commit c70d814.
 
 ## Targets and results
 
@@ -35,10 +36,11 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 |---|---|---|
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -15.9 ps, 23 endpoints in the load compare (-55.3 ps before the ECO stage) | runs 008, 008c |
 | Hold at SS and FF, 8 ps uncertainty, slice | -10.9 ps (SS, `load_addr` port registers), -31.6 ps (FF, scan links) | run 008c |
-| Core clock and hold at the top | setup -1,648 ps at SS, hold -114.9 ps at FF, shift hold -637.1 ps at SS, after a repair with excluded cells; -216.8 ps and -30.7 ps before it | run 011 |
-| Flat timing across both levels | setup -1,653.4 ps at SS, hold -125.5 ps at FF (functional), -404.1 ps at FF (shift, with 50,032 endpoints unclocked, fixed since) | run 011, `flat_timing` |
-| Port-register skew at most 30 ps, flat | -197.6 ps at SS: the top's registers are spread by the rerouted spine, **missed** | run 011, `port_register_skew` |
-| Static IR drop 2.5% at the top | 7.12% (VDD), 5.07% (VSS) at the assumed bumps, **missed** | run 011 |
+| Core clock and hold at the top | setup -261.8 ps at SS (slice read rows into the forward data register), met at TT and FF; hold -31.9 ps at FF, shift hold -71.4 ps at FF; no post-route repair round | run 012 |
+| Flat timing across both levels | setup -267.3 ps at SS, hold -31.6 ps at FF (functional), -71.4 ps at FF (shift) | run 012, `flat_timing` |
+| Port-register skew at most 30 ps, flat | 157.8 ps at SS, 11,348 of 16,244 pairs over, **missed** (sign-off's port skew of the top alone: 64.8 ps against 55.6 ps) | run 012, `port_register_skew` |
+| Clock-pin slew at most 60 ps at TT, top | passes (233 pins over in run 011) | run 012 |
+| Static IR drop 2.5% at the top | 2.52% (VDD, at a register file in the east column), **missed**; 2.17% (VSS) | run 012 |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
@@ -47,7 +49,7 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 008c |
-| Slew at most 0.32 ns (Liberty) | 20 slice pins over at SS, worst 0.433 ns; 9,943 top pins over at SS, worst 2.367 ns | runs 008c, 011 |
+| Slew at most 0.32 ns (Liberty) | 20 slice pins over at SS, worst 0.433 ns; 1,522 top pins over at SS, worst 0.711 ns | runs 008c, 012 |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 008c |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final databases of both levels |
 | About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
@@ -83,31 +85,36 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
 
 ## What is open
 
-- The top of run 011 is worse than run 010's: its post-route repair round
-  set no dont-use list and buffered long nets with 3,630 HB1xp67 cells, so
-  the routed top reads -1,648 ps of setup at SS, -114.9 ps of hold at FF and
-  9,943 pins over the slew limit (-216.8 ps and -30.7 ps before that
-  repair). Commit fbe68fc sets the list, and has not been run.
-- The fill stage's clock-gate copies miss setup by about 220 ps at global
-  route, because their enable comes combinationally from the `fill_valid`
-  pin and reaches copies in every band of the 664 um column. Registering
-  `fill_valid` would cost one of the two spare cycles of merge latency and
-  needs a change to the frozen RTL.
-- Top clocks: port-register skew of 160.7 ps at SS against 55.6 ps, and 233
-  clock pins over the 60 ps slew limit (worst 73.4 ps, against 124.8 ps in
-  run 010). The clock spine's first segments are 166 um long; commit fbe68fc
-  puts a repeater on each.
-- Shift-mode hold between the `cfg_clk` and `clk` flops that share the scan
-  chains (-637.1 ps at SS); commit 6ecaf8c levels the two trees with a delay
-  chain, which closed hold at global route in a trial, not yet routed.
-- IR drop: 7.12% and 5.07% at the top against 2.5%, and 0.80% and 0.83% in
-  the slice against 0.5%. The top's worst node is the solver's single supply
-  node of a slice, which meets each of the slice's M5 pin straps at one
-  point; the top's own cells dropped up to 4.2% in the east column, and
-  commit 6ecaf8c widens the M8 straps to 2 um.
-- Slice timing, hold and slew after two ECO rounds (-15.9 ps setup, -31.6 ps
-  hold, 20 slew pins), and 274 HB1xp67 and HB4xp67 cells in its netlist from
-  the same missing dont-use list.
+- Run 012 is a trial, not a `make signoff` run: it used run 008c's slice
+  with the abstract written again, ran at 6 threads instead of the
+  committed 12, had no post-route repair round, and ran its sign-off as
+  partial runs (drc alone; power and ir again once the slice's own report
+  stood beside the build). It was not recorded in `runs/signoff.csv`.
+- Top setup at SS: the slices' read rows reach the forward data register at
+  the south end of the east column through placement buffers, -261.8 ps
+  (989 endpoints), against -61.7 ps on the global route's estimate; the
+  long-bus plan's stations for these rows are not built into the flow.
+- Top hold: store rows into the slices miss by 31.9 ps at FF, because the
+  top registers facing the slices are clocked about 100 ps before the
+  slices' registers there; shift hold between `cfg_clk` and `clk` flops
+  misses by 71.4 ps at FF (637.1 ps in run 011).
+- Top clocks: port-register skew of 64.8 ps at SS against 55.6 ps (97 of
+  4,033 port registers). On the clock tree stage's estimate the tree's bands
+  differ by up to 50 ps in mean arrival, the heaviest and the end bands
+  being late; a trial that padded
+  the early leaves did not narrow the range and was not kept.
+- IR drop at the top: 2.52% on VDD against 2.5%, at a register file in the
+  east column; in the slice 0.80% and 0.83% against 0.5%.
+- 1,522 pins over the slew limit at the top, on the same long nets, and two
+  scan inputs without a buffer, which the repair round adds.
+- The slice's repair round with the dont-use list (commit fbe68fc) did not
+  finish: its detailed route keeps one M3 spacing violation against a VDD
+  via and then spends over an hour on each late iteration. The slice's
+  timing, hold and slew after its two earlier rounds (-15.9 ps setup,
+  -31.6 ps hold, 20 slew pins) and its 274 HB cells stay.
+- Flat timing and port-register skew ran on run 012's netlists; the other
+  own checks (counts, scan shift and netlist simulations) were not run on
+  them, and their figures are run 011's.
 - `make signoff` has not been run from an empty build folder: that takes
   about 8.5 hours here, longer than a working session. Each ECO round routes
   a whole level again, since this OpenROAD's detailed router cannot route
