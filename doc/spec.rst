@@ -733,11 +733,13 @@ each drive 500 to 630 registers spread over the whole 664 um column (run
 root drives a binary spine on each side. Each spine node stands at the middle
 of the bands that it serves, so that every one of the sixteen taps a side is
 as far from the root as any other. In each band a tap drives branch buffers of
-at most eight leaf drivers, and each leaf driver clocks at most 20 registers
-within 40 um of width plus height. A leaf driver is a buffer, or a copy of the
-clock gate of the registers that it clocks, with that gate's enable and test
-enable, so each register keeps its gating function and sign-off equivalence
-holds. The slices' clock pins hang on the ``clk`` port net itself, one buffer
+at most eight leaf drivers, and each leaf driver clocks at most 16 registers
+within 40 um of width plus height. A leaf driver is a BUFx12f buffer, or an
+ICGx5 copy of the clock gate of the registers that it clocks, with that gate's
+enable and test enable, so each register keeps its gating function and
+sign-off equivalence holds. With ICGx4 copies of up to 20 registers, 233
+register clock pins of run 011 saw more than the 60 ps slew limit at TT; in
+run 012 none did. The slices' clock pins hang on the ``clk`` port net itself, one buffer
 ahead of the top's root, through a root, a repeater and a pair buffer for
 each two slices, and a driver 3 um from each slice pin. The slice insertion
 delay then brings the slice port registers close to the top registers. In run
