@@ -739,9 +739,9 @@ ICGx5 copy of the clock gate of the registers that it clocks, with that gate's
 enable and test enable, so each register keeps its gating function and
 sign-off equivalence holds. With ICGx4 copies of up to 20 registers, 233
 register clock pins of run 011 saw more than the 60 ps slew limit at TT; in
-run 012 none did. The slices' clock pins hang on the ``clk`` port net itself, one buffer
-ahead of the top's root, through a root, a repeater and a pair buffer for
-each two slices, and a driver 3 um from each slice pin. The slice insertion
+run 012 none did. The slices' clock pins hang on the ``clk`` port net
+itself, one buffer ahead of the top's root, through a root, a repeater and a
+pair buffer for each two slices, and a driver 3 um from each slice pin. The slice insertion
 delay then brings the slice port registers close to the top registers. In run
 010 one root drove both pair buffers 155 um away, and each pair buffer drove
 two slice pins 78 um away, so the pins saw the edge late and slow.

@@ -21,8 +21,9 @@ top's sign-off on it. It is a trial, not a ``make signoff`` run:
 - ``make top-route`` and then ``make top-gds TOP_ECO_ROUNDS=0``: the routed
   top goes to the finishing stage without a repair round.
 - Sign-off ran as two runs side by side, one with ``--only drc`` and one with
-  every other check, each with its own ``--out``; runs/signoff.csv was not
-  renewed from them.
+  every other check, each with its own ``--out``, and power and ir ran a
+  third time once the slice's own report stood beside the build (see
+  Sign-off); runs/signoff.csv was not renewed from them.
 
 Changes since run 011
 =====================
