@@ -740,11 +740,15 @@ enable and test enable, so each register keeps its gating function and
 sign-off equivalence holds. With ICGx4 copies of up to 20 registers, 233
 register clock pins of run 011 saw more than the 60 ps slew limit at TT; in
 run 012 none did. The slices' clock pins hang on the ``clk`` port net
-itself, one buffer ahead of the top's root, through a root, a repeater and a
-pair buffer for each two slices, and a driver 3 um from each slice pin. The slice insertion
-delay then brings the slice port registers close to the top registers. In run
-010 one root drove both pair buffers 155 um away, and each pair buffer drove
-two slice pins 78 um away, so the pins saw the edge late and slow.
+itself, one buffer ahead of the top's root, through a root, a pair buffer for
+each two slices and a driver 3 um from each slice pin, with a repeater at
+least every 40 um of the branch. The slice insertion delay then brings the
+slice port registers close to the top registers. In run 010 one root drove
+both pair buffers 155 um away, and each pair buffer drove two slice pins 78
+um away, so the pins saw the edge late and slow; in run 012, with one
+repeater halfway to each pair buffer, the pins still saw it at 425 ps at SS,
+about 90 ps later than the top registers at about 635 ps less the slice's
+insertion delay.
 
 ``cfg_clk`` is left to the tree builder, which gives its registers about
 80 ps of insertion delay against about 550 ps for ``clk`` at SS. The scan

@@ -310,12 +310,34 @@ foreach side {w e} {
 # the pin, so that no long wire loads the pin. The branch hangs on the port
 # net itself, one buffer ahead of the top's root, because the slice's own
 # insertion delay (about 300 ps at SS) must come before its pins. The
-# drivers of each pair of slices hang on a pair buffer between them, and
-# each pair buffer on a repeater halfway to the branch root. In run 010 the
-# root drove both pair buffers, 155 um away each, and the pair buffers the
-# slice pins, 78 um away: the root's net took 150 ps with a 443 ps slew, and
-# the pins saw their edge at 357 to 416 ps with slews of 170 to 254 ps, too
-# late for the top's port registers.
+# drivers of each pair of slices hang on a pair buffer between them, and the
+# pair buffers on the branch's root. Every link of the branch longer than
+# CLOCK_SLICE_REACH um gets repeaters at even steps along it. In run 012 the
+# links were 78 um long with one repeater halfway from the root to each pair
+# buffer: the root's net (52 fF, 6 kohm) gave the repeaters a 239 ps slew,
+# and the pins saw their edge at 425 ps at SS, about 90 ps after the slices'
+# insertion delay allows against the top's registers at 635 ps. The slices'
+# outputs lost that much setup, and the store rows into them the same in
+# hold at FF.
+set ::ct_slice_reach [expr {round($::env(CLOCK_SLICE_REACH) * $dbu)}]
+set ::ct_slice_repeaters 0
+
+# Connects the input of sink, which stands at x1 y1, to net, which leaves a
+# driver at x0 y0, through repeaters spaced evenly on the line between.
+proc ::ct_link {net x0 y0 sink x1 y1 name} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps  [expr {max(1, int(ceil(double($length) / $::ct_slice_reach)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set repeater [::ct_driver $::ct_trunk_cell "${name}_$step" \
+      [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    [::ct_input $repeater] connect $net
+    set net [::ct_output $repeater]
+    incr ::ct_slice_repeaters
+  }
+  [::ct_input $sink] connect $net
+}
+
 set slice_offset [expr {round($::env(CLOCK_SLICE_OFFSET) * $dbu)}]
 set slice_pins [lsort -command {apply {{a b} {
   expr {[lindex [::ct_xy $a] 1] - [lindex [::ct_xy $b] 1]}
@@ -334,7 +356,8 @@ for {set i 0} {$i < [llength $slice_pins]} {incr i 2} {
   lassign [::ct_centroid $drivers] x y
   set pair_buf [::ct_driver $trunk_cell "clk_slices_$i" $x $y]
   foreach driver $drivers {
-    [::ct_input [lindex $driver 0]] connect [::ct_output $pair_buf]
+    lassign $driver inst driver_x driver_y
+    ::ct_link [::ct_output $pair_buf] $x $y $inst $driver_x $driver_y "[$inst getName]_repeater"
   }
   lappend pairs [list $pair_buf $x $y]
 }
@@ -342,16 +365,23 @@ lassign [::ct_centroid $pairs] root_x root_y
 set slice_root [::ct_driver $trunk_cell clk_slices $root_x $root_y]
 foreach pair $pairs {
   lassign $pair pair_buf x y
-  set repeater [::ct_driver $trunk_cell "[$pair_buf getName]_repeater" \
-    [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]]
-  [::ct_input $pair_buf] connect [::ct_output $repeater]
-  [::ct_input $repeater] connect [::ct_output $slice_root]
+  ::ct_link [::ct_output $slice_root] $root_x $root_y $pair_buf $x $y "[$pair_buf getName]_repeater"
 }
 set source [$block findNet $::env(CLOCK_SLICE_SOURCE)]
 if {$source eq "NULL" || $source eq ""} {
   utl::error FLW 955 "CLOCK_SLICE_SOURCE $::env(CLOCK_SLICE_SOURCE) is no net."
 }
-[::ct_input $slice_root] connect $source
+# The port net's own driver: the pin itself, or the buffer that drives the
+# named net.
+if {[$source getName] eq [$clk getName]} {
+  set source_x [$port_pin xMax]
+  set source_y [$port_pin yMin]
+} else {
+  lassign [[$source getFirstOutput] getInst] source_inst
+  lassign [$source_inst getLocation] source_x source_y
+}
+::ct_link $source $source_x $source_y $slice_root $root_x $root_y clk_slices_feed
+utl::info FLW 957 "Slice clock branch: $::ct_slice_repeaters repeaters at most $::env(CLOCK_SLICE_REACH) um apart."
 
 # Only the port buffer, and the slices' root when it hangs on the port, stay
 # on clk.

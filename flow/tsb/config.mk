@@ -123,9 +123,10 @@ export MAX_ROUTING_LAYER     = M7
 # most CLOCK_BRANCH_FANOUT leaf drivers, and leaf drivers, buffers or gate
 # copies, of at most CLOCK_LEAF_SINKS registers within CLOCK_LEAF_SPAN um of
 # width plus height. The slices hang on CLOCK_SLICE_SOURCE, the port net,
-# through a root, two repeaters, two pair buffers and a driver
-# CLOCK_SLICE_OFFSET um beside each slice's clock pin, so that the pins see
-# the edge about the slice's insertion delay ahead of the top's registers.
+# through a root, two pair buffers and a driver CLOCK_SLICE_OFFSET um beside
+# each slice's clock pin, with a repeater at least every CLOCK_SLICE_REACH
+# um, so that the pins see the edge about the slice's insertion delay ahead
+# of the top's registers.
 # In run 010, with the drivers far from the pins, they saw it late (flat
 # port skew). As in the slice, the forward buffer's register file gates are
 # hung on the register tree after it is built, and the SDC is read again so
@@ -148,6 +149,7 @@ export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_R
 export CLOCK_SLICE_SOURCE     = clk
 export CLOCK_SLICE_OFFSET     = 3
+export CLOCK_SLICE_REACH      = 40
 export PRE_CTS_TCL            = $(TOP_HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_HOOKS)/cts_post.tcl
@@ -161,6 +163,11 @@ export SETUP_SLACK_MARGIN     = 10
 # Global route
 # ===========================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
+
+# Layer assignment weighs each layer's resistance on the critical nets. In
+# run 012 the worst read row read -61.7 ps on the global route's estimate,
+# which takes M4 to M7 (parasitics.tcl), and -261.8 ps once routed.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # ===========================================================================
 # Finishing
