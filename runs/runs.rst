@@ -32,6 +32,8 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 012a   tsb        c70d814  cts      +9.8       n/a          +8.1       n/a       n/a           n/a
 012b   tsb        c70d814  grt      -61.7      -2,516.3     met        0         n/a           n/a
 012c   tsb        c70d814  signoff  -261.8     -51,020      -71.4      0         0+            62,339
+013a   tsb        1fc47ac  cts      +8.5       n/a          +8.1       n/a       n/a           n/a
+013b   tsb        1fc47ac  grt      -5.8       -13.8        +8.1       0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -53,4 +55,8 @@ round that used excluded cells; 011d the trial of the next top, carried to
 global route only), and ``012_top_trial.rst`` (the top of commit c70d814 on
 run 008c's slice in a separate clone at 6 threads, without the post-route
 repair round; 012c's hold is shift mode at FF, functional hold at FF is
--31.9 ps, and its DRC count is from 201 of the 1,005 windows).
+-31.9 ps, and its DRC count is from 201 of the 1,005 windows), and
+``013_top_trial.rst`` (the top with the slice clock branch's repeaters and a
+resistance-aware global route, on the placement of run 012 and the same
+slice and clone; its detailed route was killed for want of memory, so it
+stops at global route).
