@@ -9,8 +9,8 @@ slice's insertion delay allows, and its global route estimated that path at
 and build folder of run 012, on the same slice (run 008c's final database,
 its abstract of commit c70d814 and run 011's Liberty views), at 6 threads
 as in run 012, and judges the changes at global route. It is a trial, not a
-``make signoff`` run, and it did not reach GDS: its detailed route was
-killed by the kernel for want of memory (see Detailed route).
+``make signoff`` run, and it did not reach GDS: its detailed route failed
+twice at its eighth iteration (see Detailed route).
 
 Changes since run 012
 =====================
@@ -22,7 +22,10 @@ Changes since run 012
   to two repeaters 78 um away, which saw a 239 ps slew.
 - Global route weighs each layer's resistance on the critical nets
   (``ENABLE_RESISTANCE_AWARE``), since run 012's routed read rows came out
-  200 ps slower than their global-route estimate.
+  200 ps slower than their global-route estimate. After the route failed
+  (below) this setting was taken out of the committed flow again, since run
+  012's route without it had converged; which of the two changes the
+  failure follows is not known.
 
 Two more changes were tried in the same run's placement and taken back out;
 the numbers below are the flow's own, at the clock tree stage's timing
@@ -77,17 +80,22 @@ buffers (130 to 180 ps each); the long-bus plan's stations are not built.
 Detailed route
 ==============
 
-The detailed route went from 23,765 violations after its first iteration to
-4,909, 3,668, 236, 105, 104 and 94, and was killed by the kernel's
-out-of-memory handler during its eighth iteration, at 34.9 GB, after 86
-minutes. The slice's repair round ran beside it in the main build folder
-and was held stopped while memory was short, but a stopped process keeps its
-memory (about 11 GB), so the two did not fit in the machine's 47 GB. Run
-012's detailed route had peaked at 30.8 GB.
+The detailed route failed twice at its eighth iteration. The first time it
+went from 23,765 violations after its first iteration to 4,909, 3,668,
+236, 105, 104 and 94, and was killed by the kernel's out-of-memory handler
+at 34.9 GB, 86 minutes in, while the slice's repair round held about 11 GB
+beside it, stopped. Run again with the machine to itself, it went through
+the same counts and stopped at the same point, halfway through the eighth
+iteration, with ``Error: detail_route.tcl, 54 vector<bool>::_M_fill_insert``
+after 78 minutes, at a peak of 39.8 GB. Run 012's route of the same
+placement, with the slice branch of commit c70d814 and without the
+resistance-aware global route, had converged to 0 violations in its eighth
+iteration at a peak of 30.8 GB. The failure was not looked into further in
+this session.
 
 Not run
 =======
 
 The top's detailed route to the end, its finishing stage, GDS, sign-off,
-flat timing and the other own checks on run 013: the session had no room for
-a second detailed route of the top. Run 013's figures stop at global route.
+flat timing and the other own checks on run 013. Run 013's figures stop at
+global route.

@@ -58,5 +58,5 @@ repair round; 012c's hold is shift mode at FF, functional hold at FF is
 -31.9 ps, and its DRC count is from 201 of the 1,005 windows), and
 ``013_top_trial.rst`` (the top with the slice clock branch's repeaters and a
 resistance-aware global route, on the placement of run 012 and the same
-slice and clone; its detailed route was killed for want of memory, so it
-stops at global route).
+slice and clone; its detailed route failed twice at its eighth iteration,
+so it stops at global route).

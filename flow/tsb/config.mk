@@ -164,10 +164,10 @@ export SETUP_SLACK_MARGIN     = 10
 # ===========================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
 
-# Layer assignment weighs each layer's resistance on the critical nets. In
-# run 012 the worst read row read -61.7 ps on the global route's estimate,
-# which takes M4 to M7 (parasitics.tcl), and -261.8 ps once routed.
-export ENABLE_RESISTANCE_AWARE = 1
+# A resistance-aware global route (ENABLE_RESISTANCE_AWARE = 1) served run
+# 013, whose detailed route then failed twice in its eighth iteration; run
+# 012's route without it converged, so it stays off until that is
+# understood.
 
 # ===========================================================================
 # Finishing

@@ -20,12 +20,21 @@ threads and without its post-route repair round: it routes with 0
 violations, its LVS and 22 sign-off checks pass, setup is met at TT and FF
 and misses by 261.8 ps at SS on the slices' read rows, the clock-pin slew
 passes, and the static drop is 2.52% on VDD against 2.5% (VSS passes).
+A second trial (run 013, commit 1fc47ac) repeats the slices' clock branch
+every 40 um and runs a resistance-aware global route on the same
+placement: global route ends at -5.8 ps against -61.7 ps in run 012, and
+the slices' clock pins see the edge at 321 ps at SS on its estimate
+against 425 ps routed in run 012. Its detailed route failed twice
+halfway through its eighth iteration (once killed for want of memory,
+once with an internal error at 39.8 GB), so run 013 stops at global route,
+and the resistance-aware global route is off again in the committed flow.
 
 The RTL was frozen at commit fae3aac; one change followed, in commit
 f2f0832, to the top's fill clock gates (see the specification's RTL freeze
 section), which left every port's behaviour and latency as they were. The
 figures below come from the runs that the table names: runs 008c and 011
-of commits up to 4f4cc9a, and run 012 of commit c70d814.
+of commits up to 4f4cc9a, run 012 of commit c70d814 and run 013 of commit
+1fc47ac.
 
 ## Targets and results
 
@@ -36,7 +45,7 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 |---|---|---|
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -15.9 ps, 23 endpoints in the load compare (-55.3 ps before the ECO stage) | runs 008, 008c |
 | Hold at SS and FF, 8 ps uncertainty, slice | -10.9 ps (SS, `load_addr` port registers), -31.6 ps (FF, scan links) | run 008c |
-| Core clock and hold at the top | setup -261.8 ps at SS (slice read rows into the forward data register), met at TT and FF; hold -31.9 ps at FF, shift hold -71.4 ps at FF; no post-route repair round | run 012 |
+| Core clock and hold at the top | setup -261.8 ps at SS (slice read rows into the forward data register), met at TT and FF; hold -31.9 ps at FF, shift hold -71.4 ps at FF; no post-route repair round. Global route of run 013: -5.8 ps at SS,, hold met; its detailed route failed | runs 012, 013 |
 | Flat timing across both levels | setup -267.3 ps at SS, hold -31.6 ps at FF (functional), -71.4 ps at FF (shift) | run 012, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 157.8 ps at SS, 11,348 of 16,244 pairs over, **missed** (sign-off's port skew of the top alone: 64.8 ps against 55.6 ps) | run 012, `port_register_skew` |
 | Clock-pin slew at most 60 ps at TT, top | passes (233 pins over in run 011) | run 012 |
@@ -55,9 +64,11 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
-`bash .ci/run` passed from a clean clone of commit 5ba1818 with an empty HOME
-and no environment beyond PATH in about 12 minutes (lock was not applicable
-there, having no locked copy beside it). Both Murphi models run clean under
+`bash .ci/run` passed from a clean clone of commit 554fab4 with an empty HOME
+and no environment beyond PATH in about 16 minutes, beside the top's
+detailed route (lock was not applicable there, having no locked copy
+beside it), and again on the commit that takes the resistance-aware global
+route out (see below). Both Murphi models run clean under
 `make model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline
 model following the RTL's registered unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
 30 at the slice; coverage is 100% of lines and branches at both levels.
@@ -85,15 +96,23 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
 
 ## What is open
 
-- Run 012 is a trial, not a `make signoff` run: it used run 008c's slice
-  with the abstract written again, ran at 6 threads instead of the
-  committed 12, had no post-route repair round, and ran its sign-off as
-  partial runs (drc alone; power and ir again once the slice's own report
-  stood beside the build). It was not recorded in `runs/signoff.csv`.
+- Runs 012 and 013 are trials, not `make signoff` runs: they used run
+  008c's slice with the abstract written again, ran at 6 threads instead of
+  the committed 12 and had no post-route repair round; run 012 ran its
+  sign-off as partial runs (drc alone; power and ir again once the slice's
+  own report stood beside the build), and neither was recorded in
+  `runs/signoff.csv`. Run 013 stops at global route: its detailed route failed
+  twice halfway through its eighth iteration with 94 violations left.
 - Top setup at SS: the slices' read rows reach the forward data register at
   the south end of the east column through placement buffers, -261.8 ps
-  (989 endpoints), against -61.7 ps on the global route's estimate; the
-  long-bus plan's stations for these rows are not built into the flow.
+  (989 endpoints), against -61.7 ps on the global route's estimate (run
+  012); run 013's repeated slice clock branch and resistance-aware global
+  route bring the estimate to about 0 ps on that path, but still through
+  the placer's BUFx2 and BUFx3 buffers. The long-bus plan's stations for
+  these rows are not built into the flow.
+- The top's detailed route peaks at 31 GB (run 012) to 40 GB (run 013) and
+  needs the machine to itself; run 013's failure at its eighth iteration
+  was not looked into.
 - Top hold: store rows into the slices miss by 31.9 ps at FF, because the
   top registers facing the slices are clocked about 100 ps before the
   slices' registers there; shift hold between `cfg_clk` and `clk` flops
@@ -109,16 +128,22 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   scan inputs without a buffer, which the repair round adds.
 - The slice's repair round with the dont-use list (commit fbe68fc) did not
   finish: its detailed route keeps one M3 spacing violation against a VDD
-  via and then spends over an hour on each late iteration. The slice's
-  timing, hold and slew after its two earlier rounds (-15.9 ps setup,
-  -31.6 ps hold, 20 slew pins) and its 274 HB cells stay.
+  via and then spends over an hour on each late iteration; capping the
+  route and rerouting the nets around the violation with another seed kept
+  it too. The slice's timing, hold and slew after its two earlier rounds
+  (-15.9 ps setup, -31.6 ps hold, 20 slew pins) and its 274 HB cells stay.
+- The slice's Liberty views state no slew limit on its input pins, so
+  neither the top's repair nor sign-off sees their slews (2.05 ns on one
+  store row into a slice in run 012).
 - Flat timing and port-register skew ran on run 012's netlists; the other
   own checks (counts, scan shift and netlist simulations) were not run on
   them, and their figures are run 011's.
 - `make signoff` has not been run from an empty build folder: that takes
   about 8.5 hours here, longer than a working session. Each ECO round routes
-  a whole level again, since this OpenROAD's detailed router cannot route
-  only the touched nets.
+  a whole level again: run in the repair script's own session, the
+  extraction leaves the wires in a state that the detailed router reads as
+  broken, and with the extraction moved out and only the touched nets
+  routed again the slice's route converged no faster.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
