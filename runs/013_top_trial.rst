@@ -77,6 +77,10 @@ row of run 012's kind meets its register with about 0 ps to spare:
 The read rows still cross the column through the placer's BUFx2 and BUFx3
 buffers (130 to 180 ps each); the long-bus plan's stations are not built.
 
+Run 013 has no picture of its own: its placed database is the same file as
+run 012's (the same checksum in the placement log), and it was not routed,
+so ``tsb_routed_012.png`` in run 012's record shows its cells.
+
 Detailed route
 ==============
 
