@@ -377,8 +377,11 @@ if {[$source getName] eq [$clk getName]} {
   set source_x [$port_pin xMax]
   set source_y [$port_pin yMin]
 } else {
-  lassign [[$source getFirstOutput] getInst] source_inst
-  lassign [$source_inst getLocation] source_x source_y
+  set driver [$source getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 958 "CLOCK_SLICE_SOURCE $::env(CLOCK_SLICE_SOURCE) has no driver."
+  }
+  lassign [[$driver getInst] getLocation] source_x source_y
 }
 ::ct_link $source $source_x $source_y $slice_root $root_x $root_y clk_slices_feed
 utl::info FLW 957 "Slice clock branch: $::ct_slice_repeaters repeaters at most $::env(CLOCK_SLICE_REACH) um apart."
