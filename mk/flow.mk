@@ -57,7 +57,7 @@ SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb \
 	$(SLICE_STAMPS)/Global_route.cfg
 SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb
 SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.odb \
-	$(call content_stamp,slice-eco,flow/scripts/eco_repair.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
+	$(call content_stamp,slice-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
 SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb \
 	$(call content_stamp,slice-final,constraints/tsb_slice.func.sdc $(wildcard flow/scripts/slice_final*.tcl)) \
 	$(SLICE_STAMPS)/Finishing.cfg

@@ -71,7 +71,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 TOP_ECO_ROUNDS ?= 1
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
-		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/tsb/route_global.tcl,TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS))
+		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl flow/tsb/route_global.tcl,TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 ifeq ($(TOP_ECO_ROUNDS),0)
 	$(TOP_ORFS) do-6_1_fill
 else

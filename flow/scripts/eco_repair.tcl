@@ -5,6 +5,7 @@
 # extracted parasitics of both corners, buffers scan inputs that meet a flop
 # straight from the pin, routes the block again, and writes the result as
 # the finishing stage's input (6_1_fill.odb).
+set eco_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # A second round starts from the first round's result (ECO_INPUT).
@@ -89,7 +90,13 @@ global_connect
 # ===========================================================================
 # Detailed route and fill
 # ===========================================================================
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The route is capped: the slice's first round with the dont-use list held
+# one violation from its 23rd iteration on, and its 53rd iteration ran for
+# over an hour. Violations left after the cap go to the clearance rounds.
+set drc_report $::env(REPORTS_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? "5_5_eco" : "5_4_eco"}]_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
+source $eco_scripts/drc_clear.tcl
+::drc_clear $drc_report 2 32
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
