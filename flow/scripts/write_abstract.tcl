@@ -122,3 +122,29 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) \
   $out/$::env(DESIGN_NAME)_$view.lib
+
+# The timing model states no slew limit on its input pins, so the top's
+# repair and sign-off's slew check did not see the slews that reach the
+# slice: in run 012 a store row reached a slice pin at 2.05 ns. Each input
+# pin and bus gets the limit that the kit's cells state on theirs (320 ps at
+# every corner).
+set lib $out/$::env(DESIGN_NAME)_$view.lib
+set channel [open $lib]
+set lines [split [read $channel] "\n"]
+close $channel
+set text {}
+set limited 0
+foreach line $lines {
+  lappend text $line
+  if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+    lappend text "${indent}max_transition : 320;"
+    incr limited
+  }
+}
+if {$limited == 0} {
+  utl::error FLW 974 "no input pin found in $lib"
+}
+set channel [open $lib w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+utl::info FLW 975 "slew limit of 320 ps set on $limited input pins and buses of $lib"
