@@ -34,6 +34,9 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 012c   tsb        c70d814  signoff  -261.8     -51,020      -71.4      0         0+            62,339
 013a   tsb        1fc47ac  cts      +8.5       n/a          +8.1       n/a       n/a           n/a
 013b   tsb        1fc47ac  grt      -5.8       -13.8        +8.1       0         n/a           n/a
+014a   tsb        2b7c7c6  grt      -157.5     -9,530       +7.7       0         n/a           n/a
+014b   tsb        2b7c7c6  grt      n/a        n/a          n/a        not met   n/a           n/a
+014c   tsb        1fc47ac  route    n/a        n/a          n/a        0         94 (stopped)  n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -59,4 +62,10 @@ repair round; 012c's hold is shift mode at FF, functional hold at FF is
 ``013_top_trial.rst`` (the top with the slice clock branch's repeaters and a
 resistance-aware global route, on the placement of run 012 and the same
 slice and clone; its detailed route failed twice at its eighth iteration,
-so it stops at global route).
+so it stops at global route), and ``014_top_trial.rst`` (on run 013's
+clock tree: 014a the committed global route without resistance
+awareness, from the stage's own report after its hold repair; 014b the
+resistance-aware global route with M7 derated, stopped with its overflow
+not removed; 014c run 013's global route routed in detail again at 4
+threads and another seed, stopped by the kernel for want of memory in the
+same eighth iteration with the same 94 violations).
