@@ -37,6 +37,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 014a   tsb        2b7c7c6  grt      -157.5     -9,530       +7.7       0         n/a           n/a
 014b   tsb        2b7c7c6  grt      n/a        n/a          n/a        not met   n/a           n/a
 014c   tsb        1fc47ac  route    n/a        n/a          n/a        0         94 (stopped)  n/a
+015    tsb_slice  bf585e9  signoff  +9.5       0            -10.2      0         0             n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -68,4 +69,8 @@ awareness, from the stage's own report after its hold repair; 014b the
 resistance-aware global route with M7 derated, stopped with its overflow
 not removed; 014c run 013's global route routed in detail again at 4
 threads and another seed, stopped by the kernel for want of memory in the
-same eighth iteration with the same 94 violations).
+same eighth iteration with the same 94 violations), and
+``015_slice_repair_rounds.rst`` (the slice's two repair rounds with the
+dont-use list, the route capped and the clearance rounds of
+``drc_clear.tcl``, and its whole sign-off run; the first round ran with
+an earlier copy of that script, which only moved cells).

@@ -8,12 +8,13 @@ with fill rows. It is built in ASAP7 at 0.9 GHz with OpenROAD-flow-scripts,
 with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
-![Routed slice, run 008](runs/tsb_slice_routed.png)
+![Routed slice, run 015](runs/tsb_slice_routed_015.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The slice
-is routed with 0 DRC violations, and its whole sign-off run (SIGNOFF OPEN)
-passes 24 checks, every layout, equivalence, bench, coverage and mutant
-check among them, and is open on timing, slew and IR drop. `make signoff`
+is routed with 0 DRC violations, and its whole sign-off run (run 015,
+SIGNOFF OPEN) passes 24 checks, every layout, equivalence, bench, coverage
+and mutant check among them, meets setup at SS (+9.5 ps), and is open on
+hold (-10.2 ps at SS), slew (6 pins) and IR drop. `make signoff`
 ran once from a clean clone (run 011, commit 4f4cc9a). The top of commit
 c70d814 was then built in a trial (run 012) on run 008c's slice, at 6
 threads and without its post-route repair round: it routes with 0
@@ -28,13 +29,17 @@ against 425 ps routed in run 012. Its detailed route failed twice
 halfway through its eighth iteration (once killed for want of memory,
 once with an internal error at 39.8 GB), so run 013 stops at global route,
 and the resistance-aware global route is off again in the committed flow.
+Run 014 routed it a third time at another thread count and seed, with the
+same violations at every iteration and the same end, and read the
+committed global route on the same placement at -157.5 ps.
 
 The RTL was frozen at commit fae3aac; one change followed, in commit
 f2f0832, to the top's fill clock gates (see the specification's RTL freeze
 section), which left every port's behaviour and latency as they were. The
 figures below come from the runs that the table names: runs 008c and 011
-of commits up to 4f4cc9a, run 012 of commit c70d814 and run 013 of commit
-1fc47ac.
+of commits up to 4f4cc9a, run 012 of commit c70d814, run 013 of commit
+1fc47ac, run 014 of commits 2b7c7c6 and 1fc47ac, and run 015 of commit
+bf585e9.
 
 ## Targets and results
 
@@ -43,8 +48,8 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -15.9 ps, 23 endpoints in the load compare (-55.3 ps before the ECO stage) | runs 008, 008c |
-| Hold at SS and FF, 8 ps uncertainty, slice | -10.9 ps (SS, `load_addr` port registers), -31.6 ps (FF, scan links) | run 008c |
+| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | +9.5 ps, met (run 008c: -15.9 ps) | run 015 |
+| Hold at SS and FF, 8 ps uncertainty, slice | -10.2 ps (SS, `load_addr` port registers, 103 endpoints), -1.1 ps (FF, 3 endpoints) | run 015 |
 | Core clock and hold at the top | setup -261.8 ps at SS (slice read rows into the forward data register), met at TT and FF; hold -31.9 ps at FF, shift hold -71.4 ps at FF; no post-route repair round. Global route of run 013: -5.8 ps at SS,, hold met; its detailed route failed | runs 012, 013 |
 | Flat timing across both levels | setup -267.3 ps at SS, hold -31.6 ps at FF (functional), -71.4 ps at FF (shift) | run 012, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 157.8 ps at SS, 11,348 of 16,244 pairs over, **missed** (sign-off's port skew of the top alone: 64.8 ps against 55.6 ps) | run 012, `port_register_skew` |
@@ -57,9 +62,9 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Slice utilization 53% | 52.6% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 008c, `area_check` |
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
-| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 008c |
-| Slew at most 0.32 ns (Liberty) | 20 slice pins over at SS, worst 0.433 ns; 1,522 top pins over at SS, worst 0.711 ns | runs 008c, 012 |
-| Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 008c |
+| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 015 |
+| Slew at most 0.32 ns (Liberty) | 6 slice pins over at SS, worst 0.395 ns; 1,522 top pins over at SS, worst 0.711 ns | runs 015, 012 |
+| Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 015 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final databases of both levels |
 | About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
@@ -110,8 +115,11 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   the placer's BUFx2 and BUFx3 buffers. The long-bus plan's stations for
   these rows are not built into the flow.
 - The top's detailed route peaks at 31 GB (run 012) to 40 GB (run 013) and
-  needs the machine to itself; run 013's failure at its eighth iteration
-  was not looked into.
+  needs the machine to itself. The resistance-aware global route (-5.8 ps
+  on its estimate, against -157.5 ps without, runs 013 and 014a) does not
+  route in detail: the router's first guides-tiles iteration grows by 7 GB
+  or more within seconds on it, three times out of three, at either thread
+  count and seed (row `top_route_memory`).
 - Top hold: store rows into the slices miss by 31.9 ps at FF, because the
   top registers facing the slices are clocked about 100 ps before the
   slices' registers there; shift hold between `cfg_clk` and `clk` flops
@@ -125,15 +133,16 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   east column; in the slice 0.80% and 0.83% against 0.5%.
 - 1,522 pins over the slew limit at the top, on the same long nets, and two
   scan inputs without a buffer, which the repair round adds.
-- The slice's repair round with the dont-use list (commit fbe68fc) did not
-  finish: its detailed route keeps one M3 spacing violation against a VDD
-  via and then spends over an hour on each late iteration; capping the
-  route and rerouting the nets around the violation with another seed kept
-  it too. The slice's timing, hold and slew after its two earlier rounds
-  (-15.9 ps setup, -31.6 ps hold, 20 slew pins) and its 274 HB cells stay.
-- The slice's Liberty views state no slew limit on its input pins, so
-  neither the top's repair nor sign-off sees their slews (2.05 ns on one
-  store row into a slice in run 012).
+- The slice's repair rounds now finish (run 015): the route is capped at
+  32 iterations and clearance rounds handle what is left. In the first
+  round, moving the cell on the violating net twice left the same M3
+  violation against a VDD via; the second round routed clean. The routing
+  obstruction that the clearance now adds for such a violation was not
+  needed there, so it has not yet been seen to clear one.
+- The slice's Liberty views now state the kit's 320 ps slew limit on every
+  input pin, since sign-off and the top's repair saw no limit there (2.05
+  ns on one store row into a slice in run 012); no top has been built on
+  such views yet.
 - Flat timing and port-register skew ran on run 012's netlists; the other
   own checks (counts, scan shift and netlist simulations) were not run on
   them, and their figures are run 011's.
