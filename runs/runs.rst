@@ -38,6 +38,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 014b   tsb        2b7c7c6  grt      n/a        n/a          n/a        not met   n/a           n/a
 014c   tsb        1fc47ac  route    n/a        n/a          n/a        0         94 (stopped)  n/a
 015    tsb_slice  bf585e9  signoff  +9.5       0            -10.2      0         0             n/a
+016a   tsb        ae5be7e  cts      -1,149.5   n/a          -235.6     n/a       n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -73,4 +74,6 @@ same eighth iteration with the same 94 violations), and
 ``015_slice_repair_rounds.rst`` (the slice's two repair rounds with the
 dont-use list, the route capped and the clearance rounds of
 ``drc_clear.tcl``, and its whole sign-off run; the first round ran with
-an earlier copy of that script, which only moved cells).
+an earlier copy of that script, which only moved cells), and
+``016_top_on_new_slice.rst`` (the top on run 015's slice and its views
+with input-pin slew limits, in the main build folder at 12 threads).

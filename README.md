@@ -38,8 +38,8 @@ f2f0832, to the top's fill clock gates (see the specification's RTL freeze
 section), which left every port's behaviour and latency as they were. The
 figures below come from the runs that the table names: runs 008c and 011
 of commits up to 4f4cc9a, run 012 of commit c70d814, run 013 of commit
-1fc47ac, run 014 of commits 2b7c7c6 and 1fc47ac, and run 015 of commit
-bf585e9.
+1fc47ac, run 014 of commits 2b7c7c6 and 1fc47ac, run 015 of commit
+bf585e9 and run 016 of commit ae5be7e.
 
 ## Targets and results
 
@@ -141,8 +141,11 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   needed there, so it has not yet been seen to clear one.
 - The slice's Liberty views now state the kit's 320 ps slew limit on every
   input pin, since sign-off and the top's repair saw no limit there (2.05
-  ns on one store row into a slice in run 012); no top has been built on
-  such views yet.
+  ns on one store row into a slice in run 012). The top built on them (run
+  016) meets 3,862 slew misses at its resizer stage (30 in run 013),
+  buffers them after the placer has spread the cells, and reaches the
+  clock tree at -1,149.5 ps after repair (+8.5 ps in run 013): the slice
+  input nets need their buffers or the long-bus stations during placement.
 - Flat timing and port-register skew ran on run 012's netlists; the other
   own checks (counts, scan shift and netlist simulations) were not run on
   them, and their figures are run 011's.
