@@ -1,11 +1,10 @@
 # ---------------------------------------------------------------------------
 # drc_clear.tcl  Clearance rounds for violations that the router keeps
 # ---------------------------------------------------------------------------
-# The detailed router can hold one violation for dozens of iterations where a
-# cell's pin lies under a supply via stack: the slice's repair round kept an
-# M3 spacing violation between VDD and one input net of an AO22 whose pin sat
-# under the stack, through 30 iterations and three reroutes of the nets
-# around it with other seeds. Moving the cell is what changes the access.
+# The detailed router can hold one violation for dozens of iterations: the
+# slice's repair round kept an M3 spacing violation between a VDD via stack
+# and one signal net through 30 iterations and three reroutes of the nets
+# around it with other seeds.
 #
 # ::drc_clear REPORT ROUNDS ITERATIONS reads the router's violation report,
 # moves each standard cell that has a pin on a violating net within
@@ -14,13 +13,16 @@
 # whole level again, globally and in detail, capped at ITERATIONS. Where a
 # supply net is one side of the violation, the violation's box, widened by
 # ::drc_clear_keepout um, is also kept free of signal wires on its layer by
-# a routing obstruction for the rest of the clearance: in the slice's repair
-# round the moved cell alone left the same violation in the same spot, since
-# the net's wire still ran past the supply stack there. The obstructions are
-# removed again at the end. It repeats for up to ROUNDS rounds and returns
-# the number of violations left. Fillers must be out. Only the moved cells' nets were rerouted in a trial on the
-# slice: the router's first pass then found 504 violations, and a second
-# such round 3,173, so every net is routed again, as in the repair stage.
+# a routing obstruction for the rest of the clearance: in the slice's first
+# repair round of run 015, two moves of the cell nearest the violation left
+# the same violation in the same spot each time, since the net's wire still
+# ran past the supply stack there. The obstructions are removed again at the
+# end. It repeats for up to ROUNDS rounds and returns the number of
+# violations left. Fillers must be out.
+#
+# Only the moved cells' nets were rerouted in a first trial on the slice:
+# the router's first pass then found 504 violations, and a second such
+# round 3,173, so every net is routed again, as in the repair stage.
 set ::drc_clear_reach 1.0
 set ::drc_clear_step  1.0
 set ::drc_clear_keepout 0.1
@@ -85,6 +87,7 @@ proc ::drc_clear {report rounds iterations} {
 
     # Cells to move
     set moves [dict create]
+    set kept [llength $obstructions]
     foreach violation $violations {
       lassign $violation type layer x0 y0 x1 y1 names inst_names
       set vx0 [expr {round($x0 * $dbu)}]
@@ -128,8 +131,8 @@ proc ::drc_clear {report rounds iterations} {
         dict set moves $name [list $inst [$box xMin] [$box yMin] $direction]
       }
     }
-    if {[dict size $moves] == 0} {
-      utl::warn FLW 996 "clearance round $round: no movable cell near the [llength $violations] violations"
+    if {[dict size $moves] == 0 && [llength $obstructions] == $kept} {
+      utl::warn FLW 996 "clearance round $round: no movable cell and no new obstruction near the [llength $violations] violations"
       break
     }
 
