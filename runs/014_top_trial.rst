@@ -91,3 +91,29 @@ out. Two ways remain untried: ending the route after its seventh iteration
 and routing the 94 violations in a second call, or a global route that
 keeps the critical nets off the band at x = 36 to 41 um without derating
 M7 as a whole.
+
+Run 017: the same route in two calls
+====================================
+
+Run 013's ``5_1_grt.odb`` routed in detail once more, at 6 threads as in
+run 013, with the router stopped after its seventh iteration
+(``DETAILED_ROUTE_END_ITERATION = 6``) and a second ``detailed_route`` call
+on the result from a trial hook (not in the repository), so that the
+first guides-tiles iteration would meet another state. The first call
+repeated run 013's counts and ended with 94 violations. The second call's
+first two iterations passed over the whole die again (about 24 minutes
+each) and raised the count; it then stayed near 185, with no jump in
+memory (29.7 GB):
+
+.. code-block:: text
+
+   second call, iteration   0    1    2    3    4    5    6    7
+   violations               188  188  188  187  187  185  185  185
+
+Every violation of both calls lies in the band x = 36 to 41 um, on M6, V6
+and M7 (iteration 5 of the second call: 22 on M6, 33 on V6, 130 on M7),
+between slice read rows (``slice_read_data``), passing-bus legs
+(``pass_repeated_*``) and buffer nets. The run was still in its ninth
+iteration when the session's time ran out, so it has no routed database.
+The band, not the router's iteration kind, is what the next global route
+has to relieve.

@@ -52,7 +52,7 @@ Global route
 The global route stage started at about 12:52 and needed extra iterations to
 remove overflow (run 013's and run 014a's had none); when this record was
 written, at 13:18, it was in its 7th of 30 such iterations, about 3 minutes
-each, so its outcome is not in this record.
+each, and at 15:06 in its 22nd, so its outcome is not in this record.
 
 So honouring the slice's input slew limit, as the kit's cells do on theirs,
 costs the top's placement far more than the limit's own repairs: the top

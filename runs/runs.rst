@@ -39,6 +39,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 014c   tsb        1fc47ac  route    n/a        n/a          n/a        0         94 (stopped)  n/a
 015    tsb_slice  bf585e9  signoff  +9.5       0            -10.2      0         0             n/a
 016a   tsb        ae5be7e  cts      -1,149.5   n/a          -235.6     n/a       n/a           n/a
+017    tsb        1fc47ac  route    n/a        n/a          n/a        0         185, stopped  n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -70,7 +71,8 @@ awareness, from the stage's own report after its hold repair; 014b the
 resistance-aware global route with M7 derated, stopped with its overflow
 not removed; 014c run 013's global route routed in detail again at 4
 threads and another seed, stopped by the kernel for want of memory in the
-same eighth iteration with the same 94 violations), and
+same eighth iteration with the same 94 violations; 017 the same route
+in two calls of the router, recorded in the same file), and
 ``015_slice_repair_rounds.rst`` (the slice's two repair rounds with the
 dont-use list, the route capped and the clearance rounds of
 ``drc_clear.tcl``, and its whole sign-off run; the first round ran with

@@ -39,7 +39,7 @@ section), which left every port's behaviour and latency as they were. The
 figures below come from the runs that the table names: runs 008c and 011
 of commits up to 4f4cc9a, run 012 of commit c70d814, run 013 of commit
 1fc47ac, run 014 of commits 2b7c7c6 and 1fc47ac, run 015 of commit
-bf585e9 and run 016 of commit ae5be7e.
+bf585e9, run 016 of commit ae5be7e and run 017 of commit 1fc47ac.
 
 ## Targets and results
 
@@ -120,7 +120,9 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   on its estimate, against -157.5 ps without, runs 013 and 014a) does not
   route in detail: the router's first guides-tiles iteration grows by 7 GB
   or more within seconds on it, three times out of three, at either thread
-  count and seed (row `top_route_memory`).
+  count and seed, and routed in two calls (run 017) it stalls near 185
+  violations, all in one band over the slices (x = 36 to 41 um, M6 and
+  M7) between read rows and passing-bus legs (row `top_route_memory`).
 - Top hold: store rows into the slices miss by 31.9 ps at FF, because the
   top registers facing the slices are clocked about 100 ps before the
   slices' registers there; shift hold between `cfg_clk` and `clk` flops
