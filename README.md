@@ -73,7 +73,7 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 an empty HOME and no environment beyond PATH, in 9 min 16 s and 9 min 45 s
 (lock was not applicable there, having no locked copy beside it); the
 commits after cd69975 change only `flow/scripts/drc_clear.tcl`, which CI
-does not run, and the README. Both Murphi models run clean under
+does not run, the run records, the README and `signoff/pending`. Both Murphi models run clean under
 `make model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline
 model following the RTL's registered unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
 30 at the slice; coverage is 100% of lines and branches at both levels.
