@@ -59,3 +59,8 @@ costs the top's placement far more than the limit's own repairs: the top
 flow needs the slice input nets buffered while the placer still spreads
 cells (the long-bus plan's stations for the store rows), and the views stay
 as they are.
+
+The placed top (``make top-image`` on this run's ``3_place.odb``, reduced):
+
+.. image:: tsb_placed_016.png
+   :width: 231
