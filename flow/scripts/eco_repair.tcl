@@ -13,7 +13,10 @@ set input 5_route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set input $::env(ECO_INPUT)
 }
-load_design $input 5_route.sdc
+# The routed stages' constraints hold the port budgets' reference register
+# as the clock tree stage chose it. The placed constraints are read, and
+# the budgets are set again on the extracted parasitics below.
+load_design $input 3_place.sdc
 set block [ord::get_db_block]
 
 # The flow's own stages set the cells that are not to be used, and a script
@@ -33,6 +36,14 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Port budgets on the routed tree
+# In run 015 the slice's budgets stayed on the register that the clock tree
+# stage had chosen, 31 ps later at SS than the one that sign-off chooses on
+# the routed tree, so 103 input hold misses at SS (worst -10.2 ps) went
+# unseen by this repair.
+set ::clock_tree_built 1
+source $::env(CTS_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -70,7 +81,7 @@ repair_design -slew_margin 25 -cap_margin 10
 # scan_en stays free, as in sign-off's functional mode, where its tree to
 # every scan flop is timed at the core clock.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
