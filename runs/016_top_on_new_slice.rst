@@ -50,7 +50,8 @@ Global route
 ============
 
 The global route stage started at about 12:52 and needed extra iterations to
-remove overflow (run 013's and run 014a's had none); when this record was
+remove overflow (run 013's and run 014a's needed 12 of them, which this
+record first gave as none); when this record was
 written, at 13:18, it was in its 7th of 30 such iterations, about 3 minutes
 each, and at 15:06 in its 22nd, so its outcome is not in this record.
 
@@ -59,6 +60,11 @@ costs the top's placement far more than the limit's own repairs: the top
 flow needs the slice input nets buffered while the placer still spreads
 cells (the long-bus plan's stations for the store rows), and the views stay
 as they are.
+
+Run 018 found the cause elsewhere: the placer's routability mode went on
+spreading the cells after its last timing-driven pass, to twice run 013's
+wirelength, and run 013 had stopped at that pass only because the placer
+detected a divergence there (``018_top_placement_modes.rst``).
 
 The placed top (``make top-image`` on this run's ``3_place.odb``, reduced):
 

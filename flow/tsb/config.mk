@@ -87,7 +87,16 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 # ===========================================================================
 # Placement
 # ===========================================================================
-export PLACE_DENSITY = 0.50
+# The placer's routability mode is off. It could not reach its congestion
+# target in runs 013 and 016 and inflated the cells by 116 to 132%. In run
+# 016 (slice views with input slew limits) the cells kept spreading after
+# the last timing-driven repair, to twice the wirelength (HPWL 3.07e6 um),
+# and the resizer stage then met 3,862 slew misses. Without it, on the same
+# floorplan (run 018): HPWL 1.55e6 um and 42 slew misses at a density of
+# 0.50, and 1.58e6 um and 17 at 0.30, whose clock tree stage ended at
+# +10.5 ps against +9.8 ps.
+export PLACE_DENSITY          = 0.30
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # The top's own chains use the last four scan ports. They are stitched after
 # global placement and the ports are buffered after that. No chain may end
