@@ -40,6 +40,10 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 015    tsb_slice  bf585e9  signoff  +9.5       0            -10.2      0         0             n/a
 016a   tsb        ae5be7e  cts      -1,149.5   n/a          -235.6     n/a       n/a           n/a
 017    tsb        1fc47ac  route    n/a        n/a          n/a        0         185, stopped  n/a
+018a   tsb        a48fb36  cts      +9.8       n/a          +7.9       n/a       n/a           n/a
+018e   tsb        a48fb36  cts      +10.5      n/a          +7.7       n/a       n/a           n/a
+018g   tsb        004e462  grt      -374.4     -138,696     n/a        0         n/a           n/a
+018g   tsb        004e462  signoff  -459.2     n/a          -110.9     0         not run       61,994
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -78,4 +82,11 @@ dont-use list, the route capped and the clearance rounds of
 ``drc_clear.tcl``, and its whole sign-off run; the first round ran with
 an earlier copy of that script, which only moved cells), and
 ``016_top_on_new_slice.rst`` (the top on run 015's slice and its views
-with input-pin slew limits, in the main build folder at 12 threads).
+with input-pin slew limits, in the main build folder at 12 threads), and
+``018_top_placement_modes.rst`` (placements of the top on the same slice
+without the placer's routability mode, in build folders of their own at 4
+threads with the settings on the command line; 018a at a density of 0.50,
+018e at 0.30, which became commit 1c55598; 018g the 018e clock tree
+routed without the global route stage's repairs and without the
+post-route repair round, its sign-off a partial run of every layout,
+power and timing check except drc, not recorded).

@@ -9,29 +9,28 @@ with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
 ![Routed slice, run 015](runs/tsb_slice_routed_015.png)
+![Routed top, run 018g](runs/tsb_routed_018.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The slice
 is routed with 0 DRC violations, and its whole sign-off run (run 015,
 SIGNOFF OPEN) passes 24 checks, every layout, equivalence, bench, coverage
 and mutant check among them, meets setup at SS (+9.5 ps), and is open on
-hold (-10.2 ps at SS), slew (6 pins) and IR drop. `make signoff`
-ran once from a clean clone (run 011, commit 4f4cc9a). The top of commit
-c70d814 was then built in a trial (run 012) on run 008c's slice, at 6
-threads and without its post-route repair round: it routes with 0
-violations, its LVS and 22 sign-off checks pass, setup is met at TT and FF
-and misses by 261.8 ps at SS on the slices' read rows, the clock-pin slew
-passes, and the static drop is 2.52% on VDD against 2.5% (VSS passes).
-A second trial (run 013, commit 1fc47ac) repeats the slices' clock branch
-every 40 um and runs a resistance-aware global route on the same
-placement: global route ends at -5.8 ps against -61.7 ps in run 012, and
-the slices' clock pins see the edge at 321 ps at SS on its estimate
-against 425 ps routed in run 012. Its detailed route failed twice
-halfway through its eighth iteration (once killed for want of memory,
-once with an internal error at 39.8 GB), so run 013 stops at global route,
-and the resistance-aware global route is off again in the committed flow.
-Run 014 routed it a third time at another thread count and seed, with the
-same violations at every iteration and the same end, and read the
-committed global route on the same placement at -157.5 ps.
+hold (-10.2 ps at SS), slew (6 pins) and IR drop. The hold miss comes from
+the repair stage's port budgets, which commit a48fb36 mends; the slice has
+not been rebuilt with it. `make signoff` ran once from a clean clone (run
+011, commit 4f4cc9a).
+
+The top is now placed without the placer's routability mode (commit
+1c55598), which had spread the cells to twice the wirelength on the
+current slice views (run 016). Run 018g, the top of commit 004e462 on run
+015's slice, routes in detail with 0 violations in five iterations, and in
+a partial sign-off run without drc its routing, LVS, grid, power and six
+other checks pass. It was routed with no repair after the clock tree (the
+global route stage's repairs are off, and the post-route repair stage was
+not run), so setup misses by 459.2 ps at SS, hold by 110.9 ps at FF, 4,821
+pins are over the slew limit at SS, and the static drop is 2.51% on VDD
+against 2.5%. The earlier trials on run 008c's slice (runs 012 to 014 and
+017) are described in their records.
 
 The RTL was frozen at commit fae3aac; one change followed, in commit
 f2f0832, to the top's fill clock gates (see the specification's RTL freeze
@@ -39,7 +38,9 @@ section), which left every port's behaviour and latency as they were. The
 figures below come from the runs that the table names: runs 008c and 011
 of commits up to 4f4cc9a, run 012 of commit c70d814, run 013 of commit
 1fc47ac, run 014 of commits 2b7c7c6 and 1fc47ac, run 015 of commit
-bf585e9, run 016 of commit ae5be7e and run 017 of commit 1fc47ac.
+bf585e9, run 016 of commit ae5be7e, run 017 of commit 1fc47ac, and run 018
+of commit a48fb36 with its settings on the command line (018a to 018f) and
+of commit 004e462 (018g).
 
 ## Targets and results
 
@@ -50,11 +51,11 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 |---|---|---|
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | +9.5 ps, met (run 008c: -15.9 ps) | run 015 |
 | Hold at SS and FF, 8 ps uncertainty, slice | -10.2 ps (SS, `load_addr` port registers, 103 endpoints), -1.1 ps (FF, 3 endpoints) | run 015 |
-| Core clock and hold at the top | setup -261.8 ps at SS (slice read rows into the forward data register), met at TT and FF; hold -31.9 ps at FF, shift hold -71.4 ps at FF; no post-route repair round. Global route of run 013: -5.8 ps at SS,, hold met; its detailed route failed | runs 012, 013 |
-| Flat timing across both levels | setup -267.3 ps at SS, hold -31.6 ps at FF (functional), -71.4 ps at FF (shift) | run 012, `flat_timing` |
-| Port-register skew at most 30 ps, flat | 157.8 ps at SS, 11,348 of 16,244 pairs over, **missed** (sign-off's port skew of the top alone: 64.8 ps against 55.6 ps) | run 012, `port_register_skew` |
+| Core clock and hold at the top | setup -459.2 ps at SS, -142.7 ps at TT; hold -110.9 ps at FF (forward buffer register file inputs), with no repair after the clock tree; run 012 (repaired at global route): -261.8 ps at SS, hold -31.9 ps at FF | runs 018g, 012 |
+| Flat timing across both levels | setup -467.6 ps at SS, hold -110.9 ps at FF (functional and shift), no repair after the top's clock tree | run 018g, `flat_timing` |
+| Port-register skew at most 30 ps, flat | 198.1 ps at SS, 12,491 of 16,244 pairs over, **missed** (run 012: 157.8 ps) | run 018g, `port_register_skew` |
 | Clock-pin slew at most 60 ps at TT, top | passes (233 pins over in run 011) | run 012 |
-| Static IR drop 2.5% at the top | 2.52% (VDD, at a register file in the east column), **missed**; 2.17% (VSS) | run 012 |
+| Static IR drop 2.5% at the top | 2.51% (VDD, at the forward buffer's mask register file in the east column), **missed**; VSS passes | run 018g |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
@@ -63,17 +64,15 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 015 |
-| Slew at most 0.32 ns (Liberty) | 6 slice pins over at SS, worst 0.395 ns; 1,522 top pins over at SS, worst 0.711 ns | runs 015, 012 |
+| Slew at most 0.32 ns (Liberty) | 6 slice pins over at SS, worst 0.395 ns; 4,821 top pins over at SS, worst 1.749 ns, with no repair after the top's clock tree | runs 015, 018g |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed** | run 015 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final databases of both levels |
 | About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
-`bash .ci/run` passed from clean clones of commits bf585e9 and cd69975 with
-an empty HOME and no environment beyond PATH, in 9 min 16 s and 9 min 45 s
-(lock was not applicable there, having no locked copy beside it); the
-commits after cd69975 change only `flow/scripts/drc_clear.tcl`, which CI
-does not run, the run records, the README and `signoff/pending`. Both Murphi models run clean under
+`bash .ci/run` passed from a clean clone of commit a48fb36 with an empty
+HOME and no environment beyond PATH, in 8 min 1 s (lock was not applicable
+there, having no locked copy beside it). Both Murphi models run clean under
 `make model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline
 model following the RTL's registered unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
 30 at the slice; coverage is 100% of lines and branches at both levels.
@@ -90,7 +89,8 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
 - Top flow from RTL to GDS: stacked floorplan, clock tree built by location
   with clock-gate copies in each band and a driver beside each slice's clock
   pin, passing-bus repeaters in the channels, global and detailed route
-  without overflow or violations, and a post-route repair round (run 011).
+  without overflow or violations (run 018g, on run 015's slice), and a
+  post-route repair round (run 011).
 - `make signoff` has run once from a clean clone (run 011), with the build
   folder of run 010 kept, so the slice's stages were reused and the top was
   rebuilt from synthesis.
@@ -101,63 +101,50 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
 
 ## What is open
 
-- Runs 012 and 013 are trials, not `make signoff` runs: they used run
-  008c's slice with the abstract written again, ran at 6 threads instead of
-  the committed 12 and had no post-route repair round; run 012 ran its
-  sign-off as partial runs (drc alone; power and ir again once the slice's
-  own report stood beside the build), and neither was recorded in
-  `runs/signoff.csv`. Run 013 stops at global route: its detailed route failed
-  twice halfway through its eighth iteration with 94 violations left.
-- Top setup at SS: the slices' read rows reach the forward data register at
-  the south end of the east column through placement buffers, -261.8 ps
-  (989 endpoints), against -61.7 ps on the global route's estimate (run
-  012); run 013's repeated slice clock branch and resistance-aware global
-  route bring the estimate to about 0 ps on that path, but still through
-  the placer's BUFx2 and BUFx3 buffers. The long-bus plan's stations for
-  these rows are not built into the flow.
-- The top's detailed route peaks at 31 GB (run 012) to 40 GB (run 013) and
-  needs the machine to itself. The resistance-aware global route (-5.8 ps
-  on its estimate, against -157.5 ps without, runs 013 and 014a) does not
-  route in detail: the router's first guides-tiles iteration grows by 7 GB
-  or more within seconds on it, three times out of three, at either thread
-  count and seed, and routed in two calls (run 017) it stalls near 185
-  violations, all in one band over the slices (x = 36 to 41 um, M6 and
-  M7) between read rows and passing-bus legs (row `top_route_memory`).
-- Top hold: store rows into the slices miss by 31.9 ps at FF, because the
-  top registers facing the slices are clocked about 100 ps before the
-  slices' registers there; shift hold between `cfg_clk` and `clk` flops
-  misses by 71.4 ps at FF (637.1 ps in run 011).
-- Top clocks: port-register skew of 64.8 ps at SS against 55.6 ps (97 of
-  4,033 port registers). On the clock tree stage's estimate the tree's bands
-  differ by up to 50 ps in mean arrival, the heaviest and the end bands
-  being late; a trial that padded
-  the early leaves did not narrow the range and was not kept.
-- IR drop at the top: 2.52% on VDD against 2.5%, at a register file in the
+- The top of run 018g has had no repair after its clock tree: the global
+  route stage's repairs are off (their incremental route ended in
+  congestion in run 018), and the post-route repair stage, which repairs
+  slew, setup and hold on extracted parasitics and routes the top again,
+  was started on its routed database but had not finished when these
+  figures were taken. Its sign-off was a partial run: drc and the design
+  checks (bench, coverage, mutants, equivalence) were not run on it, and
+  it is not recorded in `runs/signoff.csv`.
+- Top setup at SS: the worst paths run from the slices' verdict and read
+  rows into the top's forward data register and into the enables of the
+  forward gate, fill merge and drain head clock gates; after the global
+  route stage's slew repair in run 018 the worst was -105.5 ps, and -79.9
+  ps after its setup repair. The long-bus plan's stations for the read
+  rows are not built into the flow.
+- The resistance-aware global route (-5.8 ps on run 013's estimate) does
+  not route in detail (row `top_route_memory`) and stays off; the top's
+  detailed route peaks at 34.3 GB and needs most of the machine.
+- Top hold: the forward buffer's register file inputs miss by 110.9 ps at
+  FF with no repair; store rows into the slices missed by 31.9 ps at FF in
+  run 012, because the top registers facing the slices are clocked about
+  100 ps before the slices' registers there; shift hold between `cfg_clk`
+  and `clk` flops missed by 71.4 ps at FF in run 012.
+- Top clocks: port-register skew of 64.8 ps at SS against 55.6 ps in run
+  012; flat, 198.1 ps at SS in run 018g.
+- IR drop: 2.51% on VDD at the top against 2.5%, at a register file in the
   east column; in the slice 0.80% and 0.83% against 0.5%.
-- 1,522 pins over the slew limit at the top, on the same long nets, and two
-  scan inputs without a buffer, which the repair round adds.
-- The slice's repair rounds now finish (run 015): the route is capped at
-  32 iterations and clearance rounds handle what is left. In the first
-  round, moving the cell on the violating net twice left the same M3
-  violation against a VDD via; the second round routed clean. The routing
-  obstruction that the clearance now adds for such a violation was not
-  needed there, so it has not yet been seen to clear one.
-- The slice's Liberty views now state the kit's 320 ps slew limit on every
-  input pin, since sign-off and the top's repair saw no limit there (2.05
-  ns on one store row into a slice in run 012). The top built on them (run
-  016) meets 3,862 slew misses at its resizer stage (30 in run 013),
-  buffers them after the placer has spread the cells, and reaches the
-  clock tree at -1,149.5 ps after repair (+8.5 ps in run 013): the slice
-  input nets need their buffers or the long-bus stations during placement.
-- Flat timing and port-register skew ran on run 012's netlists; the other
+- Slice hold at SS (-10.2 ps, 103 endpoints, all from input ports): the
+  repair stage timed the port budgets from a reference register chosen at
+  the clock tree stage, 31 ps later than the one sign-off chooses on the
+  routed tree. Commit a48fb36 sets the budgets again on the extracted
+  parasitics; a repair-only trial on run 015's database left +6.0 ps, but
+  the slice's repair stage (about 3.5 hours) has not been run with it, so
+  a `make` now rebuilds the slice from that stage.
+- The slice's repair rounds finish (run 015): the route is capped at 32
+  iterations and clearance rounds handle what is left. The routing
+  obstruction that the clearance adds for a violation against a supply net
+  has not yet been seen to clear one.
+- Flat timing and port-register skew ran on run 018g's netlists; the other
   own checks (counts, scan shift and netlist simulations) were not run on
   them, and their figures are run 011's.
 - `make signoff` has not been run from an empty build folder: that takes
-  about 8.5 hours here, longer than a working session. Each ECO round routes
-  a whole level again: run in the repair script's own session, the
-  extraction leaves the wires in a state that the detailed router reads as
-  broken, and with the extraction moved out and only the touched nets
-  routed again the slice's route converged no faster.
+  about 10 hours here, longer than a working session. Each post-route
+  repair round routes a whole level again, since rerouting only the
+  touched nets converged no faster.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
