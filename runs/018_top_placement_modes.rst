@@ -127,6 +127,10 @@ and the run is not recorded in ``runs/signoff.csv``.
                      u_fill_merge/f1_skid_data[338] SI; scan_in[19] 112 fF
    OPEN  ir          VDD 2.51% against 2.5% at the forward buffer's mask
                      register file (137.5, 332.0 um); VSS passes
+   OPEN  clocks      port-register skew 80.3 ps at SS against 55.6 ps
+                     (58 of 4,033 registers); clock-pin slew 61.7 ps at TT
+                     against 60 ps (4 pins)
+   OPEN  levels      the slice's own run (run 015) is OPEN
    N/A   antenna     the kit has no antenna rules
 
 Flat timing and port-register skew (``make flat-timing port-skew``) on the

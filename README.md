@@ -28,8 +28,8 @@ a partial sign-off run without drc its routing, LVS, grid, power and six
 other checks pass. It was routed with no repair after the clock tree (the
 global route stage's repairs are off, and the post-route repair stage was
 not run), so setup misses by 459.2 ps at SS, hold by 110.9 ps at FF, 4,821
-pins are over the slew limit at SS, and the static drop is 2.51% on VDD
-against 2.5%. The earlier trials on run 008c's slice (runs 012 to 014 and
+pins are over the slew limit at SS, the port-register skew is 80.3 ps
+against 55.6 ps, and the static drop is 2.51% on VDD against 2.5%. The earlier trials on run 008c's slice (runs 012 to 014 and
 017) are described in their records.
 
 The RTL was frozen at commit fae3aac; one change followed, in commit
@@ -54,7 +54,7 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Core clock and hold at the top | setup -459.2 ps at SS, -142.7 ps at TT; hold -110.9 ps at FF (forward buffer register file inputs), with no repair after the clock tree; run 012 (repaired at global route): -261.8 ps at SS, hold -31.9 ps at FF | runs 018g, 012 |
 | Flat timing across both levels | setup -467.6 ps at SS, hold -110.9 ps at FF (functional and shift), no repair after the top's clock tree | run 018g, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 198.1 ps at SS, 12,491 of 16,244 pairs over, **missed** (run 012: 157.8 ps) | run 018g, `port_register_skew` |
-| Clock-pin slew at most 60 ps at TT, top | passes (233 pins over in run 011) | run 012 |
+| Clock-pin slew at most 60 ps at TT, top | 61.7 ps at 4 of 13,741 pins, **missed** (run 012 passed) | run 018g |
 | Static IR drop 2.5% at the top | 2.51% (VDD, at the forward buffer's mask register file in the east column), **missed**; VSS passes | run 018g |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
@@ -123,8 +123,10 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   run 012, because the top registers facing the slices are clocked about
   100 ps before the slices' registers there; shift hold between `cfg_clk`
   and `clk` flops missed by 71.4 ps at FF in run 012.
-- Top clocks: port-register skew of 64.8 ps at SS against 55.6 ps in run
-  012; flat, 198.1 ps at SS in run 018g.
+- Top clocks: port-register skew of 80.3 ps at SS against 55.6 ps (58 of
+  4,033 port registers, in the drain unit), and 4 clock pins at 61.7 ps
+  against 60 ps at TT, in run 018g; flat port-register skew 198.1 ps at
+  SS.
 - IR drop: 2.51% on VDD at the top against 2.5%, at a register file in the
   east column; in the slice 0.80% and 0.83% against 0.5%.
 - Slice hold at SS (-10.2 ps, 103 endpoints, all from input ports): the
