@@ -94,7 +94,9 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 # and the resizer stage then met 3,862 slew misses. Without it, on the same
 # floorplan (run 018): HPWL 1.55e6 um and 42 slew misses at a density of
 # 0.50, and 1.58e6 um and 17 at 0.30, whose clock tree stage ended at
-# +10.5 ps against +9.8 ps.
+# +10.5 ps against +9.8 ps. Global route of the 0.50 placement stalled near
+# 700 congested cells, and that of the 0.30 placement removed its overflow
+# in 13 extra iterations.
 export PLACE_DENSITY          = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 
