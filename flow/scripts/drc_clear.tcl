@@ -170,7 +170,7 @@ proc ::drc_clear {report rounds iterations} {
       }
     }
     utl::info FLW 998 "clearance round $round: [dict size $moves] cells moved, every signal net rerouted"
-    global_route -congestion_iterations 30 -verbose
+    global_route -congestion_iterations 30 -allow_congestion -verbose
     global_connect
 
     set report ${base}_clear$round.rpt

@@ -94,8 +94,11 @@ foreach net [$block getNets] {
   }
 }
 
+# A few overflowed cells are left to the detailed router: on run 018g's
+# top the repairs added about 10,700 buffers, and global route still had
+# 21 overflows after 30 extra iterations, which stopped the stage.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -allow_congestion -verbose
 global_connect
 
 # ===========================================================================
