@@ -149,9 +149,28 @@ Port-register skew, FF    103.4 ps, 9,305 pairs               103.5 ps
 The misses are those of a top without any repair after the clock tree:
 the global route stage's repairs are off and the post-route repair round
 was not run, so the 414 slew misses that global route's estimate found
-and the register file hold misses stand as placed. The post-route repair
-stage (with commit a48fb36's budgets) was started on this routed database
-and had not finished when this record was written.
+and the register file hold misses stand as placed.
+
+Post-route repair
+=================
+
+The post-route repair stage of commit 004e462 (``eco_repair.tcl``, with
+commit a48fb36's budgets) ran on run 018g's routed database at 12 threads
+in another build folder:
+
+.. code-block:: text
+
+   extracted, before      setup -459.2 ps, hold -110.9 ps
+   repair_design          5,965 slew misses, 5,800 buffers, 885 resizes
+   repair_timing -setup   -239.5 ps left (u_verdict/u_forward_gate clock
+                          gate enable), 856 resizes
+   repair_timing -hold    1,187 endpoints, 4,943 buffers, +8.0 ps
+   global route           21 overflows after 30 extra iterations
+                          (M4 3, M5 10, M6 4, M7 4), GRT-0116
+
+The stage stopped there and wrote nothing. From commit 61c0b92 its global
+route, and that of the clearance rounds, leaves such overflows to the
+detailed router.
 
 The routed top (``make top-image-final``'s steps on this run's
 ``6_final.odb``, reduced):

@@ -73,8 +73,9 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 `bash .ci/run` passed from clean clones of commits a48fb36 and 1cd46f4
 with an empty HOME and no environment beyond PATH, in 8 min 1 s and 7 min
 52 s (lock was not applicable there, having no locked copy beside it); the
-commit after 1cd46f4 changes a comment in `flow/tsb/config.mk` and this
-README. Both Murphi models run clean under
+commits after 1cd46f4 change a comment in `flow/tsb/config.mk`, the
+post-route repair scripts (which CI does not run), the run record, this
+README and `signoff/pending`. Both Murphi models run clean under
 `make model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline
 model following the RTL's registered unblock. Mutants catch 29 of 30 at the top (control logic 19 of 20) and 29 of
 30 at the slice; coverage is 100% of lines and branches at both levels.
@@ -107,8 +108,9 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
   route stage's repairs are off (their incremental route ended in
   congestion in run 018), and the post-route repair stage, which repairs
   slew, setup and hold on extracted parasitics and routes the top again,
-  was started on its routed database but had not finished when these
-  figures were taken. Its sign-off was a partial run: drc and the design
+  stopped on its routed database with 21 global-route overflows after
+  repairing setup to -239.5 ps and hold to +8.0 ps; from commit 61c0b92
+  its global route leaves such overflows to the detailed router. Its sign-off was a partial run: drc and the design
   checks (bench, coverage, mutants, equivalence) were not run on it, and
   it is not recorded in `runs/signoff.csv`.
 - Top setup at SS: the worst paths run from the slices' verdict and read
