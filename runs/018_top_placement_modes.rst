@@ -172,6 +172,44 @@ The stage stopped there and wrote nothing. From commit 61c0b92 its global
 route, and that of the clearance rounds, leaves such overflows to the
 detailed router.
 
+Run 018h is the same stage of commit 61c0b92 on the same database. Its
+repairs were the same; its global route ended with the same 21
+overflows, left to the detailed router, and the detailed route reached 0 violations in its 17th iteration (50 min,
+peak 37.4 GB), so no clearance round was needed:
+
+.. code-block:: text
+
+   iteration   0       1      2      3    4   5  6  7 to 15  16
+   violations  34,014  7,118  6,644  428  27  7  7  1        0
+
+The top was finished and written to GDS as run 018g was, and the same
+partial sign-off run (``build/signoff/tsb_018h``) read it:
+
+=============================  ====================  ====================
+Check                          Run 018g (no repair)  Run 018h (repaired)
+=============================  ====================  ====================
+Setup, functional, SS          -459.2 ps             -883.3 ps
+Setup, functional, TT / FF     -142.7 ps / met       -557.1 / -366.2 ps
+Hold, functional, FF           -110.9 ps             -187.8 ps
+Slew pins over, SS             4,821                 2,041
+=============================  ====================  ====================
+
+LVS, power, grid, placement, structure, size, parasitics, corners and
+macros pass again, and the drop on VDD is 2.52% against 2.5%; the routing
+and clocks checks of this run had not ended when this record was
+written. The repaired
+top is worse. Its worst setup path, from
+``u_verdict/verdict_valid`` into the enable of a fill merge clock gate,
+crosses a net with 425 ps of wire and a 1.27 ns slew in front of a repair
+buffer, and the first spine segment of the west clock tree now has 167 ps
+of wire with a 499 ps slew. The worst hold path runs from
+``u_slice1/read_data[334]`` into the drain data registers. The stage
+destroys and routes every signal net again, clock nets among them, and
+with about 10,700 more cells the routes of some long nets and of the
+clock spine came out much longer than the ones that the repair was
+estimated on. A repair round at the top has to keep the clock nets and
+the untouched nets routed, which this stage does not yet do.
+
 The routed top (``make top-image-final``'s steps on this run's
 ``6_final.odb``, reduced):
 

@@ -44,6 +44,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 018e   tsb        a48fb36  cts      +10.5      n/a          +7.7       n/a       n/a           n/a
 018g   tsb        004e462  grt      -374.4     -138,696     n/a        0         n/a           n/a
 018g   tsb        004e462  signoff  -459.2     n/a          -110.9     0         not run       61,994
+018h   tsb        61c0b92  signoff  -883.3     n/a          -187.8     0         not run       72,798
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -89,4 +90,6 @@ threads with the settings on the command line; 018a at a density of 0.50,
 018e at 0.30, which became commit 1c55598; 018g the 018e clock tree
 routed without the global route stage's repairs and without the
 post-route repair round, its sign-off a partial run of every layout,
-power and timing check except drc, not recorded).
+power and timing check except drc, not recorded; 018h run 018g after the
+post-route repair stage of commit 61c0b92, with the same partial
+sign-off run).

@@ -106,13 +106,15 @@ model following the RTL's registered unblock. Mutants catch 29 of 30 at the top 
 
 - The top of run 018g has had no repair after its clock tree: the global
   route stage's repairs are off (their incremental route ended in
-  congestion in run 018), and the post-route repair stage, which repairs
-  slew, setup and hold on extracted parasitics and routes the top again,
-  stopped on its routed database with 21 global-route overflows after
-  repairing setup to -239.5 ps and hold to +8.0 ps; from commit 61c0b92
-  its global route leaves such overflows to the detailed router. Its sign-off was a partial run: drc and the design
-  checks (bench, coverage, mutants, equivalence) were not run on it, and
-  it is not recorded in `runs/signoff.csv`.
+  congestion in run 018). The post-route repair stage repaired it on
+  extracted parasitics to -239.5 ps of setup and +8.0 ps of hold, but it
+  then routes every net again, clock nets among them, and sign-off read
+  the result (run 018h, commit 61c0b92) at -883.3 ps and -187.8 ps, with
+  long detours on repair nets and on the west clock spine. A repair round
+  at the top has to keep the clock nets and the untouched nets routed.
+  Both tops' sign-off was a partial run: drc and the design checks
+  (bench, coverage, mutants, equivalence) were not run on them, and they
+  are not recorded in `runs/signoff.csv`.
 - Top setup at SS: the worst paths run from the slices' verdict and read
   rows into the top's forward data register and into the enables of the
   forward gate, fill merge and drain head clock gates; after the global
