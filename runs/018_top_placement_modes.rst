@@ -194,10 +194,12 @@ Hold, functional, FF           -110.9 ps             -187.8 ps
 Slew pins over, SS             4,821                 2,041
 =============================  ====================  ====================
 
-LVS, power, grid, placement, structure, size, parasitics, corners and
-macros pass again, and the drop on VDD is 2.52% against 2.5%; the routing
-and clocks checks of this run had not ended when this record was
-written. The repaired
+LVS, routing, power, grid, placement, structure, size, parasitics,
+corners and macros pass again, and the drop on VDD is 2.52% against 2.5%;
+the clocks check of this run had not ended when this record was written.
+Flat timing on its netlists reads -883.3 ps of setup at SS and -198.5 ps
+of hold at FF, and the flat port-register skew 305.3 ps at SS (12,980
+pairs over 30 ps) and 240.2 ps at FF. The repaired
 top is worse. Its worst setup path, from
 ``u_verdict/verdict_valid`` into the enable of a fill merge clock gate,
 crosses a net with 425 ps of wire and a 1.27 ns slew in front of a repair
