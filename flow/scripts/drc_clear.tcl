@@ -73,6 +73,20 @@ proc ::drc_clear_read {report} {
   return $violations
 }
 
+# Global route of every signal net, its wires destroyed first; the repair
+# stage uses it too. A few overflowed cells are left to the detailed router:
+# on run 018g's top the repairs added about 10,700 buffers, and global route
+# still had 21 overflows after 30 extra iterations, which stopped the stage.
+proc ::reroute_signal_nets {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+  global_connect
+}
+
 proc ::drc_clear {report rounds iterations} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -164,14 +178,8 @@ proc ::drc_clear {report rounds iterations} {
     }
     check_placement -verbose
 
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
     utl::info FLW 998 "clearance round $round: [dict size $moves] cells moved, every signal net rerouted"
-    global_route -congestion_iterations 30 -allow_congestion -verbose
-    global_connect
+    ::reroute_signal_nets $block
 
     set report ${base}_clear$round.rpt
     detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1

@@ -88,18 +88,9 @@ check_placement -verbose
 # Every signal net is routed again. Rerouting only the touched nets left
 # the detailed router over a million violations in its first pass, since the
 # untouched nets had no guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# A few overflowed cells are left to the detailed router: on run 018g's
-# top the repairs added about 10,700 buffers, and global route still had
-# 21 overflows after 30 extra iterations, which stopped the stage.
+source $eco_scripts/drc_clear.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -allow_congestion -verbose
-global_connect
+::reroute_signal_nets $block
 
 # ===========================================================================
 # Detailed route and fill
@@ -108,9 +99,9 @@ global_connect
 # one violation from its 23rd iteration on, and its 53rd iteration ran for
 # over an hour. Violations left after the cap go to the clearance rounds.
 set drc_report $::env(REPORTS_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? "5_5_eco" : "5_4_eco"}]_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
-source $eco_scripts/drc_clear.tcl
-::drc_clear $drc_report 2 32
+set route_iterations 32
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+::drc_clear $drc_report 2 $route_iterations
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
