@@ -217,3 +217,8 @@ The routed top (``make top-image-final``'s steps on this run's
 
 .. image:: tsb_routed_018.png
    :width: 231
+
+The repaired top of run 018h, drawn the same way:
+
+.. image:: tsb_routed_018h.png
+   :width: 231
