@@ -196,7 +196,9 @@ Slew pins over, SS             4,821                 2,041
 
 LVS, routing, power, grid, placement, structure, size, parasitics,
 corners and macros pass again, and the drop on VDD is 2.52% against 2.5%;
-the clocks check of this run had not ended when this record was written.
+its clocks check reads a port-register skew of 162.9 ps at SS against
+55.6 ps (2,947 of 4,033 registers, run 018g: 80.3 ps), and its clock-pin
+slew passes.
 Flat timing on its netlists reads -883.3 ps of setup at SS and -198.5 ps
 of hold at FF, and the flat port-register skew 305.3 ps at SS (12,980
 pairs over 30 ps) and 240.2 ps at FF. The repaired
