@@ -206,6 +206,69 @@ foreach gate $gates {
 utl::info FLW 953 "Clock tree: [llength $plain] plain registers and $gate_count gates on clk, $leaf_count leaf drivers, $copy_count of them gate copies."
 
 # ===========================================================================
+# Late leaves
+# ===========================================================================
+# Registers that capture slice outputs and feed nothing near a port may see
+# the edge later, level with the slice registers that launch their data,
+# which see it about 100 ps after the top's registers at SS (flat timing of
+# run 022). The copies of each gate named in CLOCK_LATE_GATES hang, in
+# groups of at most CLOCK_BRANCH_FANOUT within a region, on a driver that a
+# chain of CLOCK_LATE_STAGES cells of CLOCK_LATE_CELL feeds from the tap's
+# branch. The chain counts as one leaf driver of its region.
+set late_gates  [expr {[info exists ::env(CLOCK_LATE_GATES)] ? $::env(CLOCK_LATE_GATES) : ""}]
+set late_stages [expr {[info exists ::env(CLOCK_LATE_STAGES)] ? $::env(CLOCK_LATE_STAGES) : 0}]
+if {[llength $late_gates] && $late_stages > 0} {
+  set late_cell [$db findMaster $::env(CLOCK_LATE_CELL)]
+  if {$late_cell eq "NULL" || $late_cell eq ""} {
+    utl::error FLW 948 "CLOCK_LATE_CELL $::env(CLOCK_LATE_CELL) not found."
+  }
+  set late_copies 0
+  set late_chains 0
+  set late_leaves {}
+  dict for {region items} $leaves {
+    set keep {}
+    set late {}
+    foreach item $items {
+      set name [[lindex $item 0] getName]
+      set matched 0
+      foreach gate $late_gates {
+        if {[string match "${gate}_*" $name]} {
+          set matched 1
+        }
+      }
+      if {$matched} {
+        lappend late $item
+      } else {
+        lappend keep $item
+      }
+    }
+    set part 0
+    foreach chunk [expr {[llength $late] ? [::ct_bisect $late $fan_max] : {}}] {
+      lassign [::ct_centroid $chunk] x y
+      set head [::ct_driver $trunk_cell "clk_late_${region}_$part" $x $y]
+      foreach item $chunk {
+        [::ct_input [lindex $item 0]] connect [::ct_output $head]
+        incr late_copies
+      }
+      for {set stage 1} {$stage <= $late_stages} {incr stage} {
+        set cell [::ct_driver $late_cell "clk_late_${region}_${part}_delay$stage" $x $y]
+        [::ct_input $head] connect [::ct_output $cell]
+        set head $cell
+      }
+      lappend keep [list $head $x $y]
+      incr late_chains
+      incr part
+    }
+    dict set late_leaves $region $keep
+  }
+  if {!$late_copies} {
+    utl::error FLW 949 "CLOCK_LATE_GATES $late_gates match no gate copy."
+  }
+  set leaves $late_leaves
+  utl::info FLW 947 "Late leaves: $late_copies gate copies on $late_chains chains of $late_stages $::env(CLOCK_LATE_CELL)."
+}
+
+# ===========================================================================
 # Branches and taps
 # ===========================================================================
 # Spine x of each side: the median x of its leaf drivers

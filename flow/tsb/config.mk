@@ -149,7 +149,18 @@ export MAX_ROUTING_LAYER     = M7
 # TT (worst 73.4 ps); on the placed top of commit f2f0832 the clock tree
 # stage's estimate at SS fell from 93.3 ps (3,174 pins over 60 ps) to
 # 66.8 ps (263 pins).
+# The forward register captures the slices' read rows and masks, which
+# leave the slices about 550 ps after their clock pins. Its data and mask
+# feed only the forward buffer's register files, with about 190 ps of setup
+# to spare and a hold miss at FF (run 022); its tag and replay bits also
+# reach the tag flags and the fill stage's drop check. Its gate copies hang
+# on late leaves of five BUFx2 stages (clock_tree.tcl), which put its
+# registers 138 ps after the mean register at SS on the clock tree stage's
+# estimate (run 023).
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
+export CLOCK_LATE_GATES       = u_verdict/u_forward_gate/u_icg
+export CLOCK_LATE_STAGES      = 5
+export CLOCK_LATE_CELL        = BUFx2_ASAP7_75t_R
 export CLOCK_REGIONS          = 16
 export CLOCK_LEAF_SINKS       = 16
 export CLOCK_LEAF_SPAN        = 40

@@ -68,3 +68,33 @@ if {$lag > 0} {
 detailed_placement
 
 source $::env(SHARED_HOOKS)/slice_cts_repair.tcl
+
+# Late leaves (clock_tree.tcl): how far their registers stand after the mean
+# register, for the log.
+set late_pins {}
+foreach inst [$block getInsts] {
+  if {![string match clk_late_* [$inst getName]] || [string match *_delay* [$inst getName]]} {
+    continue
+  }
+  foreach copy_clock [[::ct_output $inst] getITerms] {
+    set copy [$copy_clock getInst]
+    if {$copy eq $inst} {
+      continue
+    }
+    foreach iterm [[::ct_output $copy] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend late_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $late_pins]} {
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $late_pins {
+      set sum [expr {$sum + [clock_arrival_ps $pin $corner]}]
+    }
+    utl::info FLW 983 [format "%s: %d late registers at %.1f ps, the mean register at %.1f ps." \
+      $corner [llength $late_pins] [expr {$sum / [llength $late_pins]}] [mean_clock_arrival clk $corner]]
+  }
+}
