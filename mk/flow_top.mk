@@ -57,7 +57,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top-ct
 # Global route stops on overflow, so that congestion is judged before the
 # long detailed route starts.
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top-grt,flow/tsb/route_global.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top-grt,flow/tsb/route_global.tcl flow/tsb/route_repair.tcl)
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -65,10 +65,14 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Post-route repair and a second route of the touched nets, as in the
-# slice, but one round only. TOP_ECO_ROUNDS=0 skips it and
-# finishes the routed database as it is, with the stock fill step. The
-# choice is part of the stage's stamp, so changing it restarts the stage.
-TOP_ECO_ROUNDS ?= 1
+# slice, but one round only. It is off by default (TOP_ECO_ROUNDS=0, the
+# routed database is finished as it is, with the stock fill step): on the
+# top the detailed router met 97,874 violations after its first pass over
+# the touched nets (run 020b), and the repairs run at the global route
+# stage instead (flow/tsb/route_repair.tcl). TOP_ECO_ROUNDS=1 runs the
+# round. The choice is part of the stage's stamp, so changing it restarts
+# the stage.
+TOP_ECO_ROUNDS ?= 0
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
 		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl flow/tsb/route_global.tcl,TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS))

@@ -186,13 +186,16 @@ export SETUP_SLACK_MARGIN     = 10
 # ===========================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
 
-# The global route stage does not repair. In run 018 its repairs took setup
-# at SS from -105.5 to -79.9 ps and hold from -57.9 to -11.4 ps (328
-# buffers, at the register files' data inputs), and the incremental route
-# after them ended in congestion (GRT-0116), 86 minutes into the stage,
-# with no database written. Slew, setup and hold are repaired on extracted
-# parasitics in the post-route repair stage.
+# The stock repairs of the global route stage stay off: in run 018 they
+# took setup at SS from -105.5 to -79.9 ps and hold from -57.9 to -11.4 ps
+# (328 buffers, at the register files' data inputs), and the incremental
+# route after them ended in congestion (GRT-0116), 86 minutes into the
+# stage, with no database written. route_repair.tcl repairs slew, setup and
+# hold on the first route's parasitics instead and then routes every net
+# again (TOP_GRT_REPAIR=1).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/route_repair.tcl
+export TOP_GRT_REPAIR          = 1
 
 # A resistance-aware global route (ENABLE_RESISTANCE_AWARE = 1) served run
 # 013, whose detailed route then failed twice in its eighth iteration; run
