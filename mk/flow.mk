@@ -58,14 +58,16 @@ SLICE_GRT_INPUTS := $(SLICE_RESULTS)/4_cts.odb \
 SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.odb
 SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.odb \
 	$(call content_stamp,slice-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
-SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb \
+SLICE_CLEAR_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb \
+	$(call content_stamp,slice-clear,flow/scripts/route_clear.tcl flow/scripts/drc_clear.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
+SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_clear.done \
 	$(call content_stamp,slice-final,constraints/tsb_slice.func.sdc $(wildcard flow/scripts/slice_final*.tcl)) \
 	$(SLICE_STAMPS)/Finishing.cfg
 
 # ===========================================================================
 # Stages
 # ===========================================================================
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-gds
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-clear slice-final slice-gds
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH_INPUTS)
@@ -102,6 +104,16 @@ $(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_ECO_INPUTS)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco \
 		ECO_INPUT=6_1_fill.odb
+	cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_eco.odb
+
+# Nets that still violate against a register file after the repair stage
+# are routed again with the register file closed to the global router. The
+# stage reads the repair stage's own result (6_1_eco.odb) and writes the
+# finishing stage's input (6_1_fill.odb).
+slice-clear: $(SLICE_RESULTS)/6_1_clear.done
+$(SLICE_RESULTS)/6_1_clear.done: $(SLICE_CLEAR_INPUTS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_clear.tcl RUN_LOG_NAME_STEM=5_6_clear
+	touch $@
 
 slice-final: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_FINAL_INPUTS)
