@@ -53,6 +53,9 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 022    tsb        b8879d2  grt      -369.7     -82,166      n/a        0         n/a           n/a
 022    tsb        b8879d2  signoff  -491.8     -157,900     -65.6      0         not run       62,535
 022b   tsb        b8879d2  grt      n/a        n/a          n/a        2,660     n/a           n/a
+021    tsb_slice  cc04c1d  signoff  -335.8     -36,580      +7.4       0         0             27,194
+023    tsb        92a063e  cts      +9.6       n/a          +8.0       n/a       n/a           n/a
+023    tsb        d073463  grt      -500.7     -54,569      -139.7     0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -112,4 +115,11 @@ through detailed route), and ``022_top_rtl_b8879d2.rst`` (the top of commit b887
 019's slice in the main build folder, finished without the repair round,
 its sign-off a partial run like 018g's; 022b the same netlist with the
 forward register anchored at mid-height by a hook that was not committed,
-stopped at global route).
+stopped at global route), and ``021_slice_strap_columns.rst`` (021 the
+slice with the register-file strap pairs of commit 5a02501, routed and
+through both repair rounds in a build folder of its own, then its
+clearance stage, finishing and whole sign-off run in the main build
+folder at commit cc04c1d), and ``023_top_grt_repair.rst`` (the top of run
+022's placement with the late forward register and the global route
+stage's repairs, in a build folder of its own at 6 threads on run 019's
+slice views, stopped before detailed route).

@@ -1,0 +1,65 @@
+=====================================================================
+Run 023: the top repaired on its global route, forward register late
+=====================================================================
+
+Run 022 routed the top of commit b8879d2 with no repair after the clock
+tree and missed setup at SS by 491.8 ps, 570 of its endpoints on the read
+rows and masks from the slices into the forward register. Run 023 tries
+the two changes of commits 92a063e and d073463 on run 022's placement:
+
+* The forward register's gate copies hang on late leaves, five BUFx2
+  stages from their taps, so that the register sees the edge level with
+  the slice registers that launch its data (``CLOCK_LATE_GATES``).
+* The global route stage repairs slew, load, setup and hold on the first
+  route's parasitics, legalizes the new cells and routes every net again
+  in the same session (``flow/tsb/route_repair.tcl``).
+
+It ran in a build folder of its own at 6 threads, from run 022's placed
+database, on run 019's slice views (the slice of the main build folder
+when it started), with the committed scripts.
+
+Clock tree
+==========
+
+The tree builder put 52 gate copies on 16 late chains. The clock tree
+stage's log gives the late registers' mean arrival against the mean
+register:
+
+======  ==================  ==================
+Corner  Late registers      Mean register
+======  ==================  ==================
+SS      671.4 ps            533.0 ps
+FF      370.2 ps            300.3 ps
+======  ==================  ==================
+
+After the tree and its repair (8,060 hold buffers) setup stood at +9.6 ps
+and hold at +8.0 ps on the placement estimate, against +12.2 ps and +8.0
+ps (9,123 hold buffers) in run 022.
+
+Global route stage
+==================
+
+Timing at SS on the global route's parasitics, from the stage's log:
+
+========================================  =============  ============  =========  =========
+Step                                      Setup          TNS           Hold       Time
+========================================  =============  ============  =========  =========
+First global route (0 overflow)           -589.5 ps      -37,242.9 ps  -78.8 ps   22 min
+Slew and load repair (1,097 buffers)      -180.2 ps      -23,981.7 ps  -78.8 ps   14 min
+Setup repair, then hold repair            -14.5 ps       -357.5 ps     -36.4 ps   17 + 85 min
+Second global route (0 overflow)          -500.7 ps      -54,569.1 ps  -139.7 ps  35 min
+========================================  =============  ============  =========  =========
+
+Run 022's global route of the earlier clock tree read -369.7 ps. The
+repairs on the first route were undone by the second: the worst path
+after it runs from u_slice3/read_data[34] through a BUFx3 whose 24.2 fF
+load takes 829.8 ps, and u_load_port/slice_load_addr[19] reaches
+u_slice0/load_addr[19] through a BUFx5 whose 29.8 fF load takes 957.6 ps.
+Delays of that size on so little capacitance are wire resistance: the
+second route gave these nets long, resistive paths that the repairs had
+not seen. The hold repair took 85 minutes for 2,713 endpoints and left
+-36.4 ps on the drain bank entries' address and data inputs.
+
+The detailed route of this global route was started and stopped in its
+pin access, to give the memory to the slice's run 024; run 023 has no
+routed database and no sign-off.

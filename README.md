@@ -8,24 +8,24 @@ with fill rows. It is built in ASAP7 at 0.9 GHz with OpenROAD-flow-scripts,
 with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
-![Routed slice, run 015](runs/tsb_slice_routed_015.png)
+![Routed slice, run 021](runs/tsb_slice_routed_021.png)
 ![Routed top, run 022](runs/tsb_routed_022.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-slice's last whole sign-off run (run 015, SIGNOFF OPEN) passes 24 checks,
-every layout, equivalence, bench, coverage and mutant check among them,
-meets setup at SS (+9.5 ps), and is open on hold (-10.2 ps at SS), slew (6
-pins) and IR drop (0.80% against 0.5%). The slice's post-route repair
-stage now routes again only the nets that its repairs touch and keeps the
-others' wires, clock nets included (commit e1f2634). One round of it on
-run 015's route (run 020a, a build folder of its own) passes hold (+5.8 ps,
-commit a48fb36's port budgets) and DRC, but misses setup at SS by 184.5 ps
-behind one new slew buffer; make runs two rounds, which have not yet been
-run on the slice. More M5 straps over the register files brought the
-slice's drop to 0.38% in an estimate; a slice built with them in a build
-folder of its own (run 021, not committed) routed with 0 violations, and
-its first repair round stopped on a fault of the clearance rounds, mended
-in commit 8533d28, so it has no sign-off yet.
+slice's last whole sign-off run (run 021, commit cc04c1d, SIGNOFF FAIL)
+passes 24 checks, every layout, equivalence, bench, coverage and mutant
+check among them, and now meets its IR limit (0.38% on VDD and VSS against
+0.5%) with three M5 strap pairs over each register file (commit 5a02501);
+hold passes at every corner (+7.4 ps at FF). It misses setup at SS by
+335.8 ps over 586 endpoints and slew at 186 pins: the post-route repair
+stage routes again only the nets that its repairs touch, and its global
+route counts no demand from the wires that stay, so the rounds doubled
+some nets' wire and the last round's buffer nets were never timed again.
+Its ir check fails only on the pending row that the drop no longer needs,
+and its record check on figures that run 021 did not record. A new
+clearance stage (commit cc04c1d) routes the nets that the repair rounds
+left shorted to a register file's supply bars again with that layer
+closed to the global router: 30 violations to 0.
 `make signoff` ran once from a clean clone (run 011, commit 4f4cc9a).
 
 The top's RTL changed after the freeze (commit b8879d2): the slices' late
@@ -35,12 +35,21 @@ coverage and mutant checks pass. Run 022, that top on run 019's slice,
 routes in detail with 0 violations (57 min, 35.2 GB), and in a partial
 sign-off run without drc it passes IR drop (2.46% on VDD against 2.5%),
 routing, LVS, power and six other checks. With no repair after the clock
-tree it misses setup at SS by 491.8 ps over 1,564 endpoints (run 018g of
-the earlier RTL: 459.2 ps over 2,350). The clock gate enable groups are
-gone, and the read rows from the slices to the forward register now make
-570 of the misses. Hold misses by 65.6 ps at FF, 5,746 pins are over the
-slew limit at SS, and the port-register skew is 83.7 ps against 55.6 ps.
-No post-route repair has yet improved the top (runs 018h and 020b).
+tree it misses setup at SS by 491.8 ps over 1,564 endpoints, 570 of them
+on the read rows from the slices to the forward register. Hold misses by
+65.6 ps at FF, 5,746 pins are over the slew limit at SS, and the
+port-register skew is 83.7 ps against 55.6 ps.
+
+Two flow changes followed, tried in run 023 on run 022's placement: the
+forward register's clock gate copies now hang on late leaves, 138 ps
+after the mean register at SS, level with the slice registers that launch
+its data (commit 92a063e), and the global route stage repairs on the
+first route's parasitics and then routes every net again (commit
+d073463). The repairs took setup on the first route from -589.5 to -14.5
+ps, but the second route gave some repaired nets long resistive paths and
+read -500.7 ps and hold -139.7 ps, so the change has not yet improved the
+routed top. The main build folder's top is still run 022's; a `make`
+rebuilds it with these changes on run 021's slice.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
@@ -49,7 +58,8 @@ The figures below come from the runs that the table names: runs 008c and
 011 of commits up to 4f4cc9a, run 012 of commit c70d814, runs 013 to 017
 as their records say, run 018 of commits a48fb36 and 004e462, run 019 of a
 form of the repair stage that was not committed (its record says how it
-differs), run 020 of commit e1f2634, and run 022 of commit b8879d2.
+differs), run 020 of commit e1f2634, run 021 of commit cc04c1d, run 022
+of commit b8879d2, and run 023 of commit d073463.
 
 ## Targets and results
 
@@ -58,8 +68,8 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | +9.5 ps, met (run 008c: -15.9 ps) | run 015 |
-| Hold at SS and FF, 8 ps uncertainty, slice | -10.2 ps (SS, `load_addr` port registers, 103 endpoints), -1.1 ps (FF, 3 endpoints); +5.8 ps after one round of the current repair stage | runs 015, 020a |
+| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -335.8 ps at SS over 586 endpoints, **missed** (+31.0 ps at TT); run 015, whose repair rounds routed every net again: +9.5 ps | run 021 |
+| Hold at SS and FF, 8 ps uncertainty, slice | +7.4 ps (FF), met at every corner; run 015: -10.2 ps at SS | run 021 |
 | Core clock and hold at the top | setup -491.8 ps at SS (1,564 endpoints), -132.9 ps at TT; hold -65.6 ps at FF (forward buffer register file inputs), with no repair after the clock tree; run 018g of the earlier RTL: -459.2 ps at SS over 2,350 endpoints | runs 022, 018g |
 | Flat timing across both levels | setup -499.9 ps at SS, hold -65.6 ps at FF (functional) and -100.1 ps (shift), no repair after the top's clock tree | run 022, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 167.0 ps at SS, 8,588 pairs over, **missed** (run 018g: 198.1 ps) | run 022, `port_register_skew` |
@@ -72,27 +82,26 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Slice utilization 53% | 52.6% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 008c, `area_check` |
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
-| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off DRC and LVS pass | run 015 |
-| Slew at most 0.32 ns (Liberty) | 6 slice pins over at SS, worst 0.395 ns; 5,746 top pins over at SS, worst 1.848 ns, with no repair after the top's clock tree | runs 015, 022 |
-| Static IR drop 0.5% in a slice (3% shared with the top) | 0.80% (VDD), 0.83% (VSS), **missed**; 0.378% and 0.383% estimated with six more M5 strap pairs over the register files, not built | run 015, `tsb_slice:ir` |
+| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off drc, routing and LVS pass | run 021 |
+| Slew at most 0.32 ns (Liberty) | 186 slice pins over at SS, worst 0.673 ns (run 015: 6); 5,746 top pins over at SS, worst 1.848 ns, with no repair after the top's clock tree | runs 021, 022 |
+| Static IR drop 0.5% in a slice (3% shared with the top) | 0.38% on VDD and on VSS, met (run 015: 0.80% and 0.83%) | run 021 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final databases of both levels |
 | About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
-`bash .ci/run` passed from a clean clone of commit a40ef93 with an empty
-HOME and no environment beyond PATH, in 12 min 7 s (lock was not
+`bash .ci/run` passed from a clean clone of commit cc04c1d with an empty
+HOME and no environment beyond PATH, in 12 min 39 s (lock was not
 applicable there, having no locked copy beside it); the commits after it
-change this README, the run records, `signoff/pending` and the
-post-route repair scripts (a comment, the clearance rounds' reading of
-escaped bus names in the router's report, and one shared reroute
-procedure), which CI does not run. Both Murphi models run clean under `make model`
+change this README, the run records and `signoff/pending`, which CI does
+not read. Both Murphi models run clean under `make model`
 (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline model
 following the RTL's registered unblock; they were not run again on the
 top RTL of commit b8879d2, whose port behaviour the bench shows unchanged.
-In that run mutants catch 30 of 30 at the top (control logic 19 of 20,
+In that CI run mutants catch all at the top (100%, control logic 95%,
 the survivor a slice rows mutant of the unblock condition, row
-`blocked_rows`) and coverage leaves nothing uncovered at either level;
-the slice's mutants (29 of 30) were last run before this stop.
+`blocked_rows`) and coverage passes at both levels; the slice's own
+mutant run (run 021's sign-off) caught 29 of 30 (control logic 18 of 20;
+survivors in `signoff/pending`).
 
 ## What is closed
 
@@ -103,11 +112,9 @@ the slice's mutants (29 of 30) were last run before this stop.
   coverage and mutant checks unchanged, and its new assertions are checked
   in every bench run.
 - Slice flow from RTL to GDS with its own floorplan, power grid, scan stitch,
-  clock-tree hooks, post-route repair stage and abstract views, and a whole
-  sign-off run in which every layout, equivalence and bench check passes.
-- The post-route repair stage routes again only the nets that its repairs
-  touch; on the slice the detailed router kept 26,106 of 27,665 nets and 532
-  of 590 clock nets exactly and ended with 0 violations (run 020a).
+  clock-tree hooks, post-route repair stage, clearance stage and abstract
+  views, and a whole sign-off run (run 021) in which every layout,
+  equivalence, bench, IR and hold check passes.
 - Top flow from RTL to GDS: stacked floorplan, clock tree built by location
   with clock-gate copies in each band and a driver beside each slice's clock
   pin, passing-bus repeaters in the channels, global and detailed route
@@ -122,17 +129,16 @@ the slice's mutants (29 of 30) were last run before this stop.
 
 ## What is open
 
-- No post-route repair has improved the top yet. Routing every net again
-  rerouted the clock nets too (run 018h: setup at SS from -459.2 to -883.3
-  ps). Routing only the touched nets (commit e1f2634) on run 018g's top,
-  20,815 of 78,022 nets after 10,743 repair buffers, left 97,874 violations
-  after the detailed router's first pass and was stopped (run 020b): the
-  global router routes only the nets without wires and counts no demand
-  from the wires that stay, so the new guides ignore the rest of the
-  routing. Repairs at the global route stage, or keeping only the clock
-  nets' wires, are the next ways to try. Runs 018g and 022 were partial
-  sign-off runs without drc and the design checks, and are not recorded
-  in `runs/signoff.csv`.
+- No repair after the top's clock tree has improved the routed top yet.
+  Routing every net again after a post-route repair rerouted the clock nets
+  too (run 018h: setup at SS from -459.2 to -883.3 ps), and routing only
+  the touched nets left 97,874 violations after the detailed router's first
+  pass (run 020b). The repairs now run at the global route stage, followed
+  by a second whole global route (commit d073463): in run 023 they took the
+  first route from -589.5 to -14.5 ps, and the second route gave back
+  -500.7 ps on long resistive paths of repaired nets; the hold repair there
+  took 85 minutes. Runs 018g and 022 were partial sign-off runs without drc
+  and the design checks, and are not recorded in `runs/signoff.csv`.
 - Top setup at SS (run 022, no repair): the read rows and masks from the
   slices to the forward register, whose granules stand beside their
   register files in the east column, miss by up to 491.8 ps over 570
@@ -141,7 +147,9 @@ the slice's mutants (29 of 30) were last run before this stop.
   into slice 0 (-409.4 ps), the passing bus (-335.2 ps), the new F1 ring's
   head multiplexer (-191.1 ps) and drain_ready into the drain output
   register's D-input enable (-77.4 ps over 404 endpoints). The long-bus
-  plan's stations are not built into the flow.
+  plan's stations are not built into the flow. The forward register now
+  sees the edge 138 ps later (commit 92a063e), which no routed top has yet
+  been built with.
 - The resistance-aware global route (-5.8 ps on run 013's estimate) does
   not route in detail (row `top_route_memory`) and stays off; the top's
   detailed route peaks at 35.2 GB and needs most of the machine.
@@ -151,14 +159,14 @@ the slice's mutants (29 of 30) were last run before this stop.
 - Top clocks: port-register skew of 83.7 ps at SS against 55.6 ps (1,230
   of 4,196 port registers), 2 clock pins at 60.1 ps against 60 ps at TT,
   and flat port-register skew of 167.0 ps at SS (run 022).
-- Slice: one round of the current repair stage misses setup at SS by 184.5
-  ps and slew at 151 pins behind one new buffer net (run 020a); the two
-  rounds that make runs have not been run on the slice. IR drop 0.80% and
-  0.83% against 0.5% needs more M5 straps over the register files, which
-  also add 132 via stacks per net per slice at the top.
-- The main build folder's slice is run 019, whose repair form was not
-  committed and whose route kept six shorts; a `make` rebuilds the slice
-  from its repair stage.
+- Slice (run 021): setup at SS misses by 335.8 ps over 586 endpoints and
+  186 pins are over the slew limit, both made by the repair rounds' reroute
+  of the touched nets, whose global route ignores the wires that stay (row
+  `eco_full_route`); run 015's rounds, which routed every net again, met
+  setup. The strap pairs add 132 via stacks per net per slice at the top,
+  where no top has yet been built on them.
+- The main build folder holds run 021's slice and run 022's top, built on
+  run 019's slice; a `make` rebuilds the top from synthesis.
 - Flat timing and port-register skew ran on run 022's netlists; the other
   own checks (counts, scan shift and netlist simulations) were not run on
   them, and their figures are run 011's.
@@ -170,7 +178,9 @@ the slice's mutants (29 of 30) were last run before this stop.
 - Weaknesses: the blocked flag of rows 7 to 21 cannot change the ports, the
   slice clock nets lose the tree's double-spacing rule (DR-24), and the
   costs of commit b8879d2 listed in `signoff/pending` (F1 ring head, drain
-  output enable, unloaded slice verdict_valid, the bank-turn check).
+  output enable, unloaded slice verdict_valid, the bank-turn check), and
+  two surviving slice mutants of run 021 (the read gate's enable and the
+  drain's reset of its advance flag).
 
 ## Building and checking
 
@@ -186,7 +196,7 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 | `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
 | `make signoff` | both levels from RTL to GDS (ECO stages included), both sign-off runs and every own check; the slice's sign-off run goes beside the top's flow, and the own checks beside the top's sign-off run |
 | `make model` | both Murphi models (outside CI) |
-| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; `TOP_ECO_ROUNDS=0` finishes the routed top without its post-route repair, as in run 010 |
+| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; the top's post-route repair round is off unless `TOP_ECO_ROUNDS=1` |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
 | `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
 | `make checks`, `make scan-shift-sim`, `make netlist-latency-sim`, `make flat-timing`, `make port-skew` | the own checks; each has a `-bad` twin |
