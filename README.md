@@ -79,14 +79,14 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
 | One store row and one merged row per cycle | 1.0 and 1.0 rows per cycle over the workload | bench |
-| Slice utilization 53% | 52.6% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 008c, `area_check` |
+| Slice utilization 53% | 52.72% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 021, `area_check` |
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off drc, routing and LVS pass | run 021 |
 | Slew at most 0.32 ns (Liberty) | 186 slice pins over at SS, worst 0.673 ns (run 015: 6); 5,746 top pins over at SS, worst 1.848 ns, with no repair after the top's clock tree | runs 021, 022 |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.38% on VDD and on VSS, met (run 015: 0.80% and 0.83%) | run 021 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, final databases of both levels |
-| About 115,000 cells and 41 SRAMs | 177,118 placed cells (4 x 27,024 + 69,022 at the top), 41 SRAMs, **over** | `area_check`, runs 008c, 011 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, runs 021 and 022 |
+| About 115,000 cells and 41 SRAMs | 171,311 placed cells (4 x 27,194 + 62,535 at the top), 41 SRAMs, **over** | `area_check`, runs 021 and 022 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
 `bash .ci/run` passed from a clean clone of commit cc04c1d with an empty
