@@ -180,7 +180,9 @@ survivors in `signoff/pending`).
   costs of commit b8879d2 listed in `signoff/pending` (F1 ring head, drain
   output enable, unloaded slice verdict_valid, the bank-turn check), and
   two surviving slice mutants of run 021 (the read gate's enable and the
-  drain's reset of its advance flag).
+  drain's reset of its advance flag), which change the slice's ports only
+  in cycles whose values the top never reads (argued in
+  `signoff/pending`, not proven).
 
 ## Building and checking
 
