@@ -21,8 +21,9 @@ hold passes at every corner (+7.4 ps at FF). It misses setup at SS by
 stage routes again only the nets that its repairs touch, and its global
 route counts no demand from the wires that stay, so the rounds doubled
 some nets' wire and the last round's buffer nets were never timed again.
-Its ir check fails only on the pending row that the drop no longer needs,
-and its record check on figures that run 021 did not record. A new
+Its ir check failed only on the pending row that the drop no longer
+needed, since removed, and its record check fails on figures that run 021
+did not record. A new
 clearance stage (commit cc04c1d) routes the nets that the repair rounds
 left shorted to a register file's supply bars again with that layer
 closed to the global router: 30 violations to 0.
@@ -167,9 +168,10 @@ survivors in `signoff/pending`).
   where no top has yet been built on them.
 - The main build folder holds run 021's slice and run 022's top, built on
   run 019's slice; a `make` rebuilds the top from synthesis.
-- Flat timing and port-register skew ran on run 022's netlists; the other
-  own checks (counts, scan shift and netlist simulations) were not run on
-  them, and their figures are run 011's.
+- Flat timing and port-register skew ran on run 022's netlists, the area
+  and SLVT checks on run 021's slice and run 022's top; the scan shift and
+  netlist simulations were not run on them, and their figures are run
+  011's.
 - `make signoff` has not been run from an empty build folder: that takes
   about 10 hours here, longer than a working session.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
