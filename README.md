@@ -198,7 +198,7 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
-| `make signoff` | both levels from RTL to GDS (ECO stages included), both sign-off runs and every own check; the slice's sign-off run goes beside the top's flow, and the own checks beside the top's sign-off run |
+| `make signoff` | both levels from RTL to GDS (the slice's repair and clearance stages included), both sign-off runs and every own check; the slice's sign-off run goes beside the top's flow, and the own checks beside the top's sign-off run |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; the top's post-route repair round is off unless `TOP_ECO_ROUNDS=1` |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
