@@ -190,9 +190,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
 # took setup at SS from -105.5 to -79.9 ps and hold from -57.9 to -11.4 ps
 # (328 buffers, at the register files' data inputs), and the incremental
 # route after them ended in congestion (GRT-0116), 86 minutes into the
-# stage, with no database written. route_repair.tcl repairs slew, setup and
-# hold on the first route's parasitics instead and then routes every net
-# again (TOP_GRT_REPAIR=1).
+# stage, with no database written. route_repair.tcl repairs slew, load and
+# setup on the route's parasitics instead and completes the incremental
+# route with congestion allowed (TOP_GRT_REPAIR=1).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/route_repair.tcl
 export TOP_GRT_REPAIR          = 1

@@ -1,15 +1,16 @@
 # ---------------------------------------------------------------------------
-# route_repair.tcl  Repair on the global route, then a whole second route
+# route_repair.tcl  Repair on the global route, incremental reroute
 # ---------------------------------------------------------------------------
-# POST_GLOBAL_ROUTE_TCL. The stock stage repairs on the global route's
-# parasitics and then routes the touched nets incrementally; on the top that
-# incremental route ended in congestion after 86 minutes (run 018), and a
-# repair after detailed route could not be routed again (runs 018h, 020b,
-# 020c). Here the slew, setup and hold repairs run on the first route's
-# parasitics, the new cells are legalized, and the global router then routes
-# every net again from an empty grid, in the same session, so that the new
-# nets and the old share the capacity. The detailed router then starts from
-# that route. TOP_GRT_REPAIR=0 leaves the stage as it was.
+# POST_GLOBAL_ROUTE_TCL. A repair after detailed route could not be routed
+# again on the top (runs 018h, 020b, 020c), so slew, load and setup are
+# repaired here on the global route's parasitics, with the incremental
+# router following every change, and the route is then completed with
+# congestion allowed; the stock incremental repair without it ended in
+# congestion after 86 minutes (run 018). A second whole route instead gave
+# the repaired nets long resistive paths (run 023: -14.5 ps after the
+# repairs, -500.7 ps after that route). Hold is not repaired here: on run
+# 023's route it took 85 minutes for 2,713 endpoints. TOP_GRT_REPAIR=0
+# leaves the stage as it was.
 if {![info exists ::env(TOP_GRT_REPAIR)] || !$::env(TOP_GRT_REPAIR)} {
   return
 }
@@ -24,22 +25,19 @@ proc route_repair_report {stage} {
 estimate_parasitics -global_routing
 route_repair_report "first global route"
 
+global_route -start_incremental
 repair_design_helper
 estimate_parasitics -global_routing
 route_repair_report "after slew and load repair"
 
 repair_timing_helper -setup
-repair_timing_helper -hold
-route_repair_report "after setup and hold repair"
+route_repair_report "after setup repair"
 
 detailed_placement
 check_placement -verbose
-
-# A call without -start_incremental or -end_incremental clears the router
-# and routes every net.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
-route_repair_report "second global route"
+route_repair_report "incremental route"
 
 write_guides $::env(RESULTS_DIR)/route.guide
