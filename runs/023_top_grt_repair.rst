@@ -63,3 +63,29 @@ not seen. The hold repair took 85 minutes for 2,713 endpoints and left
 The detailed route of this global route was started and stopped in its
 pin access, to give the memory to the slice's run 024; run 023 has no
 routed database and no sign-off.
+
+Incremental route after the repairs (run 023c)
+==============================================
+
+Run 023c repeated the stage from the same clock tree at 3 threads with the
+incremental router started before the repairs, so that it follows every
+change, and ended with congestion allowed instead of the second whole
+route; the hold repair was left out to save its 85 minutes. Commit
+2963c7f makes this the stage's form.
+
+========================================  =============  ============  =========
+Step                                      Setup          TNS           Hold
+========================================  =============  ============  =========
+First global route                        -589.5 ps      -37,242.9 ps  -78.8 ps
+Slew and load repair                      -180.2 ps      -23,981.7 ps  -78.8 ps
+Setup repair                              -52.0 ps       -7,126.0 ps   -78.8 ps
+Incremental route                         -147.5 ps      -11,242.1 ps  -82.7 ps
+========================================  =============  ============  =========
+
+The setup repair reads worse than in run 023 (-52.0 against -14.5 ps)
+because the incremental router rerouted each changed net as it went, and
+completing the route after the placer's legalization lost another 95.5
+ps, far less than the whole second route of run 023. The stage took 29
+minutes after the first route. The incremental route ran without its
+verbose report, so its overflow was not printed; it wrote no congestion
+report.

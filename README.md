@@ -45,12 +45,14 @@ Two flow changes followed, tried in run 023 on run 022's placement: the
 forward register's clock gate copies now hang on late leaves, 138 ps
 after the mean register at SS, level with the slice registers that launch
 its data (commit 92a063e), and the global route stage repairs on the
-first route's parasitics and then routes every net again (commit
-d073463). The repairs took setup on the first route from -589.5 to -14.5
-ps, but the second route gave some repaired nets long resistive paths and
-read -500.7 ps and hold -139.7 ps, so the change has not yet improved the
-routed top. The main build folder's top is still run 022's; a `make`
-rebuilds it with these changes on run 021's slice.
+route's parasitics. Followed by a second whole route (commit d073463),
+the repairs took the first route from -589.5 to -14.5 ps, and the second
+route gave some repaired nets long resistive paths and read -500.7 ps.
+With the incremental router following the repairs instead (commit
+2963c7f, run 023c) the stage ends at -147.5 ps and hold at -82.7 ps, on
+run 022's global route estimate of -369.7 ps; no top has yet been routed
+in detail with it. The main build folder's top is still run 022's; a
+`make` rebuilds it with these changes on run 021's slice.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
@@ -60,7 +62,8 @@ The figures below come from the runs that the table names: runs 008c and
 as their records say, run 018 of commits a48fb36 and 004e462, run 019 of a
 form of the repair stage that was not committed (its record says how it
 differs), run 020 of commit e1f2634, run 021 of commit cc04c1d, run 022
-of commit b8879d2, and run 023 of commit d073463.
+of commit b8879d2, run 023 of commit d073463 and run 023c of commit
+2963c7f.
 
 ## Targets and results
 
@@ -134,11 +137,12 @@ survivors in `signoff/pending`).
   Routing every net again after a post-route repair rerouted the clock nets
   too (run 018h: setup at SS from -459.2 to -883.3 ps), and routing only
   the touched nets left 97,874 violations after the detailed router's first
-  pass (run 020b). The repairs now run at the global route stage, followed
-  by a second whole global route (commit d073463): in run 023 they took the
-  first route from -589.5 to -14.5 ps, and the second route gave back
-  -500.7 ps on long resistive paths of repaired nets; the hold repair there
-  took 85 minutes. Runs 018g and 022 were partial sign-off runs without drc
+  pass (run 020b). The repairs now run at the global route stage with the
+  incremental router following them (commit 2963c7f): -147.5 ps at SS and
+  hold -82.7 ps at the end of the stage (run 023c), where a second whole
+  route after the repairs read -500.7 ps (run 023). Hold is not repaired
+  after the clock tree stage: the global route stage's hold repair took
+  85 minutes in run 023. Runs 018g and 022 were partial sign-off runs without drc
   and the design checks, and are not recorded in `runs/signoff.csv`.
 - Top setup at SS (run 022, no repair): the read rows and masks from the
   slices to the forward register, whose granules stand beside their
