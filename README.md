@@ -49,9 +49,9 @@ route's parasitics. Followed by a second whole route (commit d073463),
 the repairs took the first route from -589.5 to -14.5 ps, and the second
 route gave some repaired nets long resistive paths and read -500.7 ps.
 With the incremental router following the repairs instead (commit
-2963c7f, run 023c) the stage ends at -147.5 ps and hold at -82.7 ps, on
-run 022's global route estimate of -369.7 ps; no top has yet been routed
-in detail with it. The main build folder's top is still run 022's; a
+2963c7f, run 023c) the stage ends at -147.5 ps and hold at -82.7 ps
+(run 022's global route, without repairs, read -369.7 ps); no top has
+yet been routed in detail with it. The main build folder's top is still run 022's; a
 `make` rebuilds it with these changes on run 021's slice.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
