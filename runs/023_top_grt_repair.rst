@@ -64,6 +64,16 @@ The detailed route of this global route was started and stopped in its
 pin access, to give the memory to the slice's run 024; run 023 has no
 routed database and no sign-off.
 
+Timing-critical nets first (run 023b)
+=====================================
+
+Run 023b repeated run 023's stage without the hold repair and gave the
+second whole route the 10% of nets with the worst slack as critical
+nets (``-critical_nets_percentage 10``), which the router serves first
+in its congestion iterations. The second route read -504.6 ps at SS, TNS
+-19,758.4 ps and hold -162.9 ps: the worst paths stayed as long as in run
+023, and the option was not taken up.
+
 Incremental route after the repairs (run 023c)
 ==============================================
 

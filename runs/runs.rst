@@ -56,6 +56,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 021    tsb_slice  cc04c1d  signoff  -335.8     -36,580      +7.4       0         0             27,194
 023    tsb        92a063e  cts      +9.6       n/a          +8.0       n/a       n/a           n/a
 023    tsb        d073463  grt      -500.7     -54,569      -139.7     0         n/a           n/a
+023b   tsb        d073463  grt      -504.6     -19,758      -162.9     0         n/a           n/a
 023c   tsb        2963c7f  grt      -147.5     -11,242      -82.7      n/a       n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
@@ -123,5 +124,7 @@ clearance stage, finishing and whole sign-off run in the main build
 folder at commit cc04c1d), and ``023_top_grt_repair.rst`` (the top of run
 022's placement with the late forward register and the global route
 stage's repairs, in a build folder of its own at 6 threads on run 019's
-slice views, stopped before detailed route; 023c the same stage with the
-incremental route of commit 2963c7f, at 3 threads).
+slice views, stopped before detailed route; 023b the same stage with the
+second route's timing-critical nets served first and no hold repair, and
+023c with the incremental route, both at 3 threads with options of the
+hook set on the command line; 023c's form became commit 2963c7f).
