@@ -51,8 +51,7 @@ route gave some repaired nets long resistive paths and read -500.7 ps.
 With the incremental router following the repairs instead (commit
 2963c7f, run 023c) the stage ends at -147.5 ps and hold at -82.7 ps
 (run 022's global route, without repairs, read -369.7 ps); no top has
-yet been routed in detail with it. The main build folder's top is still run 022's; a
-`make` rebuilds it with these changes on run 021's slice.
+yet been routed in detail with it, nor built on run 021's slice.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
@@ -170,8 +169,11 @@ survivors in `signoff/pending`).
   `eco_full_route`); run 015's rounds, which routed every net again, met
   setup. The strap pairs add 132 via stacks per net per slice at the top,
   where no top has yet been built on them.
-- The main build folder holds run 021's slice and run 022's top, built on
-  run 019's slice; a `make` rebuilds the top from synthesis.
+- The main build folder holds run 021's slice. The top's rebuild on it
+  (`make top-grt`) had passed its clock tree stage (+10.3 ps setup and
+  +8.0 ps hold on the placement estimate, the forward register 138.6 ps
+  after the mean register at SS) and was in its global route stage at this
+  writing, so no figure of it is given here.
 - Flat timing and port-register skew ran on run 022's netlists, the area
   and SLVT checks on run 021's slice and run 022's top; the scan shift and
   netlist simulations were not run on them, and their figures are run
