@@ -99,3 +99,26 @@ ps, far less than the whole second route of run 023. The stage took 29
 minutes after the first route. The incremental route ran without its
 verbose report, so its overflow was not printed; it wrote no congestion
 report.
+
+The same stage on run 021's slice (run 025)
+===========================================
+
+Run 025 is the main build folder's top, rebuilt by ``make top-grt`` at
+commit ee97814 on run 021's slice and views. The clock tree stage ended at
++10.3 ps and +8.0 ps on the placement estimate, with the late registers at
+672.0 ps against a mean of 533.4 ps at SS. The stage's log:
+
+========================================  =============  ============  =========
+Step                                      Setup          TNS           Hold
+========================================  =============  ============  =========
+First global route                        -275.3 ps      -38,049.6 ps  -32.0 ps
+Slew and load repair                      -214.8 ps      -30,187.3 ps  -35.0 ps
+========================================  =============  ============  =========
+
+During the setup repair, 52 minutes into the stage, the incremental router
+stopped it::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (11, 46) usage=65535 limit=3300
+
+No database was written. Since then the hook is off by default
+(``TOP_GRT_REPAIR=0``).

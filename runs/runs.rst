@@ -58,6 +58,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 023    tsb        d073463  grt      -500.7     -54,569      -139.7     0         n/a           n/a
 023b   tsb        d073463  grt      -504.6     -19,758      -162.9     0         n/a           n/a
 023c   tsb        2963c7f  grt      -147.5     -11,242      -82.7      n/a       n/a           n/a
+025    tsb        ee97814  grt      -275.3     -38,050      -32.0      0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -127,4 +128,6 @@ stage's repairs, in a build folder of its own at 6 threads on run 019's
 slice views, stopped before detailed route; 023b the same stage with the
 second route's timing-critical nets served first and no hold repair, and
 023c with the incremental route, both at 3 threads with options of the
-hook set on the command line; 023c's form became commit 2963c7f).
+hook set on the command line; 023c's form became commit 2963c7f; 025 the
+main build folder's top on run 021's slice at commit ee97814, whose
+global route stage stopped in the setup repair, its row the first route).

@@ -192,10 +192,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
 # route after them ended in congestion (GRT-0116), 86 minutes into the
 # stage, with no database written. route_repair.tcl repairs slew, load and
 # setup on the route's parasitics instead and completes the incremental
-# route with congestion allowed (TOP_GRT_REPAIR=1).
+# route with congestion allowed (TOP_GRT_REPAIR=1). It is off: on run 021's
+# slice (run 025) the incremental router stopped the stage during the setup
+# repair with GRT-0228 (an edge usage of 65535 against 3300), 52 minutes in.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/route_repair.tcl
-export TOP_GRT_REPAIR          = 1
+export TOP_GRT_REPAIR          = 0
 
 # A resistance-aware global route (ENABLE_RESISTANCE_AWARE = 1) served run
 # 013, whose detailed route then failed twice in its eighth iteration; run

@@ -50,8 +50,11 @@ the repairs took the first route from -589.5 to -14.5 ps, and the second
 route gave some repaired nets long resistive paths and read -500.7 ps.
 With the incremental router following the repairs instead (commit
 2963c7f, run 023c) the stage ends at -147.5 ps and hold at -82.7 ps
-(run 022's global route, without repairs, read -369.7 ps); no top has
-yet been routed in detail with it, nor built on run 021's slice.
+(run 022's global route, without repairs, read -369.7 ps). On run 021's
+slice, in the main build folder, the same stage stopped 52 minutes in
+with an internal error of the incremental router (GRT-0228, run 025,
+first route -275.3 ps), so the hook is now off by default and the top's
+global route stage does not repair.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
@@ -61,8 +64,8 @@ The figures below come from the runs that the table names: runs 008c and
 as their records say, run 018 of commits a48fb36 and 004e462, run 019 of a
 form of the repair stage that was not committed (its record says how it
 differs), run 020 of commit e1f2634, run 021 of commit cc04c1d, run 022
-of commit b8879d2, run 023 of commit d073463 and run 023c of commit
-2963c7f.
+of commit b8879d2, run 023 of commit d073463, run 023c of commit
+2963c7f and run 025 of commit ee97814.
 
 ## Targets and results
 
@@ -132,7 +135,9 @@ survivors in `signoff/pending`).
 
 ## What is open
 
-- No repair after the top's clock tree has improved the routed top yet.
+- No repair after the top's clock tree has improved the routed top yet,
+  and the global route stage's repair hook is off by default since it
+  stopped with GRT-0228 on run 021's slice (run 025).
   Routing every net again after a post-route repair rerouted the clock nets
   too (run 018h: setup at SS from -459.2 to -883.3 ps), and routing only
   the touched nets left 97,874 violations after the detailed router's first
@@ -169,11 +174,10 @@ survivors in `signoff/pending`).
   `eco_full_route`); run 015's rounds, which routed every net again, met
   setup. The strap pairs add 132 via stacks per net per slice at the top,
   where no top has yet been built on them.
-- The main build folder holds run 021's slice. The top's rebuild on it
-  (`make top-grt`) had passed its clock tree stage (+10.3 ps setup and
-  +8.0 ps hold on the placement estimate, the forward register 138.6 ps
-  after the mean register at SS) and was in its global route stage at this
-  writing, so no figure of it is given here.
+- The main build folder holds run 021's slice and, for the top, run 025's
+  stages up to the clock tree; its global route stage failed (above), and
+  a `make` rebuilds the top from synthesis, since the configuration
+  changed.
 - Flat timing and port-register skew ran on run 022's netlists, the area
   and SLVT checks on run 021's slice and run 022's top; the scan shift and
   netlist simulations were not run on them, and their figures are run
