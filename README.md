@@ -95,8 +95,8 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | About 115,000 cells and 41 SRAMs | 171,311 placed cells (4 x 27,194 + 62,535 at the top), 41 SRAMs, **over** | `area_check`, runs 021 and 022 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
-`bash .ci/run` passed from a clean clone of commit 19a2ccd with an empty
-HOME and no environment beyond PATH, in 11 min 56 s (lock was not
+`bash .ci/run` passed from a clean clone of commit 88d184e with an empty
+HOME and no environment beyond PATH, in 12 min 23 s (lock was not
 applicable there, having no locked copy beside it); the commits after it
 change this README, the run records and `signoff/pending`, which CI does
 not read. Both Murphi models run clean under `make model`
