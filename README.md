@@ -23,10 +23,9 @@ route counts no demand from the wires that stay, so the rounds doubled
 some nets' wire and the last round's buffer nets were never timed again.
 Its ir check failed only on the pending row that the drop no longer
 needed, since removed, and its record check fails on figures that run 021
-did not record. A new
-clearance stage (commit cc04c1d) routes the nets that the repair rounds
-left shorted to a register file's supply bars again with that layer
-closed to the global router: 30 violations to 0.
+did not record. A new clearance stage (commit cc04c1d) routes the nets
+that the repair rounds left shorted to a register file's supply bars
+again with that layer closed to the global router: 30 violations to 0.
 `make signoff` ran once from a clean clone (run 011, commit 4f4cc9a).
 
 The top's RTL changed after the freeze (commit b8879d2): the slices' late
