@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# route_clear.tcl  Last violations against the register files, after repair
+# route_clear.tcl  Last violations against supply shapes, after repair
 # ---------------------------------------------------------------------------
 # Reads the repair stage's result (6_1_eco.odb) and the router's report of
 # its last clearance round, and routes the signal nets that still violate
-# against a register file, or against a supply bar over one, again with
-# the register file's layer closed to the global router over it. Writes the
-# finishing stage's input (6_1_fill.odb), unchanged when the report is
-# clean.
+# against a register file, or against a supply shape, again with the
+# violation's layer closed to the global router over the register file or
+# around the shape. Writes the finishing stage's input (6_1_fill.odb),
+# unchanged when the report is clean.
 #
 # The repair stage's global route counts no demand from the wires that
 # stay, so a new net's guide can cross a register file on M4, between its
@@ -16,7 +16,11 @@
 # nets held ten shorts over granule 6's register file through both repair
 # rounds. A region adjustment of 1.0 takes the layer's capacity over the
 # register file away from the global router only; the detailed router
-# keeps every other wire.
+# keeps every other wire. Routing every net again (run 024) left two
+# spacing violations on M3 between signal wires and the landing pads of an
+# M5 strap's via stacks down to the rails, away from any register file,
+# through both clearance rounds; there a box of the layer around the
+# violation is closed instead.
 set clear_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco.odb 3_place.sdc
@@ -34,6 +38,9 @@ if {![llength $reports]} {
   utl::error FLW 984 "no report of the repair stage's second round in $::env(REPORTS_DIR)"
 }
 set report [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
+# Half-width, in um, of the box closed around a violation against a supply
+# shape that stands over no register file
+set ::clear_margin 1.0
 set violations [::drc_clear_read $report]
 utl::info FLW 985 "[llength $violations] violations in $report"
 
@@ -76,7 +83,17 @@ if {[llength $violations]} {
       }
     }
     foreach inst $macros {
-      dict set closed [list [$inst getName] $layer] $inst
+      set box [$inst getBBox]
+      dict set closed [list [$inst getName] $layer] \
+        [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+    # A supply shape away from any register file, such as a strap's via
+    # stack down to the rails, closes the layer in a small box around the
+    # violation.
+    if {$supply && ![llength $macros]} {
+      set region [list [expr {$x0 - $::clear_margin}] [expr {$y0 - $::clear_margin}] \
+        [expr {$x1 + $::clear_margin}] [expr {$y1 + $::clear_margin}]]
+      dict set closed [list [format "the supply at %.3f, %.3f" $x0 $y0] $layer] $region
     }
     foreach net $signal {
       if {$net ni $nets} {
@@ -84,10 +101,8 @@ if {[llength $violations]} {
       }
     }
   }
-  dict for {key inst} $closed {
+  dict for {key region} $closed {
     lassign $key name layer
-    set box [$inst getBBox]
-    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     utl::info FLW 976 "$layer closed to the global router over $name"
   }
