@@ -79,7 +79,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
 ifeq ($(TOP_ECO_ROUNDS),0)
 	$(TOP_ORFS) do-6_1_fill
 else
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REROUTE=touched
 endif
 
 top-final: $(TOP_RESULTS)/6_final.odb

@@ -3,13 +3,19 @@
 # ---------------------------------------------------------------------------
 # Reads the routed database, repairs slew, setup and hold against the
 # extracted parasitics of both corners, buffers scan inputs that meet a flop
-# straight from the pin, routes again only the nets that the repairs touched,
-# and writes the result as the finishing stage's input (6_1_fill.odb).
+# straight from the pin, routes nets again, and writes the result as the
+# finishing stage's input (6_1_fill.odb).
 #
-# Every other net keeps its wires, the clock nets above all. Up to commit
-# bf7cb20 every signal net was routed again: on the top (run 018h) that gave
-# the clock spine and long repair nets detours worth up to 425 ps, and
-# setup at SS went from -459.2 to -883.3 ps after the repair.
+# ECO_REROUTE chooses the nets that lose their wires:
+#   all      every net but the supplies, clock nets too (the slice);
+#   touched  only the nets that the repairs touched (the top).
+# On the top, routing every net again (run 018h) gave the clock spine and
+# long repair nets detours worth up to 425 ps, and setup at SS went from
+# -459.2 to -883.3 ps. On the slice the touched form cost setup instead: the
+# global router counts no demand from the wires that stay, and in run 021
+# it doubled some touched nets (net2960 from 115.0 to 211.6 um), for -335.8
+# ps at SS after the last round and 186 slew misses on round 2's buffer
+# nets; routing every net again (run 024) kept them.
 set eco_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -113,15 +119,26 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 ::eco_legalize $block $cells_before
 check_placement -verbose
 
-# Nets whose pins changed, or that reach a new, resized or moved cell, lose
-# their wires, and the detailed router keeps the wires of all others. The
-# global router routes only the nets without wires and counts no demand
-# from the wires that stay, so the new guides see each other and the
-# macros but not the rest of the routing. The incremental form does the
-# same in a new session: on the slice of run 019 it left one buffer net
-# with a guide along a register file's edge and six shorts after both
-# rounds, where this form routed clean (run 020).
-set touched [::eco_touched_nets $block $cells_before $pins_before]
+# In the touched form, nets whose pins changed, or that reach a new, resized
+# or moved cell, lose their wires, and the detailed router keeps the wires
+# of all others. The global router routes only the nets without wires and
+# counts no demand from the wires that stay, so the new guides see each
+# other and the macros but not the rest of the routing. The incremental
+# form does the same in a new session: on the slice of run 019 it left one
+# buffer net with a guide along a register file's edge and six shorts after
+# both rounds, where the touched form routed clean (run 020). In the whole
+# form every net loses its wires and the global router sees all demand.
+set reroute_mode [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute_mode eq "all"} {
+  set touched [lmap net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set net
+  }]
+} elseif {$reroute_mode eq "touched"} {
+  set touched [::eco_touched_nets $block $cells_before $pins_before]
+} else {
+  utl::error FLW 968 "ECO_REROUTE is '$reroute_mode', not all or touched."
+}
 ::reroute_nets $block $touched 0
 
 # ===========================================================================
