@@ -60,18 +60,14 @@ SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.odb \
 	$(call content_stamp,slice-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
 SLICE_CLEAR_INPUTS := $(SLICE_RESULTS)/6_1_fill.odb \
 	$(call content_stamp,slice-clear,flow/scripts/route_clear.tcl flow/scripts/drc_clear.tcl $(wildcard flow/scripts/slice_route_global*.tcl))
-SLICE_TRIM_INPUTS := $(SLICE_RESULTS)/6_1_clear.done \
-	$(call content_stamp,slice-trim,flow/scripts/eco_repair.tcl flow/scripts/route_clear.tcl flow/scripts/drc_clear.tcl \
-	$(wildcard flow/scripts/slice_route_global*.tcl))
-SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_trim.done \
+SLICE_FINAL_INPUTS := $(SLICE_RESULTS)/6_1_clear.done \
 	$(call content_stamp,slice-final,constraints/tsb_slice.func.sdc $(wildcard flow/scripts/slice_final*.tcl)) \
 	$(SLICE_STAMPS)/Finishing.cfg
 
 # ===========================================================================
 # Stages
 # ===========================================================================
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-clear slice-trim \
-	slice-final slice-gds
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-clear slice-final slice-gds
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH_INPUTS)
@@ -117,21 +113,6 @@ $(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_ECO_INPUTS)
 slice-clear: $(SLICE_RESULTS)/6_1_clear.done
 $(SLICE_RESULTS)/6_1_clear.done: $(SLICE_CLEAR_INPUTS)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_clear.tcl RUN_LOG_NAME_STEM=5_6_clear
-	touch $@
-
-# Each round that routes every net again leaves its own reroute untimed
-# (run 024: setup at SS -34.9 ps over 8 endpoints, hold at FF -22.7 ps over
-# 11, 73 slew pins after two rounds). A last round repairs those on the
-# cleared database and routes only the nets that it touches, and the
-# clearance stage follows it again (run 024b). Both rewrite the clearance
-# stage's result in place, so its mark is renewed first.
-slice-trim: $(SLICE_RESULTS)/6_1_trim.done
-$(SLICE_RESULTS)/6_1_trim.done: $(SLICE_TRIM_INPUTS)
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco \
-		ECO_INPUT=6_1_fill.odb ECO_REROUTE=touched
-	cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_eco.odb
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_clear.tcl RUN_LOG_NAME_STEM=5_8_clear
-	touch $(SLICE_RESULTS)/6_1_clear.done
 	touch $@
 
 slice-final: $(SLICE_RESULTS)/6_final.odb
