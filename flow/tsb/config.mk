@@ -199,10 +199,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/route_repair.tcl
 export TOP_GRT_REPAIR          = 0
 
-# A resistance-aware global route (ENABLE_RESISTANCE_AWARE = 1) served run
-# 013, whose detailed route then failed twice in its eighth iteration; run
-# 012's route without it converged, so it stays off until that is
-# understood.
+# The global route is resistance-aware. Without it the router left long
+# critical nets on M2 and M3 (36 to 46 ohm/um against 12 on M6 and M7),
+# where the placement stage had estimated them on M4 to M7: run 026's
+# route read -275.3 ps at SS over 878 endpoints (hold -32.0 ps), the
+# slices' read rows and masks into the forward register worst. The same
+# clock tree stage's database routed resistance-aware (run 026a) read
+# -45.1 ps over 139 endpoints (hold -12.1 ps), without overflow, in 46
+# minutes against 28. Run 013's resistance-aware route grew out of memory
+# in its detailed route's first guides-tiles iteration; run 026a's passed
+# that iteration at 28.2 GB (see its record for how its route ended).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # ===========================================================================
 # Finishing
