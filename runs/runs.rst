@@ -59,6 +59,10 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 023b   tsb        d073463  grt      -504.6     -19,758      -162.9     0         n/a           n/a
 023c   tsb        2963c7f  grt      -147.5     -11,242      -82.7      n/a       n/a           n/a
 025    tsb        ee97814  grt      -275.3     -38,050      -32.0      0         n/a           n/a
+024    tsb_slice  7e9f69b  signoff  -34.9      -95.2        -22.7      0         0             27,253
+024b   tsb_slice  bf0d922  signoff  -247.1     -7,050       n/a        0         n/a           n/a
+026    tsb        88d184e  grt      -275.3     -38,050      -32.0      0         n/a           n/a
+026a   tsb        5116688  grt      -45.1      -1,761       -12.1      0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -130,4 +134,14 @@ second route's timing-critical nets served first and no hold repair, and
 023c with the incremental route, both at 3 threads with options of the
 hook set on the command line; 023c's form became commit 2963c7f; 025 the
 main build folder's top on run 021's slice at commit ee97814, whose
-global route stage stopped in the setup repair, its row the first route).
+global route stage stopped in the setup repair, its row the first route),
+``024_slice_whole_reroute.rst`` (024 run 021's route through two repair
+rounds that route every net again and the clearance stage, in a build
+folder of its own, then signed off in full in the main build folder;
+024b a third round in the touched-net form, whose sign-off run was stopped
+after slack and electrical, so its hold passed and other checks did not
+run) and ``026_top_resistance_aware.rst`` (026 the main build folder's top
+on run 021's slice at commit 88d184e, global route without repairs; 026a
+the same clock tree stage's database routed resistance-aware in a build
+folder of its own, as commit 5116688 makes the default, its detailed route
+killed for memory beside the slice's round at 40 violations).

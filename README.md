@@ -8,25 +8,24 @@ with fill rows. It is built in ASAP7 at 0.9 GHz with OpenROAD-flow-scripts,
 with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
-![Routed slice, run 021](runs/tsb_slice_routed_021.png)
+![Routed slice, run 024](runs/tsb_slice_routed_024.png)
 ![Routed top, run 022](runs/tsb_routed_022.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-slice's last whole sign-off run (run 021, commit cc04c1d, SIGNOFF FAIL)
-passes 24 checks, every layout, equivalence, bench, coverage and mutant
-check among them, and now meets its IR limit (0.38% on VDD and VSS against
-0.5%) with three M5 strap pairs over each register file (commit 5a02501);
-hold passes at every corner (+7.4 ps at FF). It misses setup at SS by
-335.8 ps over 586 endpoints and slew at 186 pins: the post-route repair
-stage routes again only the nets that its repairs touch, and its global
-route counts no demand from the wires that stay, so the rounds doubled
-some nets' wire and the last round's buffer nets were never timed again.
-Its ir check failed only on the pending row that the drop no longer
-needed, since removed, and its record check fails on figures that run 021
-did not record. A new clearance stage (commit cc04c1d) routes the nets
-that the repair rounds left shorted to a register file's supply bars
-again with that layer closed to the global router: 30 violations to 0.
-`make signoff` ran once from a clean clone (run 011, commit 4f4cc9a).
+slice's last whole sign-off run (run 024, commit 7e9f69b) ends SIGNOFF
+OPEN: 26 checks pass, every layout, equivalence, bench, coverage, IR,
+power, mutant and record check among them, and slack and electrical fail
+as their pending rows say. Its two post-route repair rounds now route every net again
+(commit 7e9f69b), since the earlier touched-net form's global route
+ignored the wires that stay and lost 335.8 ps (run 021). Run 024 misses
+setup at SS by 34.9 ps over 8 endpoints, hold at FF by 22.7 ps over 11
+and the slew limit at 73 pins: round 2's repairs met setup and hold on
+round 1's parasitics, and its own reroute moved them again. A third round
+in the touched-net form (run 024b) made setup worse (-247.1 ps) and was
+reverted. The clearance stage now also closes a small box of a layer
+around a supply shape that a net still violates (commit 255906b), which
+removed run 024's last two violations. `make signoff` ran once from a
+clean clone (run 011, commit 4f4cc9a).
 
 The top's RTL changed after the freeze (commit b8879d2): the slices' late
 verdict and drain outputs and the late ports no longer drive clock gate
@@ -55,6 +54,16 @@ with an internal error of the incremental router (GRT-0228, run 025,
 first route -275.3 ps), so the hook is now off by default and the top's
 global route stage does not repair.
 
+The global route is now resistance-aware (commit 5116688). The router had
+left long critical nets on M2 and M3, three to four times as resistive as
+M6 and M7: on the same clock tree stage's database (run 026, run 021's
+slice views) the route read -275.3 ps at SS over 878 endpoints without
+it and -45.1 ps over 139 endpoints with it (hold -32.0 and -12.1 ps), both
+without overflow (run 026a). Run 026a's detailed route reached 40
+violations after 14 iterations and was then killed by the kernel for
+memory while the slice's repair round ran beside it; no top has yet been
+routed in detail with it.
+
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
 section), and both leave every port's behaviour and latency as they were.
@@ -64,7 +73,11 @@ as their records say, run 018 of commits a48fb36 and 004e462, run 019 of a
 form of the repair stage that was not committed (its record says how it
 differs), run 020 of commit e1f2634, run 021 of commit cc04c1d, run 022
 of commit b8879d2, run 023 of commit d073463, run 023c of commit
-2963c7f and run 025 of commit ee97814.
+2963c7f, run 025 of commit ee97814, run 024 of commit 7e9f69b (its rounds
+in a build folder of their own, its sign-off in the main build folder),
+run 024b of commit bf0d922, run 026 of commit 88d184e and run 026a of
+commit 88d184e with the resistance-aware route set on the command line,
+as commit 5116688 now sets it.
 
 ## Targets and results
 
@@ -73,9 +86,9 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -335.8 ps at SS over 586 endpoints, **missed** (+31.0 ps at TT); run 015, whose repair rounds routed every net again: +9.5 ps | run 021 |
-| Hold at SS and FF, 8 ps uncertainty, slice | +7.4 ps (FF), met at every corner; run 015: -10.2 ps at SS | run 021 |
-| Core clock and hold at the top | setup -491.8 ps at SS (1,564 endpoints), -132.9 ps at TT; hold -65.6 ps at FF (forward buffer register file inputs), with no repair after the clock tree; run 018g of the earlier RTL: -459.2 ps at SS over 2,350 endpoints | runs 022, 018g |
+| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -34.9 ps at SS over 8 endpoints, **missed** (+118.4 ps at TT); run 021: -335.8 ps; run 015: +9.5 ps | run 024 |
+| Hold at SS and FF, 8 ps uncertainty, slice | -22.7 ps at FF over 11 endpoints, -11.8 ps at TT, **missed**, +6.7 ps at SS; run 021: +7.4 ps | run 024 |
+| Core clock and hold at the top | setup -491.8 ps at SS (1,564 endpoints), -132.9 ps at TT; hold -65.6 ps at FF (forward buffer register file inputs), with no repair after the clock tree; on the resistance-aware global route's estimate -45.1 ps and hold -12.1 ps (run 026a, not routed in detail) | runs 022, 026a |
 | Flat timing across both levels | setup -499.9 ps at SS, hold -65.6 ps at FF (functional) and -100.1 ps (shift), no repair after the top's clock tree | run 022, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 167.0 ps at SS, 8,588 pairs over, **missed** (run 018g: 198.1 ps) | run 022, `port_register_skew` |
 | Clock-pin slew at most 60 ps at TT, top | 60.1 ps at 2 of 13,962 pins, **missed** (run 018g: 61.7 ps at 4) | run 022 |
@@ -87,9 +100,9 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Slice utilization 53% | 52.72% (cells, taps and SRAMs over 78.516 x 145.8 um) | run 021, `area_check` |
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
-| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off drc, routing and LVS pass | run 021 |
-| Slew at most 0.32 ns (Liberty) | 186 slice pins over at SS, worst 0.673 ns (run 015: 6); 5,746 top pins over at SS, worst 1.848 ns, with no repair after the top's clock tree | runs 021, 022 |
-| Static IR drop 0.5% in a slice (3% shared with the top) | 0.38% on VDD and on VSS, met (run 015: 0.80% and 0.83%) | run 021 |
+| Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off drc, routing and LVS pass | run 024 |
+| Slew at most 0.32 ns (Liberty) | 73 slice pins over at SS, worst 0.501 ns (run 021: 186; run 015: 6); 5,746 top pins over at SS, worst 1.848 ns, with no repair after the top's clock tree | runs 024, 022 |
+| Static IR drop 0.5% in a slice (3% shared with the top) | 0.383%, met (run 015: 0.80% and 0.83%) | run 024 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, runs 021 and 022 |
 | About 115,000 cells and 41 SRAMs | 171,311 placed cells (4 x 27,194 + 62,535 at the top), 41 SRAMs, **over** | `area_check`, runs 021 and 022 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
@@ -105,7 +118,7 @@ top RTL of commit b8879d2, whose port behaviour the bench shows unchanged.
 In that CI run mutants catch all at the top (100%, control logic 95%,
 the survivor a slice rows mutant of the unblock condition, row
 `blocked_rows`) and coverage passes at both levels; the slice's own
-mutant run (run 021's sign-off) caught 29 of 30 (control logic 18 of 20;
+mutant run (run 024's sign-off) caught 29 of 30 (control logic 18 of 20;
 survivors in `signoff/pending`).
 
 ## What is closed
@@ -118,8 +131,8 @@ survivors in `signoff/pending`).
   in every bench run.
 - Slice flow from RTL to GDS with its own floorplan, power grid, scan stitch,
   clock-tree hooks, post-route repair stage, clearance stage and abstract
-  views, and a whole sign-off run (run 021) in which every layout,
-  equivalence, bench, IR and hold check passes.
+  views, and a whole sign-off run (run 024) in which every layout,
+  equivalence, bench, IR, power and record check passes.
 - Top flow from RTL to GDS: stacked floorplan, clock tree built by location
   with clock-gate copies in each band and a driver beside each slice's clock
   pin, passing-bus repeaters in the channels, global and detailed route
@@ -158,29 +171,33 @@ survivors in `signoff/pending`).
   plan's stations are not built into the flow. The forward register now
   sees the edge 138 ps later (commit 92a063e), which no routed top has yet
   been built with.
-- The resistance-aware global route (-5.8 ps on run 013's estimate) does
-  not route in detail (row `top_route_memory`) and stays off; the top's
-  detailed route peaks at 35.2 GB and needs most of the machine.
+- The resistance-aware global route is on (commit 5116688; -45.1 ps at SS
+  on run 026a's estimate against -275.3 ps without it), and its detailed
+  route has not yet ended: run 026a's was killed for memory at 40
+  violations after 14 iterations, beside the slice's repair round. The
+  top's detailed route peaks at 33.8 to 35.2 GB and needs most of the
+  machine (row `top_route_memory`).
 - Top hold (run 022, no repair): the forward buffer's register file inputs
   miss by 65.6 ps at FF, store rows into slice 0 by 28.9 ps at SS, and
   shift hold between `cfg_clk` and `clk` flops by 100.1 ps at FF.
 - Top clocks: port-register skew of 83.7 ps at SS against 55.6 ps (1,230
   of 4,196 port registers), 2 clock pins at 60.1 ps against 60 ps at TT,
   and flat port-register skew of 167.0 ps at SS (run 022).
-- Slice (run 021): setup at SS misses by 335.8 ps over 586 endpoints and
-  186 pins are over the slew limit, both made by the repair rounds' reroute
-  of the touched nets, whose global route ignores the wires that stay (row
-  `eco_full_route`); run 015's rounds, which routed every net again, met
-  setup. The strap pairs add 132 via stacks per net per slice at the top,
-  where no top has yet been built on them.
-- The main build folder holds run 021's slice and, for the top, run 025's
-  stages up to the clock tree; its global route stage failed (above), and
-  a `make` rebuilds the top from synthesis, since the configuration
-  changed.
+- Slice (run 024): setup at SS misses by 34.9 ps over 8 endpoints, hold
+  at FF by 22.7 ps over 11, and 73 pins are over the slew limit, left by
+  the last repair round's own reroute of every net; a last round that
+  routes only the touched nets lost 247.1 ps (run 024b), since its global
+  route ignores the wires that stay (row `eco_full_route`). The strap
+  pairs add 132 via stacks per net per slice at the top, where no top has
+  yet been routed in detail on them.
+- The main build folder holds run 024's slice (its abstract written
+  again from it) and, for the top, run 026's stages up to the global route
+  on run 021's slice views; a `make` rebuilds the top from synthesis,
+  since the slice views and the configuration changed.
 - Flat timing and port-register skew ran on run 022's netlists, the area
-  and SLVT checks on run 021's slice and run 022's top; the scan shift and
-  netlist simulations were not run on them, and their figures are run
-  011's.
+  and SLVT checks on run 021's slice and run 022's top, not on run 024's
+  slice; the scan shift and netlist simulations were not run on them, and
+  their figures are run 011's.
 - `make signoff` has not been run from an empty build folder: that takes
   about 10 hours here, longer than a working session.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
