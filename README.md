@@ -107,19 +107,18 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | About 115,000 cells and 41 SRAMs | 171,311 placed cells (4 x 27,194 + 62,535 at the top), 41 SRAMs, **over** | `area_check`, runs 021 and 022 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | runs 008, 008b |
 
-`bash .ci/run` passed from a clean clone of commit 88d184e with an empty
-HOME and no environment beyond PATH, in 12 min 23 s (lock was not
-applicable there, having no locked copy beside it); the commits after it
-change this README, the run records and `signoff/pending`, which CI does
-not read. Both Murphi models run clean under `make model`
-(2,214,740 and 327,583 states, 122 s and 132 s), the pipeline model
-following the RTL's registered unblock; they were not run again on the
-top RTL of commit b8879d2, whose port behaviour the bench shows unchanged.
-In that CI run mutants catch all at the top (100%, control logic 95%,
-the survivor a slice rows mutant of the unblock condition, row
-`blocked_rows`) and coverage passes at both levels; the slice's own
-mutant run (run 024's sign-off) caught 29 of 30 (control logic 18 of 20;
-survivors in `signoff/pending`).
+`bash .ci/run` passed from a clean clone of commit a815e18 with an empty
+HOME and no environment beyond PATH, in 7 min 57 s (lock was not applicable
+there, having no locked copy beside it); the commits after it change this
+README, which CI does not read. Both Murphi models run clean under `make
+model` (2,214,740 and 327,583 states, 122 s and 132 s), the pipeline model
+following the RTL's registered unblock; they were not run again on the top
+RTL of commit b8879d2, whose port behaviour the bench shows unchanged. In
+that CI run mutants catch all at the top (100%, control logic 95%, the
+survivor a slice rows mutant of the unblock condition, row `blocked_rows`)
+and coverage passes at both levels; the slice's own mutant run (run 024's
+sign-off) caught 29 of 30 (control logic 18 of 20; survivors in
+`signoff/pending`).
 
 ## What is closed
 
