@@ -73,7 +73,7 @@ into the drain (-40.0 ps, 6) and the drain's own drain_ready paths
 Detailed route of run 026a
 ==========================
 
-The detailed route ran beside the slice's repair round of run 024b.
+The first detailed route ran beside the slice's repair round of run 024b.
 Its violations went 26,228, 5,684, 5,044, 721, 393, 339, 271, 248, 229,
 221, 154, 141, 109 and 40 through the 14th iteration, the first of the
 guides-tiles kind, where run 013's resistance-aware route had grown by
@@ -81,6 +81,53 @@ guides-tiles kind, where run 013's resistance-aware route had grown by
 first iterations). In the 15th iteration, 1 h 36 min in, the kernel
 killed it for memory (32.9 GB) with the slice's round at 14.7 GB beside
 it. The top's detailed route and the slice's cannot share this machine.
+
+Started again alone from the same global route, it repeated the same
+counts and went on: 40, 40, 5, 5, 4, 4, 4, 1 (six times) and 0 violations
+in the 27th iteration, after 1 h 28 min 45 s at a peak of 34.1 GB (run
+022's route, without resistance awareness: 0 in the 5th iteration, 57
+minutes). Fill, the final report and GDS followed with the committed
+scripts, the slice's GDS of run 021 merged in. The flow's final report
+reads setup at -175.3 ps (TNS -26,038.6 ps) on the extracted parasitics.
+
+Sign-off of run 026a
+====================
+
+A partial sign-off run (``--only parasitics,corners,slack,electrical,
+clocks,routing``, ``-j 4``) with the committed ``signoff/tsb.toml``, its
+paths set to run 026a's results and to copies of run 021's slice views and
+GDS, against run 022's partial run on run 019's slice without
+resistance awareness:
+
+==============================  ==============================  ==============================
+Figure                          Run 022                         Run 026a
+==============================  ==============================  ==============================
+Setup at SS                     -491.8 ps, 1,564 endpoints      -186.4 ps, 934 endpoints
+Setup TNS at SS                 -157.9 ns                       -32.1 ns
+Hold at FF, functional          -65.6 ps, 1,375 endpoints       -11.7 ps, 112 endpoints
+Hold at FF, shift               -100.1 ps                       -46.4 ps, 138 endpoints
+Slew pins over 0.32 ns, SS      5,746                           4,113, worst 1.774 ns
+Port-register skew at SS        83.7 ps, 1,230 registers        56.5 ps, 11 registers
+Clock-pin slew at TT            60.1 ps at 2 pins               within 60 ps
+Routing, parasitics, corners    pass                            pass
+==============================  ==============================  ==============================
+
+From the sign-off log::
+
+  fail setup/func/SS: -0.18642 ns (at least 0), u_slice0/verdict_mask[57] to
+       u_verdict/forward_data[459]$_DFF_P_/D; 934 of 32470 endpoints miss, by 32.11 ns in all
+  fail hold/func/FF: -0.011724 ns (at least 0), u_store_port/slice_store_data[453]$_DFF_P_/QN
+       to u_slice3/store_data[453]; 112 of 32459 endpoints miss
+  fail slew/func/SS: 4113 pins over; worst u_fill_merge/entry_data[332]$_DFF_P_/SI 1.774 ns
+  fail port_skew/func/SS/clk: 0.05652 ns (at most 0.05555), u_fill_merge/merged_data[476]$_DFF_P_/CLK
+       at 0.5201, mean 0.5766; 11 of 4196 port registers over
+  SIGNOFF FAIL tsb_026 (not signed off): 3 passed; failed: slack, clocks, electrical; not run: ...
+
+The read rows into the forward register are still the worst setup group,
+now from slice 0, and no repair has run after the clock tree.
+
+The routed top, as ``flow/tsb/image.tcl`` draws it and reduced as
+``make top-image-final`` reduces it, is ``tsb_routed_026a.png``.
 
 Repair on the resistance-aware route (run 026b)
 ===============================================

@@ -9,7 +9,7 @@ with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
 ![Routed slice, run 024](runs/tsb_slice_routed_024.png)
-![Routed top, run 022](runs/tsb_routed_022.png)
+![Routed top, run 026a](runs/tsb_routed_026a.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 slice's last whole sign-off run (run 024, commit 7e9f69b) ends SIGNOFF
@@ -59,10 +59,16 @@ left long critical nets on M2 and M3, three to four times as resistive as
 M6 and M7: on the same clock tree stage's database (run 026, run 021's
 slice views) the route read -275.3 ps at SS over 878 endpoints without
 it and -45.1 ps over 139 endpoints with it (hold -32.0 and -12.1 ps), both
-without overflow (run 026a). Run 026a's detailed route reached 40
-violations after 14 iterations and was then killed by the kernel for
-memory while the slice's repair round ran beside it; no top has yet been
-routed in detail with it.
+without overflow (run 026a). Run 026a's detailed route, run again alone
+after the kernel had killed it for memory beside the slice's repair
+round, ended with 0 violations in its 27th iteration (1 h 29 min, 34.1
+GB). Its partial sign-off run (timing, slew, parasitics, corners and
+routing) reads setup at SS -186.4 ps over 934 endpoints against run 022's
+-491.8 ps over 1,564, hold at FF -11.7 ps over 112 endpoints (run 022:
+-65.6 ps), 4,113 slew pins at SS (5,746) and port-register skew of 56.5
+ps against 55.6 ps at 11 registers (83.7 ps at 1,230), still with no
+repair after the clock tree; routing passes and clock-pin slew is within
+its limit.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
@@ -88,10 +94,10 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 |---|---|---|
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -34.9 ps at SS over 8 endpoints, **missed** (+118.4 ps at TT); run 021: -335.8 ps; run 015: +9.5 ps | run 024 |
 | Hold at SS and FF, 8 ps uncertainty, slice | -22.7 ps at FF over 11 endpoints, -11.8 ps at TT, **missed**, +6.7 ps at SS; run 021: +7.4 ps | run 024 |
-| Core clock and hold at the top | setup -491.8 ps at SS (1,564 endpoints), -132.9 ps at TT; hold -65.6 ps at FF (forward buffer register file inputs), with no repair after the clock tree; on the resistance-aware global route's estimate -45.1 ps and hold -12.1 ps (run 026a, not routed in detail) | runs 022, 026a |
+| Core clock and hold at the top | setup -186.4 ps at SS (934 endpoints), hold -11.7 ps at FF (112 endpoints) and -46.4 ps in shift mode, with the resistance-aware route and no repair after the clock tree; run 022: -491.8 ps and -65.6 ps | runs 026a, 022 |
 | Flat timing across both levels | setup -499.9 ps at SS, hold -65.6 ps at FF (functional) and -100.1 ps (shift), no repair after the top's clock tree | run 022, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 167.0 ps at SS, 8,588 pairs over, **missed** (run 018g: 198.1 ps) | run 022, `port_register_skew` |
-| Clock-pin slew at most 60 ps at TT, top | 60.1 ps at 2 of 13,962 pins, **missed** (run 018g: 61.7 ps at 4) | run 022 |
+| Clock-pin slew at most 60 ps at TT, top | within the limit in sign-off's clocks check (run 022: 60.1 ps at 2 of 13,962 pins) | run 026a |
 | Static IR drop 2.5% at the top | 2.46% on VDD, 1.78% on VSS, met (run 018g: 2.51%) | run 022 |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench; `netlist_latency_sim` |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
@@ -101,7 +107,7 @@ records are in `runs/`; open items with their figures are in `signoff/pending`.
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations, sign-off drc, routing and LVS pass | run 024 |
-| Slew at most 0.32 ns (Liberty) | 73 slice pins over at SS, worst 0.501 ns (run 021: 186; run 015: 6); 5,746 top pins over at SS, worst 1.848 ns, with no repair after the top's clock tree | runs 024, 022 |
+| Slew at most 0.32 ns (Liberty) | 73 slice pins over at SS, worst 0.501 ns (run 021: 186; run 015: 6); 4,113 top pins over at SS, worst 1.774 ns, with no repair after the top's clock tree (run 022: 5,746) | runs 024, 026a |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.383%, met (run 015: 0.80% and 0.83%) | run 024 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, runs 021 and 022 |
 | About 115,000 cells and 41 SRAMs | 171,311 placed cells (4 x 27,194 + 62,535 at the top), 41 SRAMs, **over** | `area_check`, runs 021 and 022 |
@@ -162,7 +168,9 @@ sign-off) caught 29 of 30 (control logic 18 of 20; survivors in
 - Top setup at SS (run 022, no repair): the read rows and masks from the
   slices to the forward register, whose granules stand beside their
   register files in the east column, miss by up to 491.8 ps over 570
-  endpoints. Anchoring the register at mid-height in the west column
+  endpoints; with the late forward register and the resistance-aware
+  route they are still the worst group (run 026a: -186.4 ps, from slice
+  0). Anchoring the register at mid-height in the west column
   congested M6 over the slices (run 022b). Smaller groups: the load port
   into slice 0 (-409.4 ps), the passing bus (-335.2 ps), the new F1 ring's
   head multiplexer (-191.1 ps) and drain_ready into the drain output
@@ -171,17 +179,20 @@ sign-off) caught 29 of 30 (control logic 18 of 20; survivors in
   sees the edge 138 ps later (commit 92a063e), which no routed top has yet
   been built with.
 - The resistance-aware global route is on (commit 5116688; -45.1 ps at SS
-  on run 026a's estimate against -275.3 ps without it), and its detailed
-  route has not yet ended: run 026a's was killed for memory at 40
-  violations after 14 iterations, beside the slice's repair round. The
-  top's detailed route peaks at 33.8 to 35.2 GB and needs most of the
-  machine (row `top_route_memory`).
+  on run 026a's estimate against -275.3 ps without it) and routes in
+  detail (run 026a: 0 violations in 27 iterations, 1 h 29 min), but the
+  top's detailed route peaks at 34.1 to 35.2 GB and cannot run beside the
+  slice's repair rounds (row `top_route_memory`). Run 026a stands on run
+  021's slice views, not on run 024's, and is not in the main build
+  folder; its sign-off run was partial, without the design, layout,
+  power and drc checks.
 - Top hold (run 022, no repair): the forward buffer's register file inputs
   miss by 65.6 ps at FF, store rows into slice 0 by 28.9 ps at SS, and
   shift hold between `cfg_clk` and `clk` flops by 100.1 ps at FF.
-- Top clocks: port-register skew of 83.7 ps at SS against 55.6 ps (1,230
-  of 4,196 port registers), 2 clock pins at 60.1 ps against 60 ps at TT,
-  and flat port-register skew of 167.0 ps at SS (run 022).
+- Top clocks: port-register skew of 56.5 ps at SS against 55.6 ps at 11
+  of 4,196 port registers (run 026a; run 022: 83.7 ps at 1,230, and 2
+  clock pins at 60.1 ps against 60 ps at TT), and flat port-register skew
+  of 167.0 ps at SS (run 022).
 - Slice (run 024): setup at SS misses by 34.9 ps over 8 endpoints, hold
   at FF by 22.7 ps over 11, and 73 pins are over the slew limit, left by
   the last repair round's own reroute of every net; a last round that
