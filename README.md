@@ -14,18 +14,18 @@ carries two register stages of the L2's 544-bit passing bus.
 The design is **not signed off**. Both levels are routed to GDS. The
 slice's last whole sign-off run (run 024, commit 7e9f69b) ends SIGNOFF
 OPEN: 26 checks pass, every layout, equivalence, bench, coverage, IR,
-power, mutant and record check among them, and slack and electrical fail
-as their pending rows say. Its two post-route repair rounds now route every net again
-(commit 7e9f69b), since the earlier touched-net form's global route
-ignored the wires that stay and lost 335.8 ps (run 021). Run 024 misses
-setup at SS by 34.9 ps over 8 endpoints, hold at FF by 22.7 ps over 11
-and the slew limit at 73 pins: round 2's repairs met setup and hold on
+power, mutant and record check among them, and slack and electrical fail as
+their pending rows say. Its two post-route repair rounds now route every
+net again (commit 7e9f69b), since the earlier touched-net form's global
+route ignored the wires that stay and lost 335.8 ps (run 021). Run 024
+misses setup at SS by 34.9 ps over 8 endpoints, hold at FF by 22.7 ps over
+11 and the slew limit at 73 pins: round 2's repairs met setup and hold on
 round 1's parasitics, and its own reroute moved them again. A third round
 in the touched-net form (run 024b) made setup worse (-247.1 ps) and was
-reverted. The clearance stage now also closes a small box of a layer
-around a supply shape that a net still violates (commit 255906b), which
-removed run 024's last two violations. `make signoff` ran once from a
-clean clone (run 011, commit 4f4cc9a).
+reverted. The clearance stage now also closes a small box of a layer around
+a supply shape that a net still violates (commit 255906b), which removed
+run 024's last two violations. `make signoff` ran once from a clean clone
+(run 011, commit 4f4cc9a).
 
 The top's RTL changed after the freeze (commit b8879d2): the slices' late
 verdict and drain outputs and the late ports no longer drive clock gate
@@ -57,18 +57,18 @@ global route stage does not repair.
 The global route is now resistance-aware (commit 5116688). The router had
 left long critical nets on M2 and M3, three to four times as resistive as
 M6 and M7: on the same clock tree stage's database (run 026, run 021's
-slice views) the route read -275.3 ps at SS over 878 endpoints without
-it and -45.1 ps over 139 endpoints with it (hold -32.0 and -12.1 ps), both
+slice views) the route read -275.3 ps at SS over 878 endpoints without it
+and -45.1 ps over 139 endpoints with it (hold -32.0 and -12.1 ps), both
 without overflow (run 026a). Run 026a's detailed route, run again alone
-after the kernel had killed it for memory beside the slice's repair
-round, ended with 0 violations in its 27th iteration (1 h 29 min, 34.1
-GB). Its partial sign-off run (timing, slew, parasitics, corners and
+after the kernel had killed it for memory beside the slice's repair round,
+ended with 0 violations in its 27th iteration (1 h 29 min, 34.1 GB). Its
+partial sign-off run (parasitics, corners, slack, electrical, clocks and
 routing) reads setup at SS -186.4 ps over 934 endpoints against run 022's
 -491.8 ps over 1,564, hold at FF -11.7 ps over 112 endpoints (run 022:
--65.6 ps), 4,113 slew pins at SS (5,746) and port-register skew of 56.5
-ps against 55.6 ps at 11 registers (83.7 ps at 1,230), still with no
-repair after the clock tree; routing passes and clock-pin slew is within
-its limit.
+-65.6 ps), 4,113 slew pins at SS (5,746) and port-register skew of 56.5 ps
+against 55.6 ps at 11 registers (83.7 ps at 1,230), still with no repair
+after the clock tree; routing passes and clock-pin slew is within its
+limit.
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
