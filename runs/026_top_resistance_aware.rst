@@ -10,8 +10,8 @@ SS as run 025's. Run 026a routes the same clock tree stage's database
 again with the global router's resistance-aware mode
 (``ENABLE_RESISTANCE_AWARE=1`` on the command line, otherwise the
 committed scripts, 12 threads, a build folder of its own) and takes it to
-detailed route; run 026b repairs on 026a's first route and routes every
-net again in the same mode.
+detailed route; run 026b repairs on 026a's first route, and run 026c
+routes 026b's repaired database globally again in the same mode.
 
 Why the first route misses
 ==========================
@@ -137,4 +137,16 @@ router: slew and load repair left setup at -45.1 ps and took hold from
 -12.1 to -30.7 ps; setup repair then took 44 seconds (22 cells sized up,
 36 swapped in threshold, 1 clone) and reached +10.0 ps. It was stopped
 during its second, resistance-aware whole route to give memory to the
-detailed routes; its repaired database is kept for another attempt.
+detailed routes, after it had written the repaired and legalized
+database.
+
+Run 026c routed that database globally again, resistance-aware, with the
+committed scripts in a build folder of its own (the repairs and the
+legalization of run 026b, then the global route stage of commit 5116688
+with its repair hook off): 0 overflow in 28 minutes, and on the route's
+parasitics setup at SS -6.1 ps over 4 endpoints (TNS -14.7 ps; the worst
+from the forward register's clock gate into the forward buffer) and hold
+-32.7 ps. Without resistance awareness the same kind of second route had
+undone the repairs (run 023: -14.5 ps after the repairs, -500.7 ps after
+the second route). Run 026c was not routed in detail, and its hold is
+not repaired.

@@ -64,6 +64,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 026    tsb        88d184e  grt      -275.3     -38,050      -32.0      0         n/a           n/a
 026a   tsb        5116688  grt      -45.1      -1,761       -12.1      0         n/a           n/a
 026a   tsb        5116688  signoff  -186.4     -32,110      -11.7      0         not run       n/a
+026c   tsb        5116688  grt      -6.1       -15          -32.7      0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -146,4 +147,6 @@ on run 021's slice at commit 88d184e, global route without repairs; 026a
 the same clock tree stage's database routed resistance-aware in a build
 folder of its own, as commit 5116688 makes the default, its detailed route
 killed for memory beside the slice's round at 40 violations and then run
-alone to 0 violations, its sign-off a partial run of six groups).
+alone to 0 violations, its sign-off a partial run of six groups; 026b
+repairs on 026a's first route, stopped in its second route; 026c 026b's
+repaired database routed globally again, resistance-aware).

@@ -68,7 +68,12 @@ routing) reads setup at SS -186.4 ps over 934 endpoints against run 022's
 -65.6 ps), 4,113 slew pins at SS (5,746) and port-register skew of 56.5 ps
 against 55.6 ps at 11 registers (83.7 ps at 1,230), still with no repair
 after the clock tree; routing passes and clock-pin slew is within its
-limit.
+limit. Repairs on the resistance-aware first route (run 026b: setup +10.0
+ps on its parasitics) followed by a second resistance-aware whole route
+(run 026c) keep the gain: -6.1 ps at SS over 4 endpoints and hold -32.7 ps
+on the second route's parasitics, not yet routed in detail; without
+resistance awareness such a second route had undone the repairs (run 023:
+-500.7 ps).
 
 The RTL was frozen at commit fae3aac. Two changes followed, both to the
 top, in commits f2f0832 and b8879d2 (see the specification's RTL freeze
@@ -83,7 +88,8 @@ of commit b8879d2, run 023 of commit d073463, run 023c of commit
 in a build folder of their own, its sign-off in the main build folder),
 run 024b of commit bf0d922, run 026 of commit 88d184e and run 026a of
 commit 88d184e with the resistance-aware route set on the command line,
-as commit 5116688 now sets it.
+as commit 5116688 now sets it, and runs 026b and 026c as their record
+says.
 
 ## Targets and results
 
