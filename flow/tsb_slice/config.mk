@@ -114,4 +114,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_route_global.tcl
 # ===========================================================================
 # Finishing
 # ===========================================================================
+# Clock buffers on late branches take LVT before the final report
+# (slice_final_vt.tcl); a swap keeps every wire.
+export PRE_FINAL_REPORT_TCL  = $(SLICE_SCRIPTS)/slice_final_vt.tcl
 export POST_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/slice_final_report.tcl
