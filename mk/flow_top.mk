@@ -94,7 +94,7 @@ endif
 
 top-final: $(TOP_RESULTS)/6_final.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb \
-		$(call content_stamp,top-final,flow/tsb/final_layers.tcl flow/scripts/slice_final_report.tcl)
+		$(call content_stamp,top-final,flow/tsb/final_layers.tcl flow/tsb/final_hold.tcl flow/scripts/slice_final_report.tcl $(TOP_CONFIG))
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 top-gds: $(TOP_RESULTS)/6_final.gds

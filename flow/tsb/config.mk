@@ -213,6 +213,8 @@ export ENABLE_RESISTANCE_AWARE = 1
 # ===========================================================================
 # Finishing
 # ===========================================================================
-# M8 and M9 carry the mesh, and the platform gives them no resistance.
-export PRE_FINAL_REPORT_TCL  = $(TOP_HOOKS)/final_layers.tcl
+# M8 and M9 carry the mesh, and the platform gives them no resistance
+# (final_layers.tcl); hold misses on the routed top are mended by threshold
+# swaps that keep every wire (final_hold.tcl, which reads final_layers.tcl).
+export PRE_FINAL_REPORT_TCL  = $(TOP_HOOKS)/final_hold.tcl
 export POST_FINAL_REPORT_TCL = $(SHARED_HOOKS)/slice_final_report.tcl
