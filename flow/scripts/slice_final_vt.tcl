@@ -15,13 +15,14 @@
 #      derates. While the latest register lies more than the limit less
 #      VT_SKEW_MARGIN past the mean, the RVT buffer nearest to it on its
 #      clock path becomes LVT.
-#   2. (both corners) Hold slack under VT_HOLD_MARGIN from an input port
-#      into a register: the RVT buffer nearest to that register on its
-#      clock path becomes LVT, which clocks the register earlier. A swap
-#      that leaves worst setup or hold worse, or a register outside rule
-#      1's window, is undone; worst setup may move by 1 ps, since a swap
-#      moves the mean arrival and with it the port budgets. The misses are
-#      listed again after each pass.
+#   2. (both corners) A hold miss (negative slack) from an input port into
+#      a register: the RVT buffer nearest to that register on its clock
+#      path becomes LVT, which clocks the register earlier; an endpoint
+#      that other swaps have already brought to VT_HOLD_MARGIN is passed
+#      over. A swap that leaves worst setup or hold worse, or a register
+#      outside rule 1's window, is undone; worst setup may move by 1 ps,
+#      since a swap moves the mean arrival and with it the port budgets.
+#      The misses are listed again after each pass.
 # Each session writes the swaps so far to a list, which the next session
 # and then this one apply.
 #
@@ -150,10 +151,12 @@ if {[info exists ::env(VT_PICK_CORNER)]} {
   # and leaves the path objects behind. A swap moves the mean arrival and
   # with it the port budgets, so the misses are listed again until a pass
   # swaps nothing.
+  # Slack in seconds, as worst_slack_cmd gives it; find_timing_paths and
+  # the pin properties take and give ps.
   set hold_margin [expr {$::env(VT_HOLD_MARGIN) * 1e-12}]
   for {set pass 0} {$pass < 10} {incr pass} {
     set misses {}
-    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.0] {
       set start [get_property $end startpoint]
       if {[$start is_top_level_port]} {
         lappend misses [list [get_full_name [$end pin]] [get_full_name $start]]
