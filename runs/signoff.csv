@@ -33,10 +33,10 @@ tsb_slice,core_area_um2,10967.8
 tsb_slice,die_area_um2,11447.6
 tsb_slice,excepted_endpoints,0
 tsb_slice,exceptions,1
-tsb_slice,hold_slack_ns,-0.001174
+tsb_slice,hold_slack_ns,0.000441
 tsb_slice,period_ns,1.111
-tsb_slice,power_mw,35.836
-tsb_slice,setup_slack_ns,-0.035549
+tsb_slice,power_mw,35.8388
+tsb_slice,setup_slack_ns,-0.036558
 tsb_slice,synth_cells,23663
 tsb_slice,timed_endpoints,29959
 tsb_slice,wire_length_um,320768

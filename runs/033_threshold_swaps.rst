@@ -1,0 +1,110 @@
+==========================================================================
+Run 033: threshold swaps on the routed slice; run 032's top routed
+==========================================================================
+
+Run 033 is run 031's routed slice finished again with
+``flow/scripts/slice_final_vt.tcl`` before the final report (commits
+3d42ad0 and 1896a2b): ``make slice-gds`` in the main build folder
+restarted at the finishing stage, since only that stage's sources had
+changed, then ``make slice-abstract`` and the slice's whole sign-off run
+with ``--record``. The same finishing stage ran first in a build folder
+of its own (a copy of run 031's), twice, while the script's hold rule was
+corrected (below).
+
+Slice: what was wrong
+=====================
+
+Run 031's sign-off failed the clocks check: 16 registers of row 12's
+mask lay up to 61.7 ps past the mean clock arrival at SS (limit 5% of the
+period, 55.6 ps). On sign-off's parasitics the wire from row 12's mask
+clock gate tree root (``clkbuf_0_u_rows/g_row[12].mask_clk``) to its leaf
+buffer ``clkbuf_3_5_0`` took 52.0 ps and reached the leaf with a 162.4 ps
+slew, where row 11's same wire took 21.5 ps and 86.2 ps; the leaf then took
+63.0 ps against 51.9 ps. The row 12 net is 125 um long against row 11's 94
+um (72 um against 49 um on M5), from the same kind of placement. The same
+late capture made the one FF hold miss (``u_store/port_mask[53]`` into
+row 12's mask), and the two SS hold misses from ``load_addr[36]`` and
+``[39]`` were port registers behind a late leaf, ``clkbuf_leaf_9_clk_regs``
+(capture at 348.8 ps against 274.5 ps of launch reference).
+
+Slice: the fix
+==============
+
+A buffer's RVT and LVT views share one footprint, so a swap keeps every
+wire. In sessions of their own with one corner loaded and the routed wires
+extracted, the script moves the RVT buffer nearest to the latest register
+on its clock path to LVT until every register lies within the window less
+8 ps (slow corner), and does the same for registers that miss hold from an
+input port (both corners), undoing a swap that worsens setup, hold or the
+window. The window is judged on the mean of the early and late arrival
+without derates, which on run 031 read a mean of 300.3 ps and a latest
+register at 361.8 ps, against sign-off's 300.9 ps and 362.5 ps.
+
+The swaps (``make slice-gds`` log):
+
+=======================================  ====================================
+Buffer                                   Why
+=======================================  ====================================
+``clkbuf_3_5_0_u_rows/g_row[12].mask_clk``  latest register 361.8 ps (mean 300.3)
+``clkbuf_3_4_0_u_rows/g_row[12].mask_clk``  latest 361.4 ps
+``clkbuf_3_7_0_u_rows/g_row[12].mask_clk``  latest 356.1 ps
+``clkbuf_3_6_0_u_rows/g_row[12].mask_clk``  latest 356.4 ps; after it 347.0 ps
+``clkbuf_leaf_9_clk_regs``               hold from ``load_addr[36]`` (slow)
+``clkbuf_leaf_8_clk_regs``               hold from ``load_addr[38]`` (slow)
+=======================================  ====================================
+
+The first trial listed the hold misses once, before any swap; the
+``clkbuf_leaf_9_clk_regs`` swap moved the mean and so the port budgets,
+and sign-off found ``load_addr[38]`` at -0.4 ps. The misses are now listed
+again after each pass, and a swap undone also restores the budgets; the
+second trial and run 033 took ``clkbuf_leaf_8_clk_regs`` as well.
+
+A rerun of the finishing stage after commit 1896a2b, whose change to the
+script is a comment and the literal 0.0 for a bound that was 1e-12 ps,
+wrote the same DEF and netlist.
+
+Slice: sign-off, run 033
+========================
+
+``signoff run signoff/tsb_slice.toml --record -j 4 --out
+build/signoff/tsb_slice`` in the main build folder (beside the top's
+detailed route, which a memory guard paused for 50 minutes)::
+
+  PASS  lock, placement, grid, size, structure, design, lvs, equiv,
+        crossings, macros, parasitics, corners, rtl, routing, bench, power,
+        coverage, gatesim, drc, ir, mutants, exceptions, constrained, sdc
+  open  electrical  slew/func/SS: 37 pins over; worst u_load/_09113_/A1
+        0.5507 ns (at most 0.32); 30 at TT and 25 at FF
+  open  slack       setup/func/SS: -0.036558 ns, scan_en to
+        u_data/g_granule[7].u_sram/u_write_gate/u_icg/SE; 53 of 16916
+        endpoints miss
+  FAIL  clocks      pending/*: nothing fails under the pending row
+        tsb_slice:clocks: remove the row
+  SIGNOFF FAIL tsb_slice (not signed off): 24 passed; failed: clocks;
+  open: slack, electrical
+
+The clocks check itself passes: port-register skew 47.0 ps at SS, clock
+slew 53.3 ps; it fails only on the pending row of run 031, which this
+commit removes. Hold passes at every corner in both modes (+0.4 ps at SS,
++4.3 ps at TT, +3.4 ps at FF). Setup at SS reads -36.6 ps over 53
+endpoints against run 031's -35.5 ps over 35: 52 of them are ``scan_en``
+into scan-enable pins, more than before since row 12's mask registers are
+now clocked earlier, and one is the enable of
+``u_rows/g_row[7].u_mask_gate`` (-31.8 ps). Power 35.84 mW, IR drop
+0.383%, 27,814 cells (a swap adds none). The figures went into
+``runs/signoff.csv``.
+
+What is left in the slice
+-------------------------
+
+- ``scan_en``: the tree that the repairs built from ``input3950`` is a
+  chain of up to twelve buffers (``load_slew*`` and ``wire*``, mostly LVT
+  BUFx16f and BUFx24) that wanders across the slice; the worst pin, the
+  write gate of granule 7's register file, sees it at 1,171.1 ps, its last
+  wire alone 71.3 ps with a 214.8 ps slew, against a gate clocked at
+  136.5 ps. Swapping the chain's three RVT buffers would win about 20 ps;
+  the fix is a tree built for it, before routing.
+- 36 of the 37 slew pins are loads of ``u_load/net3877``: the placement
+  buffer ``u_load/place3878`` (BUFx3) drives eight AOI21 gates from
+  ``u_load/open_slot[0]`` over 78 um (43.1 fF of wire), 0.551 ns at SS.
+  A larger driver changes the footprint and needs a new route.
