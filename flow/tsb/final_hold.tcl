@@ -72,6 +72,7 @@ proc hold_twin {inst flavour} {
 set block [ord::get_db_block]
 set swaps 0
 set undone 0
+set unfound 0
 for {set pass 0} {$pass < 20} {incr pass} {
   # Endpoints and their paths' cells by name, since a swap retimes the
   # design and leaves the path objects behind
@@ -102,7 +103,16 @@ for {set pass 0} {$pass < 20} {incr pass} {
   foreach miss $misses {
     lassign $miss end_name cells
     set pattern [string map {[ \\[ ] \\]} $end_name]
-    set end_pin [expr {[string first / $end_name] < 0 ? [get_ports $pattern] : [get_pins $pattern]}]
+    set end_pin [expr {[string first / $end_name] < 0 ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+    # A macro's bus pin is found by its plain name.
+    if {![llength $end_pin]} {
+      set end_pin [get_pins -quiet $end_name]
+    }
+    if {![llength $end_pin]} {
+      utl::warn FLW 963 "endpoint $end_name not found by name; passed over"
+      incr unfound
+      continue
+    }
     foreach name $cells {
       set slack [get_property $end_pin slack_min]
       if {$slack >= $hold_margin} break
@@ -114,7 +124,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
       set setup Inf
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
-          set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+          if {![llength $pin]} {
+            set setup -Inf
+            continue
+          }
           set setup [expr {min($setup, [get_property $pin slack_max])}]
         }
       }
@@ -131,7 +145,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     break
   }
 }
-utl::info FLW 962 "$swaps cells swapped from LVT to RVT for hold, $undone swaps undone"
+utl::info FLW 962 "$swaps cells swapped from LVT to RVT for hold, $undone swaps undone, $unfound endpoints not found by name"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
