@@ -42,16 +42,16 @@ register at 361.8 ps, against sign-off's 300.9 ps and 362.5 ps.
 
 The swaps (``make slice-gds`` log):
 
-=======================================  ====================================
-Buffer                                   Why
-=======================================  ====================================
-``clkbuf_3_5_0_u_rows/g_row[12].mask_clk``  latest register 361.8 ps (mean 300.3)
-``clkbuf_3_4_0_u_rows/g_row[12].mask_clk``  latest 361.4 ps
-``clkbuf_3_7_0_u_rows/g_row[12].mask_clk``  latest 356.1 ps
-``clkbuf_3_6_0_u_rows/g_row[12].mask_clk``  latest 356.4 ps; after it 347.0 ps
-``clkbuf_leaf_9_clk_regs``               hold from ``load_addr[36]`` (slow)
-``clkbuf_leaf_8_clk_regs``               hold from ``load_addr[38]`` (slow)
-=======================================  ====================================
+==============================================  ======================================
+Buffer                                          Why
+==============================================  ======================================
+``clkbuf_3_5_0_u_rows/g_row[12].mask_clk``      latest register 361.8 ps (mean 300.3)
+``clkbuf_3_4_0_u_rows/g_row[12].mask_clk``      latest 361.4 ps
+``clkbuf_3_7_0_u_rows/g_row[12].mask_clk``      latest 356.1 ps
+``clkbuf_3_6_0_u_rows/g_row[12].mask_clk``      latest 356.4 ps; after it 347.0 ps
+``clkbuf_leaf_9_clk_regs``                      hold from ``load_addr[36]`` (slow)
+``clkbuf_leaf_8_clk_regs``                      hold from ``load_addr[38]`` (slow)
+==============================================  ======================================
 
 The first trial listed the hold misses once, before any swap; the
 ``clkbuf_leaf_9_clk_regs`` swap moved the mean and so the port budgets,
@@ -108,3 +108,37 @@ What is left in the slice
   buffer ``u_load/place3878`` (BUFx3) drives eight AOI21 gates from
   ``u_load/open_slot[0]`` over 78 um (43.1 fF of wire), 0.551 ns at SS.
   A larger driver changes the footprint and needs a new route.
+
+Top, run 032 routed and finished
+================================
+
+Run 032's top (commit d1935f8, its build folder of its own, placed,
+clock tree and global route on the views of run 031's clock tree stage)
+was routed in detail with ``make top-route TOP_CORES=14``: 0 violations
+after its 53rd iteration, 4 h 9 min with 50 minutes paused by the memory
+guard beside run 033's sign-off run, 36.0 GB at its peak. The slice's
+abstract LEF of the clock tree stage and of the final slice are the same
+file, so the route stands for the final slice too. Run 033's final views
+and GDS were then copied into that build folder, and ``make top-gds`` and
+``make top-abstract`` ran with the routed database and the slice GDS held
+as they were (``make -o``), with the finishing scripts of commit 49fb699.
+
+The routed slice's views ask more hold than the clock tree stage's at the
+slice's input pins: 26.3 ps on average at FF (4.0 to 55.9 ps over 694
+pins), 30.7 ps at SS, and give 38.4 ps more clock to output at FF.
+
+Finishing stage, its own extraction and the committed constraints, both
+corners in one session:
+
+- setup at SS -226.8 ps, TNS -19,767.8 ps; hold -14.1 ps, TNS -379.5 ps,
+  126 endpoints under 1 ps, among them the slices' ``store_data`` pins;
+- ``flow/tsb/final_hold.tcl`` swapped nothing: no LVT cell lies on those
+  126 paths. The first form of the script stopped on the slices' bus pins
+  (STA-2200); commit 49fb699 finds them by their plain names;
+- the top abstract: LEF with 3,610 pins, slow, fast and typical Liberty
+  with the 320 ps limit on 1,811 input pins and buses.
+
+No sign-off run of this top had ended when these figures were taken. The
+hold misses need delay buffers and a new route of their nets, and the
+setup misses a new placement of the read rows' path (rows
+``read_row_path``, ``top_grt_estimate``).

@@ -74,6 +74,8 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 031    tsb_slice  d1935f8  signoff  -35.5      -289.6       -1.2       0         0             27,814
 032    tsb        d1935f8  cts      -8.1       -54.6        +8.0       n/a       n/a           n/a
 032    tsb        d1935f8  grt      -23.3      -700.8       +4.4       0         n/a           n/a
+033    tsb_slice  1896a2b  signoff  -36.6      -330.7       +0.4       0         0             27,814
+032    tsb        d1935f8  final    -226.8     -19,767.8    -14.1      0         0             n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -171,4 +173,7 @@ the main build folder),
 ``031_repairs_new_layout.rst`` (031 the slice of commit d1935f8 from an
 empty build folder in the main build folder, with its whole sign-off
 run; 032 the top of the same commit on the views of run 031's clock
-tree stage, in a build folder of its own).
+tree stage, in a build folder of its own),
+``033_threshold_swaps.rst`` (033 run 031's slice finished again with
+threshold swaps of six clock buffers, signed off; 032's top routed in
+detail and finished on run 033's views).

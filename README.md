@@ -8,42 +8,47 @@ with fill rows. It is built in ASAP7 at 0.9 GHz with OpenROAD-flow-scripts,
 with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
-![Routed slice, run 031](runs/tsb_slice_routed_031.png)
+![Routed slice, run 031 (run 033 changes no wire)](runs/tsb_slice_routed_031.png)
 ![Routed top, run 027](runs/tsb_routed_027.png)
 
 ## Status
 
 The design is **not signed off**.
 
-The slice of run 031 (commit d1935f8, from an empty build folder, in
-the main build folder) ends its whole sign-off run SIGNOFF FAIL: 24
-checks pass, every layout, equivalence, bench, coverage, gate simulation,
-IR, power and mutant check among them; clocks fail on port-register skew
-(61.7 ps at SS against 55.6 ps, 16 of 5,222 registers), and slack and
-electrical are open as their pending rows say: setup at SS misses by 35.5
-ps over 35 endpoints, 34 of them `scan_en` into scan-enable pins, hold
-by 1.2 ps at 3 endpoints, and 37 pins are over the slew limit.
+The slice of run 033 (commit 1896a2b, in the main build folder) is run
+031's routed slice (commit d1935f8, from an empty build folder) finished
+again with six clock buffers swapped from RVT to LVT
+(`flow/scripts/slice_final_vt.tcl`). Its whole sign-off run passes 24
+checks, every layout, equivalence, bench, coverage, gate simulation, IR,
+power and mutant check among them, and the clocks check's own items
+(port-register skew 47.0 ps at SS against 55.6 ps); it ended SIGNOFF FAIL
+only because run 031's pending row for clocks was still listed, which
+commit c718a24 removes. Slack and electrical stay open as their pending
+rows say: setup at SS misses by 36.6 ps over 53 endpoints, 52 of them
+`scan_en` into scan-enable pins, and 37 pins are over the slew limit;
+hold passes at every corner.
 
-No top has yet been routed on run 031's slice. Run 032, the top of the
-same commit on the views of run 031's clock tree stage, in a build folder
-of its own, reads -23.3 ps of setup at SS and +4.4 ps of hold on its
-second global route's estimate; its detailed route still had 368
-violations after its 10th iteration when these figures were taken. The last routed top, run 027 (commit 9af1c86
-on run 024's slice views), misses setup at SS by 186.7 ps and hold at FF
-by 10.7 ps in a partial sign-off run without drc and the design checks.
-`make signoff` has not been run from an empty build folder.
+The top of run 032 (commit d1935f8, placed, clock tree and global route
+on the views of run 031's clock tree stage, in a build folder of its
+own) is routed in detail with 0 violations. Finished on run 033's final
+views, the finishing stage's own report read setup -226.8 ps at SS and
+hold -14.1 ps (126 endpoints under 1 ps); its hold swaps found no LVT
+cell on those paths and left them as they were. The top has had no
+sign-off run on it: the last top sign-off figures are run 027's (commit
+9af1c86 on run 024's slice views, a partial run): setup at SS -186.7 ps,
+hold at FF -10.7 ps. `make signoff` has not been run from an empty build
+folder.
 
-The figures come from runs 031 and 032 (commit d1935f8), 027 (commit
-9af1c86), 026a and 022 (commits 5116688 and b8879d2), and the slice's
-own checks of run 029 (commit 72023a4), as the table names them; their
-records are in `runs/`, and every open item is in `signoff/pending` with
-its figure.
+The figures come from runs 033 (commit 1896a2b), 032 (commit d1935f8),
+031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
+5116688 and b8879d2), as the table names them; their records are in
+`runs/`, and every open item is in `signoff/pending` with its figure.
 
 ## This layout
 
-Run 031 (the slice, routed, with a whole sign-off run) and run 032 (the top,
-through global route) are built from commit d1935f8, which carries five repairs
-over the layout of runs 027 to 030:
+Run 031 (the slice, routed; run 033 is it finished again with threshold
+swaps, and signed off) and run 032 (the top, routed) are built from commit
+d1935f8, which carries five repairs over the layout of runs 027 to 030:
 
 - Fill merge (`rtl/top/tsb_fill_merge.sv`) keeps, with each fill in F1 and
   its skid entry, whether its tag was pending at the fill's handshake, so a
@@ -68,6 +73,18 @@ over the layout of runs 027 to 030:
 - `make top-abstract` writes the final top's LEF and a Liberty view a
   corner, each in a session of its own, and `make signoff` runs it.
 
+Two finishing scripts swap cells between their RVT and LVT twins, which
+share a footprint, so that no wire moves:
+
+- `flow/scripts/slice_final_vt.tcl` (slice, run 033) moves the clock
+  buffer nearest to a late register to LVT until every register is within
+  the port-register window less 8 ps, and does the same for registers
+  that miss hold from an input port: row 12's four mask clock leaves and
+  two leaves of the load address registers.
+- `flow/tsb/final_hold.tcl` (top) moves the LVT cells on each hold miss's
+  path to RVT where 20 ps of setup slack stays; on run 032 it swapped
+  nothing, since no LVT cell lies on its 126 paths under 1 ps of hold.
+
 The top's wire estimates on M4 to M7 also carry 25% more capacitance
 (`flow/tsb/parasitics.tcl`), the gap between run 027's estimate and its
 extraction on the read rows' repeater segments.
@@ -76,10 +93,10 @@ extraction on the read rows' repeater segments.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -35.5 ps at SS over 35 endpoints (34 of them `scan_en`), **missed** | run 031 |
-| Hold at SS and FF, 8 ps uncertainty, slice | -1.2 ps at FF (1 endpoint), -1.0 ps at SS (2), **missed** | run 031 |
-| Port-register skew, slice | 61.7 ps at SS against 55.6 ps (16 registers), **missed**; clock-pin slew 53.3 ps | run 031 |
-| Core clock and hold at the top | routed: setup -186.7 ps at SS (671 endpoints), hold -10.7 ps at FF and -49.5 ps in shift mode, **missed**; run 032's global route estimate: -23.3 ps and +4.4 ps | runs 027, 032 |
+| Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -36.6 ps at SS over 53 endpoints (52 of them `scan_en`), **missed** | run 033 |
+| Hold at SS and FF, 8 ps uncertainty, slice | +0.4 ps at SS, +3.4 ps at FF, met | run 033 |
+| Port-register skew, slice | 47.0 ps at SS against 55.6 ps, met; clock-pin slew 53.3 ps | run 033 |
+| Core clock and hold at the top | routed on run 033's views, finishing report: setup -226.8 ps at SS, hold -14.1 ps (126 endpoints under 1 ps, no LVT cell on them to swap), **missed**, no sign-off run; run 027's sign-off: setup -186.7 ps, hold -10.7 ps at FF, -49.5 ps in shift mode | runs 032, 027 |
 | Flat timing across both levels | setup -188.2 ps at SS, hold -9.2 ps at FF (functional) and -49.5 ps (shift), **missed** | runs 027 and 029, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 152.7 ps at SS, 8,310 pairs over, **missed** | runs 027 and 029, `port_register_skew` |
 | Clock-pin slew at most 60 ps at TT, top | within the limit | run 026a |
@@ -91,19 +108,20 @@ extraction on the read rows' repeater segments.
 | Slice utilization 53% | 53.19% by `area_check` (cells, taps and SRAMs over 78.516 x 145.8 um; sign-off's own count reads 55.5%) | run 031 |
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
-| Slices route M1 to M5 | M2 to M5, 0 DRC violations; sign-off drc, routing and LVS pass | run 031 |
-| Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 3,177 top pins over at SS, worst 0.935 ns, **missed** | runs 031, 027 |
-| Static IR drop 0.5% in a slice (3% shared with the top) | 0.383% | run 031 |
+| Slices route M1 to M5 | M2 to M5, 0 DRC violations; sign-off drc, routing and LVS pass | run 033 |
+| Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 3,177 top pins over at SS, worst 0.935 ns, **missed** | runs 033, 027 |
+| Static IR drop 0.5% in a slice (3% shared with the top) | 0.383% | run 033 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, run 031 with run 032's clock tree stage |
 | About 115,000 cells and 41 SRAMs | 176,234 cells (4 x 27,814 of run 031 + 64,978 in run 032's clock tree stage), 41 SRAMs, **over** (+53.2%) | `area_check`, runs 031 and 032 |
-| Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 031 |
+| Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
-`bash .ci/run` passed from a clean clone of commit 64c0ff3 with an empty
-HOME and no environment beyond PATH, in 13 min 54 s beside run 032's
-detailed route (9 min 11 s for commit d1935f8 on a quieter machine); the
-commits after it change `signoff/pending`, run records and this README. In that run mutants
+`bash .ci/run` passed from a clean clone of commit c718a24 with an empty
+HOME and no environment beyond PATH, in 7 min 54 s beside the top's
+finishing stage; the commits after it change the top's finishing script
+(`flow/tsb/final_hold.tcl`, outside CI), `signoff/pending`, run records
+and this README. In that run mutants
 catch all at the top and coverage passes at both levels; run 031's
-sign-off caught 29 of the slice's 30 mutants (control logic 18 of 20;
+sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
 clean under `make model` (2,214,740 and 327,583 states) on the RTL before
 commit b8879d2; they were not run on the later top RTL, whose port
@@ -118,47 +136,51 @@ behaviour the bench shows unchanged.
   test for each RTL repair of commit a9f7d39 that fails on the RTL before
   it.
 - Slice flow from RTL to GDS with its own floorplan, power grid, scan
-  stitch, clock-tree hooks, post-route repair stage, clearance stage and
-  abstract views, run from an empty build folder (run 031, 4 h 38 min to
-  GDS at 8 threads), with a whole sign-off run in which every layout,
-  equivalence, bench, coverage, gate simulation, IR, power and mutant
-  check passes.
-- Top flow from RTL to GDS: stacked floorplan, clock tree built by
-  location with clock-gate copies in each band and a driver beside each
-  slice's clock pin, passing-bus repeaters in the channels, repairs on a
-  resistance-aware global route and a second route in a session of its
-  own, detailed route without violations (run 027).
+  stitch, clock-tree hooks, post-route repair stage, clearance stage,
+  threshold swaps before the final report and abstract views, run from an
+  empty build folder (run 031, 4 h 38 min to GDS at 8 threads; the
+  finishing stage again for run 033), with a whole sign-off run in which
+  every layout, equivalence, bench, coverage, gate simulation, IR, power,
+  clock and mutant check and hold pass.
+- Top flow from RTL to a detailed route without violations: stacked
+  floorplan, clock tree built by location with clock-gate copies in each
+  band and a driver beside each slice's clock pin, passing-bus repeaters
+  in the channels, repairs on a resistance-aware global route and a second
+  route in a session of its own (run 032: 53 iterations, 4 h 9 min at 14
+  threads with 50 minutes paused, 36.0 GB; run 027 before it), finished
+  to GDS, and its LEF and Liberty views written by `make top-abstract`
+  (3,610 pins; 1,811 input pins and buses with the 320 ps slew limit).
 - Own checks, each seen to fail on a bad input: four-state reset (Icarus),
   SLVT share, utilization and counts, scan shift through all 20 chains,
   the netlist latencies, flat timing and port-register skew.
 
 ## What is open
 
-- Slice (run 031): setup at SS misses by 35.5 ps, 34 of 35 endpoints on
-  the `scan_en` buffer tree into scan-enable pins; hold by 1.2 ps at 3
-  endpoints; 37 slew pins, 36 of them in `u_load`; port-register skew
-  61.7 ps at SS. The last repair round meets +7.8 ps of setup and +8.0 ps
-  of hold on the previous route's parasitics, and its own reroute of every
-  signal net moves them by 43.3 and 9.2 ps; rerouting only the touched
-  nets lost more (row `eco_full_route`). A threshold swap on the routed
-  database, which needs no new route, was probed and stopped on a crash
-  of the resizer's swap move (run 031's record).
-- Top: no top is routed on run 031's slice, and no top has had a whole
-  sign-off run since run 011. Run 032 stands on views of run 031's clock
-  tree stage, not its final ones. The routed top of run 027 misses setup
-  at SS by 186.7 ps, its worst path a slice's read row into the forward
-  register (rows `read_row_path` and `top_grt_estimate`), hold at FF by
-  10.7 ps, shift hold by 49.5 ps, 3,177 slew pins and port-register skew
-  of 77.9 ps at SS. The top's detailed route needs 30 to 35 GB and cannot
-  run beside the slice's repair rounds without being paused (row
+- Slice (run 033): setup at SS misses by 36.6 ps over 53 endpoints, 52 of
+  them `scan_en` into scan-enable pins through a chain of up to twelve
+  buffers that the repairs built across the slice; 37 slew pins, 36 of
+  them the loads of one BUFx3 in `u_load` spread over 78 um. Both need a
+  new route (a tree built for `scan_en`, a larger driver), which the
+  threshold swaps cannot give. The last repair round meets +7.8 ps of
+  setup on the previous route's parasitics, and its own reroute of every
+  signal net moves setup by about 43 ps (row `eco_full_route`).
+- Top: run 032 is routed, but on the views of run 031's clock tree
+  stage; the routed slice's views ask 26 ps more hold on average at the
+  slice's input pins at FF (up to 56 ps), and its finishing stage on run
+  033's views read setup -226.8 ps at SS and hold -14.1 ps; the hold swaps
+  found no LVT cell on the 126 paths under 1 ps, so these need delay
+  buffers and a new route of their nets. The top has had no sign-off run on it, and no top has
+  had a whole sign-off run since run 011; run 027's partial run is the
+  last top sign-off figure (setup -186.7 ps at SS, hold -10.7 ps at FF,
+  shift hold -49.5 ps, 3,177 slew pins, port-register skew 77.9 ps).
+  Its worst setup paths are the slices' read rows into the forward
+  register (rows `read_row_path`, `top_grt_estimate`). The top's detailed
+  route needs 36 GB and cannot run beside another large job (row
   `top_route_memory`).
 - The scan input port buffers (commit 2b92e33) and the register file's
-  hold-check margin at the top (commit dcb2b08) are checked on run 032's
-  clock tree and global route stages only, not by a top sign-off run;
-  `make top-abstract` has not yet run on a final top, so there is no top
-  LEF or Liberty view of a routed top (rows `tsb:electrical`,
-  `top_regfile_hold`, `top_abstract`).
-- Flat timing and port-register skew were not run on runs 031 and 032;
+  hold-check margin at the top (commit dcb2b08) are not yet checked by a
+  top sign-off run (rows `tsb:electrical`, `top_regfile_hold`).
+- Flat timing and port-register skew were not run on runs 032 and 033;
   their figures are those of run 027's top with run 029's slices. The
   area and SLVT checks ran on run 031's slice with run 032's clock tree
   stage database for the top, and the scan shift and netlist latency
@@ -167,7 +189,8 @@ behaviour the bench shows unchanged.
   Icarus), and the verdict takes 6 cycles, the merge 3 and the passing
   bus 2.
 - `make signoff` has not been run from an empty build folder: the slice's
-  part takes about 5 hours and the top's about 6 more here, longer than a
+  part takes about 5 hours and the top's about 7 more here (run 032's
+  detailed route alone took over 3 hours at 14 threads), longer than a
   working session.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
@@ -207,4 +230,4 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 
 `runs/signoff.csv` is written by `signoff run ... --record` (`make signoff
 SIGNOFF_RECORD=--record`) and holds the figures of the last recorded run
-of each level (the slice: run 031; the top: run 010).
+of each level (the slice: run 033; the top: run 010).
