@@ -138,7 +138,46 @@ corners in one session:
 - the top abstract: LEF with 3,610 pins, slow, fast and typical Liberty
   with the 320 ps limit on 1,811 input pins and buses.
 
-No sign-off run of this top had ended when these figures were taken. The
-hold misses need delay buffers and a new route of their nets, and the
+Sign-off, run 032
+-----------------
+
+``signoff run signoff/tsb.toml --record -j 12`` in the top's build folder
+(its checkout at commit 685dd61 with ``flow/tsb/final_hold.tcl``,
+``signoff/pending`` and ``runs/signoff.csv`` as of the commit that records
+this run), about 25 minutes, after a first identical run without
+``--record``::
+
+  PASS  lock, size, placement, design, structure, bench, coverage, grid,
+        equiv, crossings, parasitics, corners, macros, rtl, power,
+        gatesim, lvs, mutants, ir, routing, exceptions, constrained, sdc,
+        drc, goals
+  open  slack       setup/func/SS: -0.22678 ns, u_slice3/verdict_mask[2] to
+        u_verdict/forward_data[19]; 408 of 32496 endpoints miss;
+        hold/func/FF: -0.014078 ns, u_store_port/slice_store_data[63] to
+        u_slice0/store_data[63]; 105 endpoints; hold/shift/SS: -0.027597
+        ns, scan_in[16] to u_fill_merge/entry_data[4]/SI
+  open  clocks      port_skew/func/SS/clk: 0.063157 ns (at most 0.05555),
+        u_fill_merge/merged_data[455] at 0.5095 ns, mean 0.5727 ns; 45 of
+        4196 port registers over
+  open  electrical  slew/func/SS: 1106 pins over; worst u_verdict/_2081_/A2
+        0.8084 ns
+  open  levels      tsb_slice: no run of its own has judged this GDS
+  SIGNOFF OPEN tsb (not signed off), in the run without --record; the
+  --record run wrote the figures to runs/signoff.csv and read SIGNOFF
+  FAIL on the pending row tsb:record alone, which this commit removes
+
+Other figures: IR drop 2.47%, power 115.86 mW, clock latency 572.7 ps at
+SS, clock slew 52.7 ps, 65,883 placed cells at the top, utilization 62.7%,
+wire 2,071,312 um, drc 0. Of the 105 hold misses at FF, 60 are store rows
+into the slices' ``store_data`` pins, 17 the load port's
+``slice_load_addr`` and 16 ``u_fill_merge/entry_data``; none ends at a
+register file at SS, TT or FF. Of the 408 setup misses, 188 end in the
+drain output register's data and 149 in ``u_verdict/forward_data``. Every
+switching port meets a buffer first, ``scan_in[16]`` included.
+
+The levels check looks for a sign-off run of the slice GDS that the top
+merges; the top's build folder holds a copy of run 033's GDS, judged only
+in the main build folder. The hold misses need delay buffers and a new
+route of their nets, or a top built again on the final slice views; the
 setup misses a new placement of the read rows' path (rows
 ``read_row_path``, ``top_grt_estimate``).

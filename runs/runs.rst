@@ -76,6 +76,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 032    tsb        d1935f8  grt      -23.3      -700.8       +4.4       0         n/a           n/a
 033    tsb_slice  1896a2b  signoff  -36.6      -330.7       +0.4       0         0             27,814
 032    tsb        d1935f8  final    -226.8     -19,767.8    -14.1      0         0             n/a
+032    tsb        d1935f8  signoff  -226.8     -16,240      -14.1      0         0             65,883
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the

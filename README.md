@@ -30,14 +30,16 @@ hold passes at every corner.
 
 The top of run 032 (commit d1935f8, placed, clock tree and global route
 on the views of run 031's clock tree stage, in a build folder of its
-own) is routed in detail with 0 violations. Finished on run 033's final
-views, the finishing stage's own report read setup -226.8 ps at SS and
-hold -14.1 ps (126 endpoints under 1 ps); its hold swaps found no LVT
-cell on those paths and left them as they were. The top has had no
-sign-off run on it: the last top sign-off figures are run 027's (commit
-9af1c86 on run 024's slice views, a partial run): setup at SS -186.7 ps,
-hold at FF -10.7 ps. `make signoff` has not been run from an empty build
-folder.
+own) is routed in detail with 0 violations and finished on run 033's
+final views. Its whole sign-off run ends SIGNOFF OPEN: 25 checks pass,
+drc, LVS, equivalence, routing, IR (2.47%), power, bench, coverage, gate
+simulation and mutants among them, and every failure is a pending row:
+setup at SS -226.8 ps over 408 endpoints (the slices' rows into the
+forward and drain output registers), hold at FF -14.1 ps over 105
+endpoints (mostly store rows into slice 0) and -27.6 ps in shift mode,
+port-register skew 63.2 ps at SS, 1,106 slew pins, and the levels check,
+which finds no sign-off run of the slice GDS copied into the top's own
+build folder. `make signoff` has not been run from an empty build folder.
 
 The figures come from runs 033 (commit 1896a2b), 032 (commit d1935f8),
 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
@@ -96,11 +98,12 @@ extraction on the read rows' repeater segments.
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -36.6 ps at SS over 53 endpoints (52 of them `scan_en`), **missed** | run 033 |
 | Hold at SS and FF, 8 ps uncertainty, slice | +0.4 ps at SS, +3.4 ps at FF, met | run 033 |
 | Port-register skew, slice | 47.0 ps at SS against 55.6 ps, met; clock-pin slew 53.3 ps | run 033 |
-| Core clock and hold at the top | routed on run 033's views, finishing report: setup -226.8 ps at SS, hold -14.1 ps (126 endpoints under 1 ps, no LVT cell on them to swap), **missed**, no sign-off run; run 027's sign-off: setup -186.7 ps, hold -10.7 ps at FF, -49.5 ps in shift mode | runs 032, 027 |
+| Core clock and hold at the top | setup -226.8 ps at SS (408 endpoints), +86.4 ps at TT; hold -14.1 ps at FF (105), -27.6 ps in shift mode, **missed** | run 032 |
 | Flat timing across both levels | setup -188.2 ps at SS, hold -9.2 ps at FF (functional) and -49.5 ps (shift), **missed** | runs 027 and 029, `flat_timing` |
 | Port-register skew at most 30 ps, flat | 152.7 ps at SS, 8,310 pairs over, **missed** | runs 027 and 029, `port_register_skew` |
-| Clock-pin slew at most 60 ps at TT, top | within the limit | run 026a |
-| Static IR drop 2.5% at the top | 2.46% on VDD, 1.78% on VSS | run 022 |
+| Clock-pin slew at most 60 ps at TT, top | 52.7 ps | run 032 |
+| Port-register skew, top | 63.2 ps at SS against 55.6 ps (45 registers), **missed** | run 032 |
+| Static IR drop 2.5% at the top | 2.47% | run 032 |
 | Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench (run 031's sign-off); `netlist_latency_sim` (runs 031 and 032) |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
@@ -109,7 +112,7 @@ extraction on the read rows' repeater segments.
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations; sign-off drc, routing and LVS pass | run 033 |
-| Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 3,177 top pins over at SS, worst 0.935 ns, **missed** | runs 033, 027 |
+| Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 1,106 top pins over at SS, worst 0.808 ns, **missed** | runs 033, 032 |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.383% | run 033 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, run 031 with run 032's clock tree stage |
 | About 115,000 cells and 41 SRAMs | 176,234 cells (4 x 27,814 of run 031 + 64,978 in run 032's clock tree stage), 41 SRAMs, **over** (+53.2%) | `area_check`, runs 031 and 032 |
@@ -164,22 +167,22 @@ behaviour the bench shows unchanged.
   threshold swaps cannot give. The last repair round meets +7.8 ps of
   setup on the previous route's parasitics, and its own reroute of every
   signal net moves setup by about 43 ps (row `eco_full_route`).
-- Top: run 032 is routed, but on the views of run 031's clock tree
-  stage; the routed slice's views ask 26 ps more hold on average at the
-  slice's input pins at FF (up to 56 ps), and its finishing stage on run
-  033's views read setup -226.8 ps at SS and hold -14.1 ps; the hold swaps
-  found no LVT cell on the 126 paths under 1 ps, so these need delay
-  buffers and a new route of their nets. The top has had no sign-off run on it, and no top has
-  had a whole sign-off run since run 011; run 027's partial run is the
-  last top sign-off figure (setup -186.7 ps at SS, hold -10.7 ps at FF,
-  shift hold -49.5 ps, 3,177 slew pins, port-register skew 77.9 ps).
-  Its worst setup paths are the slices' read rows into the forward
-  register (rows `read_row_path`, `top_grt_estimate`). The top's detailed
-  route needs 36 GB and cannot run beside another large job (row
-  `top_route_memory`).
-- The scan input port buffers (commit 2b92e33) and the register file's
-  hold-check margin at the top (commit dcb2b08) are not yet checked by a
-  top sign-off run (rows `tsb:electrical`, `top_regfile_hold`).
+- Top (run 032, whole sign-off run, SIGNOFF OPEN): setup at SS -226.8
+  ps over 408 endpoints, the slices' rows into the forward register and
+  the drain output register (rows `read_row_path`, `top_grt_estimate`);
+  hold at FF -14.1 ps over 105 endpoints, 60 of them store rows into the
+  slices, since the top was built on the slice's clock tree stage views,
+  whose input hold at FF is 26 ps less on average than the routed
+  slice's, and the hold swaps found no LVT cell on those paths; shift
+  hold -27.6 ps; port-register skew 63.2 ps at SS; 1,106 slew pins. These
+  need delay buffers and slew repair with a new route of their nets, or
+  the top built again on the final slice views. The levels check finds no
+  sign-off run of the slice GDS copied into the top's build folder. The
+  top's detailed route needs 36 GB and cannot run beside another large
+  job (row `top_route_memory`).
+- Run 032's sign-off finds every switching top port buffered, `scan_in[16]`
+  included, and no hold miss at a register file; flat timing has not
+  measured the register files' hold margin (row `top_regfile_hold`).
 - Flat timing and port-register skew were not run on runs 032 and 033;
   their figures are those of run 027's top with run 029's slices. The
   area and SLVT checks ran on run 031's slice with run 032's clock tree
@@ -230,4 +233,4 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 
 `runs/signoff.csv` is written by `signoff run ... --record` (`make signoff
 SIGNOFF_RECORD=--record`) and holds the figures of the last recorded run
-of each level (the slice: run 033; the top: run 010).
+of each level (the slice: run 033; the top: run 032).
