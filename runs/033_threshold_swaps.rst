@@ -181,3 +181,15 @@ in the main build folder. The hold misses need delay buffers and a new
 route of their nets, or a top built again on the final slice views; the
 setup misses a new placement of the read rows' path (rows
 ``read_row_path``, ``top_grt_estimate``).
+
+Flat timing and port-register skew
+----------------------------------
+
+``make flat-timing port-skew FLAT_TOP_VERILOG=... FLAT_TOP_SPEF=...
+FLAT_OUT=build/flat_032`` with run 032's final netlist and SPEF and run
+033's slice (65,892 top cells and 4 x 27,822 in the slices; about 10
+minutes): functional setup at SS -237.6 ps over 756 endpoints, hold at FF
+-16.7 ps over 60; shift hold at FF -27.1 ps over 72, shift setup +904.0
+ps; 23 and 3 endpoints unconstrained (row ``flat_unconstrained``);
+9,558 port-register pairs over 30 ps at SS (worst -179.9 ps) and 4,541 at
+FF (worst -100.9 ps). Both checks fail.

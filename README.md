@@ -99,8 +99,8 @@ extraction on the read rows' repeater segments.
 | Hold at SS and FF, 8 ps uncertainty, slice | +0.4 ps at SS, +3.4 ps at FF, met | run 033 |
 | Port-register skew, slice | 47.0 ps at SS against 55.6 ps, met; clock-pin slew 53.3 ps | run 033 |
 | Core clock and hold at the top | setup -226.8 ps at SS (408 endpoints), +86.4 ps at TT; hold -14.1 ps at FF (105), -27.6 ps in shift mode, **missed** | run 032 |
-| Flat timing across both levels | setup -188.2 ps at SS, hold -9.2 ps at FF (functional) and -49.5 ps (shift), **missed** | runs 027 and 029, `flat_timing` |
-| Port-register skew at most 30 ps, flat | 152.7 ps at SS, 8,310 pairs over, **missed** | runs 027 and 029, `port_register_skew` |
+| Flat timing across both levels | setup -237.6 ps at SS (756 endpoints), hold -16.7 ps at FF (functional) and -27.1 ps (shift), **missed** | runs 032 and 033, `flat_timing` |
+| Port-register skew at most 30 ps, flat | 179.9 ps at SS, 9,558 pairs over, **missed** | runs 032 and 033, `port_register_skew` |
 | Clock-pin slew at most 60 ps at TT, top | 52.7 ps | run 032 |
 | Port-register skew, top | 63.2 ps at SS against 55.6 ps (45 registers), **missed** | run 032 |
 | Static IR drop 2.5% at the top | 2.47% | run 032 |
@@ -183,14 +183,15 @@ behaviour the bench shows unchanged.
 - Run 032's sign-off finds every switching top port buffered, `scan_in[16]`
   included, and no hold miss at a register file; flat timing has not
   measured the register files' hold margin (row `top_regfile_hold`).
-- Flat timing and port-register skew were not run on runs 032 and 033;
-  their figures are those of run 027's top with run 029's slices. The
+- Flat timing on run 032's top and run 033's slices misses setup by
+  237.6 ps at SS and hold by 16.7 ps at FF (27.1 ps in shift mode), and
+  9,558 port-register pairs are skewed over 30 ps (worst 179.9 ps). The
   area and SLVT checks ran on run 031's slice with run 032's clock tree
   stage database for the top, and the scan shift and netlist latency
   simulations on run 031's slice with the netlist of run 032's global
   route stage: every one of the 20 chains shifts with 0 misses (35 min in
   Icarus), and the verdict takes 6 cycles, the merge 3 and the passing
-  bus 2.
+  bus 2; they were not run again on the final top.
 - `make signoff` has not been run from an empty build folder: the slice's
   part takes about 5 hours and the top's about 7 more here (run 032's
   detailed route alone took over 3 hours at 14 threads), longer than a
