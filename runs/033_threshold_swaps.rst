@@ -193,3 +193,7 @@ minutes): functional setup at SS -237.6 ps over 756 endpoints, hold at FF
 ps; 23 and 3 endpoints unconstrained (row ``flat_unconstrained``);
 9,558 port-register pairs over 30 ps at SS (worst -179.9 ps) and 4,541 at
 FF (worst -100.9 ps). Both checks fail.
+
+``make area-check slvt-share CHECK_TOP_ODB=...`` with run 032's final top:
+slice utilization 53.19% passes; 177,139 cells (4 x 27,814 + 65,883), 41
+SRAMs, fail the count at +54.0%; SLVT 0% at both levels passes.

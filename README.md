@@ -114,8 +114,8 @@ extraction on the read rows' repeater segments.
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations; sign-off drc, routing and LVS pass | run 033 |
 | Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 1,106 top pins over at SS, worst 0.808 ns, **missed** | runs 033, 032 |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.383% | run 033 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, run 031 with run 032's clock tree stage |
-| About 115,000 cells and 41 SRAMs | 176,234 cells (4 x 27,814 of run 031 + 64,978 in run 032's clock tree stage), 41 SRAMs, **over** (+53.2%) | `area_check`, runs 031 and 032 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, runs 033 and 032 |
+| About 115,000 cells and 41 SRAMs | 177,139 cells (4 x 27,814 + 65,883 in run 032's final top), 41 SRAMs, **over** (+54.0%) | `area_check`, runs 033 and 032 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
 `bash .ci/run` passed from a clean clone of commit c718a24 with an empty
@@ -186,12 +186,12 @@ behaviour the bench shows unchanged.
 - Flat timing on run 032's top and run 033's slices misses setup by
   237.6 ps at SS and hold by 16.7 ps at FF (27.1 ps in shift mode), and
   9,558 port-register pairs are skewed over 30 ps (worst 179.9 ps). The
-  area and SLVT checks ran on run 031's slice with run 032's clock tree
-  stage database for the top, and the scan shift and netlist latency
-  simulations on run 031's slice with the netlist of run 032's global
+  scan shift and netlist latency simulations ran on run 031's slice with the netlist of run 032's global
   route stage: every one of the 20 chains shifts with 0 misses (35 min in
   Icarus), and the verdict takes 6 cycles, the merge 3 and the passing
-  bus 2; they were not run again on the final top.
+  bus 2; they were not run again on the final top. The area and SLVT
+  checks on run 032's final top count 177,139 cells (+54.0% over about
+  115,000) and 0% SLVT.
 - `make signoff` has not been run from an empty build folder: the slice's
   part takes about 5 hours and the top's about 7 more here (run 032's
   detailed route alone took over 3 hours at 14 threads), longer than a
