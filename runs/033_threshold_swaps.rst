@@ -197,3 +197,7 @@ FF (worst -100.9 ps). Both checks fail.
 ``make area-check slvt-share CHECK_TOP_ODB=...`` with run 032's final top:
 slice utilization 53.19% passes; 177,139 cells (4 x 27,814 + 65,883), 41
 SRAMs, fail the count at +54.0%; SLVT 0% at both levels passes.
+
+The routed top, drawn by ``make top-image-final`` from run 032's final
+database (the four slices as abstract outlines), is
+``tsb_routed_032.png``.

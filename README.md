@@ -9,7 +9,7 @@ with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
 ![Routed slice, run 031 (run 033 changes no wire)](runs/tsb_slice_routed_031.png)
-![Routed top, run 027](runs/tsb_routed_027.png)
+![Routed top, run 032](runs/tsb_routed_032.png)
 
 ## Status
 
