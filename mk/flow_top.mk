@@ -55,19 +55,27 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top-ct
 	$(TOP_ORFS) do-cts
 
 # Global route stops on overflow, so that congestion is judged before the
-# long detailed route starts. The stage repairs on the first route
-# (route_repair.tcl), and its database is kept as 5_1_grt_repaired.odb;
-# a session of its own then routes every net again (route_again.tcl) and
-# writes the stage's database and guides anew.
+# long detailed route starts. With TOP_GRT_REPAIR=1 the stage repairs on
+# the first route (route_repair.tcl), its database is kept as
+# 5_1_grt_repaired.odb, and a session of its own then routes every net
+# again (route_again.tcl) and writes the stage's database and guides anew.
+# That second whole route has been erratic on the same kind of input: -22.4
+# and -23.3 ps at SS without overflow (runs 027 and 032), but -307.2 ps,
+# hold -102.3 ps and 115 overflows on run 035's repaired cells, where the
+# first route had read -77.2 ps, hold +0.7 ps and no overflow; the repeater
+# segments of the forward rows left M7 for M2 and M3 detours. So by
+# default (TOP_GRT_REPAIR=0) the first route stands, unrepaired, and the
+# detailed route follows its guides. The choice is part of both stamps.
+TOP_GRT_REPAIR ?= 0
 top-grt: $(TOP_RESULTS)/5_1_grt.done
 $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/4_cts.odb \
-		$(call content_stamp,top-grt,flow/tsb/route_global.tcl flow/tsb/route_repair.tcl)
-	$(TOP_ORFS) do-5_1_grt
+		$(call content_stamp,top-grt,flow/tsb/route_global.tcl flow/tsb/route_repair.tcl,TOP_GRT_REPAIR=$(TOP_GRT_REPAIR))
+	$(TOP_ORFS) do-5_1_grt TOP_GRT_REPAIR=$(TOP_GRT_REPAIR)
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 $(TOP_RESULTS)/5_1_grt.done: $(TOP_RESULTS)/5_1_grt_repaired.odb \
-		$(call content_stamp,top-grt-again,flow/tsb/route_again.tcl flow/tsb/route_global.tcl)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again
+		$(call content_stamp,top-grt-again,flow/tsb/route_again.tcl flow/tsb/route_global.tcl,TOP_GRT_REPAIR=$(TOP_GRT_REPAIR))
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again TOP_GRT_REPAIR=$(TOP_GRT_REPAIR)
 	touch $@
 
 top-route: $(TOP_RESULTS)/5_route.odb

@@ -198,13 +198,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_global.tcl
 # took setup at SS from -105.5 to -79.9 ps and hold from -57.9 to -11.4 ps
 # (328 buffers, at the register files' data inputs), and the incremental
 # route after them ended in congestion (GRT-0116), 86 minutes into the
-# stage, with no database written. route_repair.tcl repairs slew, load,
-# setup and hold on the first route's parasitics instead, legalizes, and
-# routes every net globally again (TOP_GRT_REPAIR=1): on run 024's slice
-# views it is run 027. TOP_GRT_REPAIR=0 keeps the first route.
+# stage, with no database written. route_repair.tcl can repair slew, load,
+# setup and hold on the first route's parasitics instead, legalize, and
+# route every net globally again (route_again.tcl); whether it does is the
+# top-grt stage's switch TOP_GRT_REPAIR (mk/flow_top.mk), off by default.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/route_repair.tcl
-export TOP_GRT_REPAIR          = 1
 
 # The global route is resistance-aware. Without it the router left long
 # critical nets on M2 and M3 (36 to 46 ohm/um against 12 on M6 and M7),
