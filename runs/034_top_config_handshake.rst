@@ -141,3 +141,15 @@ the BUFx2 behind it takes 487.4 ps. The first route guided that net over
 over 182 um of M7, 75 um of M3, 78 um of M2 and 113 um of M4 to M6, a
 detour onto the resistive lower layers. The detailed route was not started
 on this database.
+
+Two more second routes of the same repaired database were tried in a
+scratch folder. With ``-congestion_iterations 60`` the overflow swung
+between 63 and 125 over the iterations, and the run was stopped. With
+``-critical_nets_percentage 20`` it ended after 30 iterations (51 min) at
+114 overflows (68 on M6), M7 at 44.5% of its resource, and -329.3 ps at
+SS, TNS -58,794.2 ps and hold -101.1 ps. Neither kept the long nets on
+M7. Earlier second routes of repaired cells read -22.4 ps (run 027) and
+-23.3 ps (run 032) without overflow, but -500.7 ps (run 023) and
+-240.6 ps (run 027a), so from commit 36420d9 the top-grt stage keeps the
+first route by default (``TOP_GRT_REPAIR=0``) and run 035 was not routed
+in detail; run 036 below is that stage on run 035's clock tree database.
