@@ -12,7 +12,7 @@ load_design 5_1_grt_repaired.odb 5_1_grt.sdc
 
 if {![info exists ::env(TOP_GRT_REPAIR)] || !$::env(TOP_GRT_REPAIR)} {
   utl::info FLW 905 "TOP_GRT_REPAIR is off: the first route stands."
-  return
+  exit
 }
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
