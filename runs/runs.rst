@@ -82,6 +82,7 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 035    tsb        0c0c7b0  cts      -22.9      -4,606.1     +13.7      n/a       n/a           n/a
 035    tsb        0c0c7b0  grt      -21.2      -2,227.0     +15.0      0         n/a           n/a
 035    tsb        0c0c7b0  grt2     -307.2     -68,900.9    -102.3     115       n/a           n/a
+036    tsb        0fd6267  grt      -77.2      -7,247.8     +0.7       0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -185,4 +186,7 @@ threshold swaps of six clock buffers, signed off; 032's top routed in
 detail and finished on run 033's views),
 ``034_top_config_handshake.rst`` (034 and 035 the top of commits 9652a42 and 0c0c7b0, with the
 second repair of the configuration handshake and per-layer wire
-estimates, on run 033's views in the main build folder).
+estimates, on run 033's views in the main build folder),
+``036_top_first_route.rst`` (036 run 035's clock tree stage database
+routed on its first global route, unrepaired, as commit 36420d9 makes
+the flow).

@@ -28,12 +28,19 @@ their pending rows say: setup at SS misses by 36.6 ps over 53 endpoints,
 limit; hold passes at every corner.
 
 The top of the present RTL, which repairs the configuration handshake
-once more, is run 035, built in the main build folder on run 033's slice
-views. Its repairs on the first global route reach -21.2 ps at SS and
-+15.0 ps of hold on the estimate, but its second global route reads
--307.2 ps and hold -102.3 ps with 115 overflows, a cause not yet found, so
-it was not routed in detail and has no sign-off run. The figures of the top below are those of
-run 032, whose RTL lacks that repair.
+once more, is run 036 (commit 0fd6267, RTL of commit 0c0c7b0), built in
+the main build folder on run 033's slice views. Run 035 repaired on its
+first global route (-21.2 ps at SS on the estimate), but a second whole
+route of the repaired cells read -307.2 ps, hold -102.3 ps and 115
+overflows, so the flow now keeps the first route unrepaired
+(`TOP_GRT_REPAIR=0`): run 036's global route reads -77.2 ps at SS, TNS
+-7.2 ns and hold +0.7 ps on the estimate, without overflow. Its detailed
+route started at 15:29; at the time of this commit it had 51 violations
+left after its 18th iteration, in the channel between slices where the
+read rows and the passing bus cross on M6 and M7, and it has no finished
+database or sign-off run yet. The scan shift and netlist latency
+simulations pass on its global route netlist. The figures of the top
+below are those of run 032, whose RTL lacks that repair.
 
 The top of run 032 (commit d1935f8, placed, clock tree and global route
 on the views of run 031's clock tree stage, in a build folder of its
@@ -70,7 +77,7 @@ d1935f8, which carries five repairs over the layout of runs 027 to 030:
   performed or acknowledged again. The bench's reset and cfg_transfer runs
   fail on the earlier RTL.
 
-Run 035 (the top) is built from commit 0c0c7b0, which adds to that
+Runs 035 and 036 (the top) are built from the RTL of commit 0c0c7b0, which adds to that
 layout's RTL a second repair of the configuration handshake. The port and
 the core finish every exchange between them, a request is armed only once
 the core acknowledge of the previous one has fallen, and `cfg_ack` rises
@@ -144,10 +151,10 @@ extraction on the read rows' repeater segments.
 | About 115,000 cells and 41 SRAMs | 177,139 cells (4 x 27,814 + 65,883 in run 032's final top), 41 SRAMs, **over** (+54.0%) | `area_check`, runs 033 and 032 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
-`bash .ci/run` passed from a clean clone of commit b46ebc4 with an empty
-HOME and no environment beyond PATH, in 9 min 12 s beside run 035's
-flow; the commits after it change `signoff/pending`, run records and this
-README. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+`bash .ci/run` passed from a clean clone of commit 36420d9 with an empty
+HOME and no environment beyond PATH, in about 11 minutes beside run 036's
+global route; the commits after it change `route_again.tcl`'s early exit
+(not run by CI), `signoff/pending`, run records and this README. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
@@ -173,11 +180,13 @@ behaviour the bench shows unchanged.
 - Top flow from RTL to a detailed route without violations: stacked
   floorplan, clock tree built by location with clock-gate copies in each
   band and a driver beside each slice's clock pin, passing-bus repeaters
-  in the channels, repairs on a resistance-aware global route and a second
-  route in a session of its own (run 032: 53 iterations, 4 h 9 min at 14
-  threads with 50 minutes paused, 36.0 GB; run 027 before it), finished
-  to GDS, and its LEF and Liberty views written by `make top-abstract`
-  (3,610 pins; 1,811 input pins and buses with the 320 ps slew limit).
+  in the channels, a resistance-aware global route, a detailed route (run
+  032: 53 iterations, 4 h 9 min at 14 threads with 50 minutes paused,
+  36.0 GB; run 027 before it), finished to GDS, and its LEF and Liberty
+  views written by `make top-abstract` (3,610 pins; 1,811 input pins and
+  buses with the 320 ps slew limit). Runs 027 and 032 were repaired on
+  their first global route and routed globally again in a session of
+  their own; the flow now leaves that off by default (`TOP_GRT_REPAIR`).
 - Own checks, each seen to fail on a bad input: four-state reset (Icarus),
   SLVT share, utilization and counts, scan shift through all 20 chains,
   the netlist latencies, flat timing and port-register skew.
@@ -192,9 +201,12 @@ behaviour the bench shows unchanged.
   threshold swaps cannot give. The last repair round meets +7.8 ps of
   setup on the previous route's parasitics, and its own reroute of every
   signal net moves setup by about 43 ps (row `eco_full_route`).
-- Top of the present RTL (run 035): not yet routed in detail, finished or
-  signed off; the figures of the next item are run 032's, whose RTL lacks
-  the second configuration handshake repair.
+- Top of the present RTL (run 036): in detailed route, not yet finished
+  or signed off; it is unrepaired after its clock tree stage, so more
+  setup and slew misses than run 032's are to be expected (the global
+  route's worst path is a slice's `occupancy` output, 636 ps clock to
+  output into 38 fF). The figures of the next item are run 032's, whose
+  RTL lacks the second configuration handshake repair.
 - Top (run 032, whole sign-off run, SIGNOFF OPEN): setup at SS -226.8
   ps over 408 endpoints, the slices' rows into the forward register and
   the drain output register (rows `read_row_path`, `top_grt_estimate`);
