@@ -46,3 +46,17 @@ scan-shift-sim`` and ``make netlist-latency-sim`` with
 ``NETLIST_TOP_ODB=build/tsb/results/5_1_grt.odb`` pass: all 20 chains
 shift with 0 misses, and the verdict takes 6 cycles, the merge 3 and the
 passing bus 2.
+
+Detailed route
+==============
+
+``make top-route TOP_CORES=14`` started at 15:29. The first pass left
+28,662 violations (run 032: 28,717), the 5th iteration 1,227 and the 13th
+220. From the 17th iteration on, each took 20 to 32 minutes on about one
+thread, on a few regions. At 19:50 the 24th iteration had left 21
+violations (``5_route_drc.rpt-25.rpt``): 18 shorts, 2 cut spacing and 1
+metal spacing, all but three on M7, in two spots about 5 um across at
+x 41 to 46 um and y near 298 um and 368 um, where slice read rows, the
+passing bus repeaters' nets (``pass_repeated_*``) and the forward rows'
+repeater nets cross. The route was still running when this record was
+written; it has no finished database yet.

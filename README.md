@@ -35,10 +35,11 @@ route of the repaired cells read -307.2 ps, hold -102.3 ps and 115
 overflows, so the flow now keeps the first route unrepaired
 (`TOP_GRT_REPAIR=0`): run 036's global route reads -77.2 ps at SS, TNS
 -7.2 ns and hold +0.7 ps on the estimate, without overflow. Its detailed
-route started at 15:29; at the time of this commit it had 51 violations
-left after its 18th iteration, in the channel between slices where the
-read rows and the passing bus cross on M6 and M7, and it has no finished
-database or sign-off run yet. The scan shift and netlist latency
+route started at 15:29; at the time of this commit (19:50) it had 21
+violations left after its 24th iteration, 18 of them M7 shorts in two
+spots about 5 um across (x 41 to 46 um, y near 298 and 368 um) where the
+read rows, the passing bus repeaters and the forward rows' repeaters
+cross, and it has no finished database or sign-off run yet. The scan shift and netlist latency
 simulations pass on its global route netlist. The figures of the top
 below are those of run 032, whose RTL lacks that repair.
 
