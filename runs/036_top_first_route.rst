@@ -58,5 +58,9 @@ violations (``5_route_drc.rpt-25.rpt``): 18 shorts, 2 cut spacing and 1
 metal spacing, all but three on M7, in two spots about 5 um across at
 x 41 to 46 um and y near 298 um and 368 um, where slice read rows, the
 passing bus repeaters' nets (``pass_repeated_*``) and the forward rows'
-repeater nets cross. The route was still running when this record was
-written; it has no finished database yet.
+repeater nets cross. The 50th report (``5_route_drc.rpt-50.rpt``) still
+lists 7 shorts on M7 in the same two spots, one of them between
+``slice_read_data[985]`` and a VDD strap, and the iterations from the 50th
+on took 1 to 20 minutes each without removing them. At 21:22 the route
+was in its 58th iteration of the router's 64 with 7 violations; the
+session ended with the route, so run 036 has no routed database.

@@ -35,11 +35,12 @@ route of the repaired cells read -307.2 ps, hold -102.3 ps and 115
 overflows, so the flow now keeps the first route unrepaired
 (`TOP_GRT_REPAIR=0`): run 036's global route reads -77.2 ps at SS, TNS
 -7.2 ns and hold +0.7 ps on the estimate, without overflow. Its detailed
-route started at 15:29; at the time of this commit (19:50) it had 21
-violations left after its 24th iteration, 18 of them M7 shorts in two
-spots about 5 um across (x 41 to 46 um, y near 298 and 368 um) where the
-read rows, the passing bus repeaters and the forward rows' repeaters
-cross, and it has no finished database or sign-off run yet. The scan shift and netlist latency
+route started at 15:29 and had 7 violations left in its 58th iteration
+of 64 at 21:22, all M7 shorts in two spots about 5 um across (x 41 to
+46 um, y near 298 and 368 um) where the read rows, the passing bus
+repeaters and the forward rows' repeaters cross, one of them against a
+VDD strap; the route did not finish, so run 036 has no routed database
+or sign-off run. The scan shift and netlist latency
 simulations pass on its global route netlist. The figures of the top
 below are those of run 032, whose RTL lacks that repair.
 
@@ -202,8 +203,9 @@ behaviour the bench shows unchanged.
   threshold swaps cannot give. The last repair round meets +7.8 ps of
   setup on the previous route's parasitics, and its own reroute of every
   signal net moves setup by about 43 ps (row `eco_full_route`).
-- Top of the present RTL (run 036): in detailed route, not yet finished
-  or signed off; it is unrepaired after its clock tree stage, so more
+- Top of the present RTL (run 036): its detailed route did not finish
+  (7 M7 shorts left in its 58th iteration), so it is not finished or
+  signed off; it is unrepaired after its clock tree stage, so more
   setup and slew misses than run 032's are to be expected (the global
   route's worst path is a slice's `occupancy` output, 636 ps clock to
   output into 38 fF). The figures of the next item are run 032's, whose
