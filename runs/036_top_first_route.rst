@@ -31,7 +31,10 @@ resource, and on its estimate -77.2 ps at SS, TNS -7,247.8 ps, hold
 ``u_config/occupancy_landing[20]``: the slice's output pin drives 38.2 fF
 at a 304.7 ps slew and its clock-to-output reads 636.2 ps, where the
 unrun slew repair would have buffered it. Without the stage's repairs no
-slew or capacitance repair follows the placement stage's.
+slew or capacitance repair follows the placement stage's: the clock tree
+stage's hook repairs setup and hold only (``repair_timing_helper`` in
+``flow/scripts/slice_cts_repair.tcl``). The stage's worst path is in
+``036/grt_worst_path.txt``.
 
 The first ``make top-grt`` stopped after the route: ``route_again.tcl``
 returned outside a procedure in its run script. Commit 0fd6267 leaves the
@@ -45,7 +48,8 @@ only fill and threshold swaps) with run 033's final slice netlist, ``make
 scan-shift-sim`` and ``make netlist-latency-sim`` with
 ``NETLIST_TOP_ODB=build/tsb/results/5_1_grt.odb`` pass: all 20 chains
 shift with 0 misses, and the verdict takes 6 cycles, the merge 3 and the
-passing bus 2.
+passing bus 2. Their reports are copied in ``036/scan_shift_sim.txt`` and
+``036/netlist_latency_sim.txt``.
 
 Detailed route
 ==============
@@ -62,5 +66,9 @@ repeater nets cross. The 50th report (``5_route_drc.rpt-50.rpt``) still
 lists 7 shorts on M7 in the same two spots, one of them between
 ``slice_read_data[985]`` and a VDD strap, and the iterations from the 50th
 on took 1 to 20 minutes each without removing them. At 21:22 the route
-was in its 58th iteration of the router's 64 with 7 violations; the
-session ended with the route, so run 036 has no routed database.
+was in its 58th iteration of the router's 64 with 7 violations, each
+iteration then taking about 20 minutes; the working session ends, and
+stops every run, before it can end, so run 036 has no routed database.
+The 50th report is copied in ``036/route_drc_50.txt``. The placed and
+clocked top of this run, as the global route stage's database holds it,
+is ``tsb_grt_036.png``.
