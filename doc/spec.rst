@@ -576,9 +576,11 @@ acknowledge always belongs to the request that was armed last, and
 ``cfg_ack`` rises only if ``cfg_req`` has stayed high since then. The live
 flag crosses into the core as well, one ``cfg_clk`` edge ahead of the
 request, and an access whose live flag the core sees low before it has
-performed the access is answered without being performed. The core reset
-ends three ``clk`` edges after ``rst_n`` rises, so a request whose drop a
-``cfg_clk`` edge has sampled by then is never performed after the reset.
+performed the access is answered without being performed. The live flag
+crosses in two ``clk`` edges and the core reset ends three ``clk`` edges
+after ``rst_n`` rises, so a request whose drop a ``cfg_clk`` edge has
+sampled no later than the rise of ``rst_n`` is never performed after the
+reset.
 The live flag is a register rather than the pin, because the crossings are
 bounded at 1 ns and the pin's budget alone takes 2.0 ns.
 
