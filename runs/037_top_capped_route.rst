@@ -1,0 +1,66 @@
+========================================================================
+Run 037: the top of the present RTL, capped detailed route and clearance
+========================================================================
+
+Run 037 is the top of commit 66ef4af (RTL of commit 0c0c7b0), in the main
+build folder, on run 033's slice views. Its stages up to the global route
+are run 036's (the global route stage's inputs and stamps are unchanged);
+from there ``make top-route``, ``top-final`` and ``top-gds`` at 14 threads,
+with the detailed route stopped after 18 iterations and the clearance stage
+(``flow/tsb/route_clear.tcl``) in the top-eco stage.
+
+Where run 036's route spent its time
+====================================
+
+Run 036's detailed route (``036_top_first_route.rst``) reached 84
+violations after its 17th iteration, 2 h 25 min after it started. Its
+18th to 20th iterations took 31, 24 and 23 minutes each at a CPU time
+equal to the elapsed time, that is one worker at a time, and its last 7
+shorts, on M7 at x 41 to 46 um, held from the 39th iteration to the 58th.
+
+The guides of run 036's global route (``build/tsb/results/route.guide``)
+were counted per 0.57 um gcell on M7, whose pitch of 0.064 um gives 8.9
+tracks a gcell. Over the east part of the slices each gcell row holds
+about 5 guides, about 4 of them the passing bus's legs, which run upright
+over the whole width of the slices. Over the west column (x 0 to 33 um)
+and the west 20 to 24 um of each slice, 8 to 11 guides take every track:
+the west column's own upright nets (buffered forward-row and verdict
+nets, such as a 140 um net from ``place36549`` at y 260 um to
+``place36548`` at y 400 um along x 30 to 47 um) and the slices' read rows
+run there beside the passing bus. In the gcells at y 297 and 368 um, 115
+nets cross x 40 to 47 um on M7 (53 and 41 buffered top nets, 22 and 37
+read rows, 19 and 23 passing bus legs). The slice's strap pairs stand in that
+band every 2.7 to 5.4 um, with via stacks up to the M8 straps through M6
+and M7 (one of the shorts was against such a stack's M7 pad).
+
+Two tries: less M7 over the band
+================================
+
+Two global routes of run 035's clock tree stage database, in scratch
+folders, reduced the M7 capacity over the west 24 um of each slice by 0.15
+(037a) and 0.25 (037b), so that upright nets would move east over the
+slices, where M7 is half used. Both stopped with congestion (GRT-0116)
+after 68 minutes: 190 and 149 overflows, 88 and 85 of them on M6, most in
+the band and over the rest of the slices, and the wirelength rose from
+2,211,324 um to about 2,428,000 um. Over a slice M6 is the only horizontal
+layer of the top and the via stacks take its tracks under each M8 strap,
+so the nets cannot step east there. The change was not kept. The
+excerpts are in ``037/grt_band_tries.txt``.
+
+Capped route and clearance
+==========================
+
+Commit 66ef4af stops the detailed route after 18 iterations
+(``TOP_ROUTE_END_ITERATION``, ``mk/flow_top.mk``), about where run 036's
+iterations began to run one worker at a time, and routes the nets of the
+violations that are left again in the top-eco stage: each violation's
+layer is closed to the global router in a box 2 um wider than the
+violation on each side (a cut layer closes the routing layers on both
+sides), the violating signal nets lose their wires and are routed
+globally (the kept wires count no demand there, so without the box the
+new guides would run through the same full tracks) and in detail with at
+most 32 iterations, and drc_clear's rounds follow. On run 036's 25th
+report (18 violations on M7, 1 on M6, 2 on V6) the script closed 23 boxes
+and chose 31 nets; an unparsed line in the report stops it (FLW-0993).
+
+The route started at 23:31.
