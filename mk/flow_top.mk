@@ -78,15 +78,16 @@ $(TOP_RESULTS)/5_1_grt.done: $(TOP_RESULTS)/5_1_grt_repaired.odb \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again TOP_GRT_REPAIR=$(TOP_GRT_REPAIR)
 	touch $@
 
-# The detailed route stops after TOP_ROUTE_END_ITERATION iterations (the
-# router's own limit is 64). Run 036's route had 84 violations left after
-# its 17th iteration (2 h 25 min at 14 threads), and its iterations from the
-# 18th on ran one worker at a time, up to 31 minutes each, on M7 over the
-# slices' west edge, where the guides take every track: it still had 7
-# shorts in its 58th iteration, six hours in, and a working session ended
-# it. What the stage leaves is listed in its 5_route_drc.rpt and stays
-# open until a clearance stage routes it clean. The limit is part of the
-# stage's stamp; empty gives the router's own.
+# The detailed route ends with the iteration that the router numbers
+# TOP_ROUTE_END_ITERATION (it counts from the 0th; its own limit is 64).
+# Run 036's route had 84 violations left after its 17th iteration (2 h
+# 25 min at 14 threads), and its iterations from the 18th on ran one
+# worker at a time, up to 31 minutes each, on M7 over the slices' west
+# edge, where the guides take every track: it still had 7 shorts in its
+# 58th iteration, six hours in, and a working session ended it. What the
+# stage leaves is listed in its 5_route_drc.rpt, and the top-eco stage
+# routes it again. The limit is part of the stage's stamp; empty gives
+# the router's own.
 TOP_ROUTE_END_ITERATION ?= 18
 top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.done \
@@ -95,24 +96,31 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.done \
 		$(if $(TOP_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION))
 
 # Post-route repair and a second route of the touched nets, as in the
-# slice, but one round only. It is off by default (TOP_ECO_ROUNDS=0: the
-# violations that the capped detailed route leaves are routed again by
-# flow/tsb/route_clear.tcl, which writes the routed database unchanged
-# when there are none): on the
+# slice, but one round only. It is off by default (TOP_ECO_ROUNDS=0, the
+# routed database is finished as it is, with the stock fill step): on the
 # top the detailed router met 97,874 violations after its first pass over
 # the touched nets (run 020b), and the repairs run at the global route
 # stage instead (flow/tsb/route_repair.tcl). TOP_ECO_ROUNDS=1 runs the
-# round. The choice is part of the stage's stamp, so changing it restarts
-# the stage.
+# round.
+# With TOP_ROUTE_CLEAR=1 and no repair round, flow/tsb/route_clear.tcl
+# routes the nets of the capped route's violations again instead of the
+# fill step. On run 037's 51 violations its detailed route's first pass
+# worked over the whole die, as the route's own first pass does (15.5
+# minutes, 2,047 violations, 36 GB), so it costs about a second detailed
+# route; it was stopped there, and it is off by default. Both switches are
+# part of the stage's stamp, so changing one restarts the stage.
 TOP_ECO_ROUNDS ?= 0
+TOP_ROUTE_CLEAR ?= 0
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
 		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl flow/tsb/route_global.tcl \
-			flow/tsb/route_clear.tcl,TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS))
-ifeq ($(TOP_ECO_ROUNDS),0)
+			flow/tsb/route_clear.tcl,TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ROUTE_CLEAR=$(TOP_ROUTE_CLEAR))
+ifneq ($(TOP_ECO_ROUNDS),0)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REROUTE=touched
+else ifeq ($(TOP_ROUTE_CLEAR),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/route_clear.tcl RUN_LOG_NAME_STEM=5_6_clear
 else
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REROUTE=touched
+	$(TOP_ORFS) do-6_1_fill
 endif
 
 top-final: $(TOP_RESULTS)/6_final.odb
