@@ -2,12 +2,13 @@
 Run 037: the top of the present RTL, capped detailed route and clearance
 ========================================================================
 
-Run 037 is the top of commit 66ef4af (RTL of commit 0c0c7b0), in the main
-build folder, on run 033's slice views. Its stages up to the global route
+Run 037 is the top of commit 66ef4af (RTL of commit 0c0c7b0) up to its
+detailed route and of commit 205c373 from there (the
+clearance stage off by default), in the main build folder, on run 033's
+slice views. Its stages up to the global route
 are run 036's (the global route stage's inputs and stamps are unchanged);
 from there ``make top-route``, ``top-final`` and ``top-gds`` at 14 threads,
-with the detailed route stopped after 18 iterations and the clearance stage
-(``flow/tsb/route_clear.tcl``) in the top-eco stage.
+with the detailed route stopped after its 18th iteration.
 
 Where run 036's route spent its time
 ====================================
@@ -50,9 +51,10 @@ excerpts are in ``037/grt_band_tries.txt``.
 Capped route and clearance
 ==========================
 
-Commit 66ef4af stops the detailed route after 18 iterations
-(``TOP_ROUTE_END_ITERATION``, ``mk/flow_top.mk``), about where run 036's
-iterations began to run one worker at a time, and routes the nets of the
+Commit 66ef4af stops the detailed route after its 18th iteration
+(``TOP_ROUTE_END_ITERATION=18``, ``mk/flow_top.mk``; the router counts
+from its 0th, so the first of run 036's iterations that ran one worker at
+a time is still run), and routes the nets of the
 violations that are left again in the top-eco stage: each violation's
 layer is closed to the global router in a box 2 um wider than the
 violation on each side (a cut layer closes the routing layers on both
@@ -63,4 +65,28 @@ most 32 iterations, and drc_clear's rounds follow. On run 036's 25th
 report (18 violations on M7, 1 on M6, 2 on V6) the script closed 23 boxes
 and chose 31 nets; an unparsed line in the report stops it (FLW-0993).
 
-The route started at 23:31.
+The route started at 23:31 and repeated run 036's counts iteration by
+iteration (28,662 after the first pass, 1,227 after the 3rd, 84 after the
+17th); its 18th iteration took 29.9 minutes on one worker and left 51
+violations. The stage took 3 h 5 min, with a peak of 40.2 GB, and wrote
+the routed database at 02:36. All 51 violations stand in the same two
+spots as run 036's last ones, over slice 1 (x 39 to 45 um, y 297 to
+303 um) and slice 2 (x 39 to 45 um, y 367 to 378 um): 34 on M7, 9 on M6
+and 8 on V6; 33 shorts, 8 cut spacing, 5 metal spacing, 3 end-of-line
+keep-out and 2 end-of-line spacing; 8 of them name VDD or VSS. The nets
+named most are buffered west column nets whose drivers stand at the west
+column's edge in the channel between slices 1 and 2 (``net38693`` from
+``place38694`` at x 30.9, y 334.5 um down to drain data registers at
+y 230 um, and ``net40464``, ``net40643``, ``net40449`` between buffers at
+x 29 to 33 um, about 125 to 175 um apart upright) and the passing bus's
+legs ``pass_repeated_76_0`` and ``pass_repeated_5_0``. The report is in
+``037/route_drc.txt``.
+
+The clearance stage then closed 59 boxes and routed the 53 signal nets
+of those violations again, but its detailed route's first pass worked over
+the whole die, as the stage's own first pass had: 2,047 violations after
+15.5 minutes, at 36 GB. It would have cost about a second detailed route,
+so it was stopped, and commit 205c373 makes it a switch
+(``TOP_ROUTE_CLEAR=1``), off by default: the top-eco stage runs the stock
+fill step, and the finish and sign-off of run 037 are of the route with
+its 51 violations.
