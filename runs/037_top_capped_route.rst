@@ -90,3 +90,39 @@ so it was stopped, and commit 205c373 makes it a switch
 (``TOP_ROUTE_CLEAR=1``), off by default: the top-eco stage runs the stock
 fill step, and the finish and sign-off of run 037 are of the route with
 its 51 violations.
+
+Finish and sign-off
+===================
+
+``make top-final top-gds`` (02:57 to 03:11) finished the capped route:
+the final report read -162.9 ps of setup (TNS -4,945.2 ps) and -26.8 ps
+of hold, and ``flow/tsb/final_hold.tcl`` swapped no cell (139 endpoints
+under 1 ps of hold, none with an LVT cell on its path). ``signoff run
+signoff/tsb.toml --record -j 12 --out build/signoff/tsb`` (03:11 to
+03:47) ended SIGNOFF FAIL: 22 checks pass (drc on the 201 of 1,005
+windows that it samples, bench, coverage, equivalence, gate simulation,
+mutants, power, placement, grid, crossings, macros and the constraint
+checks among them); routing fails on the route's 51 violations (33
+shorts), LVS on 16 shorts among the same nets, and IR on a VDD drop of
+2.524% against 2.5% at the forward buffer's mask register file (run
+032: 2.47%); slack is open at -162.9 ps of setup at SS over 451
+endpoints (worst ``u_slice3/occupancy[2]`` to
+``u_config/occupancy_landing[20]``) and -26.8 ps of hold at FF over 135
+(store rows into slice 0), clocks at a port-register skew of 80.0 ps at
+SS (766 registers over 55.6 ps), electrical at 1,046 slew pins at SS
+(worst 1.188 ns at ``u_slice1/drain_done_slot[0]``), and levels because
+the slice's sign-off run is older than a change of
+``rtl/top/tsb_config.sv``. Its verdict lines are in
+``037/signoff_tsb.txt``.
+
+Beside it, ``make flat-timing`` read functional setup at SS -172.5 ps
+(754 endpoints) and hold at FF -27.3 ps (101; 106 in shift mode), and
+``make port-skew`` 8,569 pairs over 30 ps at SS (worst 157.0 ps) and
+4,031 at FF (``037/flat_timing.txt``); ``make top-abstract`` wrote the
+LEF (3,610 pins) and the three Liberty views; ``make checks`` found 0%
+SLVT and 177,214 cells (+54.1%). The routed top, drawn by ``make
+top-image-final``, is ``tsb_routed_037.png``.
+
+Not run on run 037: the scan shift and netlist latency simulations (run
+on run 036's global route netlist, which the final netlist changes only
+by fill), and the Murphi models.

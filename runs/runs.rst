@@ -83,6 +83,11 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 035    tsb        0c0c7b0  grt      -21.2      -2,227.0     +15.0      0         n/a           n/a
 035    tsb        0c0c7b0  grt2     -307.2     -68,900.9    -102.3     115       n/a           n/a
 036    tsb        0fd6267  grt      -77.2      -7,247.8     +0.7       0         n/a           n/a
+037a   tsb        none     grt      n/a        n/a          n/a        190       n/a           n/a
+037b   tsb        none     grt      n/a        n/a          n/a        149       n/a           n/a
+037    tsb        66ef4af  route    n/a        n/a          n/a        0         51, capped    n/a
+037    tsb        205c373  final    -162.9     -4,945.2     -26.8      0         51            n/a
+037    tsb        205c373  signoff  -162.9     -7,254       -26.8      0         51            65,958
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -189,4 +194,7 @@ second repair of the configuration handshake and per-layer wire
 estimates, on run 033's views in the main build folder),
 ``036_top_first_route.rst`` (036 run 035's clock tree stage database
 routed on its first global route, unrepaired, as commit 36420d9 makes
-the flow).
+the flow), ``037_top_capped_route.rst`` (037 the same global route, its
+detailed route stopped after the 18th iteration and finished with its
+violations; 037a and 037b global routes with less M7 over the slices'
+west edge, uncommitted, in scratch folders).

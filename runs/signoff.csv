@@ -7,19 +7,19 @@ tsb,bench_stride_4k_store_rows_per_cycle,1
 tsb,bench_verdict_cycles,6
 tsb,bench_window_end_ns,8025.1
 tsb,bench_window_start_ns,1359.1
-tsb,cell_area_um2,10161.6
+tsb,cell_area_um2,10039.4
 tsb,core_area_um2,93095.6
 tsb,die_area_um2,94834.5
-tsb,excepted_endpoints,214
+tsb,excepted_endpoints,216
 tsb,exceptions,16
-tsb,hold_slack_ns,-0.027597
+tsb,hold_slack_ns,-0.026823
 tsb,max_delays_ns,1
 tsb,period_ns,1.111
-tsb,power_mw,115.863
-tsb,setup_slack_ns,-0.226785
-tsb,synth_cells,39948
-tsb,timed_endpoints,68600
-tsb,wire_length_um,2.07131e+06
+tsb,power_mw,258.642
+tsb,setup_slack_ns,-0.162858
+tsb,synth_cells,39448
+tsb,timed_endpoints,68646
+tsb,wire_length_um,2.0456e+06
 tsb_slice,bench_merge_cycles,3
 tsb_slice,bench_merged_rows_per_cycle,1
 tsb_slice,bench_store_rows_per_cycle,1

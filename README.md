@@ -9,7 +9,7 @@ with 41 SRAMs (eight in each slice, nine in the top's forward buffer), and it
 carries two register stages of the L2's 544-bit passing bus.
 
 ![Routed slice, run 031 (run 033 changes no wire)](runs/tsb_slice_routed_031.png)
-![Routed top, run 032](runs/tsb_routed_032.png)
+![Routed top, run 037](runs/tsb_routed_037.png)
 
 ## Status
 
@@ -28,37 +28,37 @@ their pending rows say: setup at SS misses by 36.6 ps over 53 endpoints,
 limit; hold passes at every corner.
 
 The top of the present RTL, which repairs the configuration handshake
-once more, is run 036 (commit 0fd6267, RTL of commit 0c0c7b0), built in
-the main build folder on run 033's slice views. Run 035 repaired on its
-first global route (-21.2 ps at SS on the estimate), but a second whole
-route of the repaired cells read -307.2 ps, hold -102.3 ps and 115
-overflows, so the flow now keeps the first route unrepaired
-(`TOP_GRT_REPAIR=0`): run 036's global route reads -77.2 ps at SS, TNS
--7.2 ns and hold +0.7 ps on the estimate, without overflow. Its detailed
-route started at 15:29 and had 7 violations left in its 58th iteration
-of 64 at 21:22, all M7 shorts in two spots about 5 um across (x 41 to
-46 um, y near 298 and 368 um) where the read rows, the passing bus
-repeaters and the forward rows' repeaters cross, one of them against a
-VDD strap; the route did not finish, so run 036 has no routed database
-or sign-off run. The scan shift and netlist latency
-simulations pass on its global route netlist. The figures of the top
-below are those of run 032, whose RTL lacks that repair.
+once more, is run 037 (commit 66ef4af up to its detailed route and
+205c373 from there, RTL of commit 0c0c7b0), built in the main build
+folder on run 033's slice views. Its first global route is kept
+unrepaired (`TOP_GRT_REPAIR=0`; -77.2 ps at SS on the estimate, no
+overflow). Its detailed route stops after the router's 18th iteration
+(`TOP_ROUTE_END_ITERATION=18`, 3 h 5 min at 14 threads) with 51
+violations left, all in two spots about 6 um across over the west edge of
+slices 1 and 2, where M7 carries the passing bus, the west column's long
+upright nets and the slices' read rows at every track; run 036's route of
+the same guides still held 7 of them after six hours. The route is
+finished as it is, to GDS, with a whole sign-off run that ends SIGNOFF
+FAIL: routing (51 rule violations, 33 shorts) and LVS (16 shorts) fail
+on those spots (drc passes on the 201 of 1,005 windows that it samples),
+IR drop reads 2.524% against 2.5%, and the levels check finds the
+slice's sign-off run older than a change of `rtl/top/tsb_config.sv`; setup at SS
+misses by 162.9 ps over 451 endpoints, hold at FF by 26.8 ps over 135
+(store rows into slice 0), port-register skew reads 80.0 ps at SS against
+55.6 ps, and 1,046 pins are over the slew limit. 22 checks pass, bench,
+coverage, equivalence, gate simulation, mutants, power, placement, grid,
+crossings, macros, drc and the constraint checks among them. The scan shift and netlist latency
+simulations pass on run 036's global route netlist, which the final
+netlist changes only by fill.
 
-The top of run 032 (commit d1935f8, placed, clock tree and global route
-on the views of run 031's clock tree stage, in a build folder of its
-own) is routed in detail with 0 violations and finished on run 033's
-final views. Its whole sign-off run ends SIGNOFF OPEN: 25 checks pass,
-drc, LVS, equivalence, routing, IR (2.47%), power, bench, coverage, gate
-simulation and mutants among them, and every failure is a pending row:
-setup at SS -226.8 ps over 408 endpoints (the slices' rows into the
-forward and drain output registers), hold at FF -14.1 ps over 105
-endpoints (mostly store rows into slice 0) and -27.6 ps in shift mode,
-port-register skew 63.2 ps at SS, 1,106 slew pins, and the levels check,
-which finds no sign-off run of the slice GDS copied into the top's own
-build folder. `make signoff` has not been run from an empty build folder.
+The top of run 032 (commit d1935f8, whose RTL lacks the second repair of
+the handshake, in a build folder of its own) was routed in detail with 0
+violations and finished on run 033's final views; its whole sign-off run
+ended SIGNOFF OPEN with drc, LVS, routing and IR (2.47%) passing, setup
+at SS -226.8 ps and hold at FF -14.1 ps.
 
-The figures come from runs 033 (commit 1896a2b), 032 (commit d1935f8),
-031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
+The figures come from runs 037 (commits 66ef4af and 205c373), 033
+(commit 1896a2b), 032 (commit d1935f8), 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
 5116688 and b8879d2), as the table names them; their records are in
 `runs/`, and every open item is in `signoff/pending` with its figure.
 
@@ -133,13 +133,13 @@ extraction on the read rows' repeater segments.
 | Core clock 1.111 ns at SS, 5% OCV, 35 ps setup uncertainty, slice | -36.6 ps at SS over 53 endpoints (52 of them `scan_en`), **missed** | run 033 |
 | Hold at SS and FF, 8 ps uncertainty, slice | +0.4 ps at SS, +3.4 ps at FF, met | run 033 |
 | Port-register skew, slice | 47.0 ps at SS against 55.6 ps, met; clock-pin slew 53.3 ps | run 033 |
-| Core clock and hold at the top | setup -226.8 ps at SS (408 endpoints), +86.4 ps at TT; hold -14.1 ps at FF (105), -27.6 ps in shift mode, **missed** | run 032 |
-| Flat timing across both levels | setup -237.6 ps at SS (756 endpoints), hold -16.7 ps at FF (functional) and -27.1 ps (shift), **missed** | runs 032 and 033, `flat_timing` |
-| Port-register skew at most 30 ps, flat | 179.9 ps at SS, 9,558 pairs over, **missed** | runs 032 and 033, `port_register_skew` |
-| Clock-pin slew at most 60 ps at TT, top | 52.7 ps | run 032 |
-| Port-register skew, top | 63.2 ps at SS against 55.6 ps (45 registers), **missed** | run 032 |
-| Static IR drop 2.5% at the top | 2.47% | run 032 |
-| Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench (run 031's sign-off); `netlist_latency_sim` (runs 031 and 032) |
+| Core clock and hold at the top | setup -162.9 ps at SS (451 endpoints); hold -26.8 ps at FF (135), -26.8 ps in shift mode, **missed** | run 037 |
+| Flat timing across both levels | setup -172.5 ps at SS (754 endpoints), hold -27.3 ps at FF (functional and shift), **missed** | runs 037 and 033, `flat_timing` |
+| Port-register skew at most 30 ps, flat | 157.0 ps at SS, 8,569 pairs over, **missed** | runs 037 and 033, `port_register_skew` |
+| Clock-pin slew at most 60 ps at TT, top | within the limit (sign-off's clock-pin slew item passes) | run 037 |
+| Port-register skew, top | 80.0 ps at SS against 55.6 ps (766 registers), **missed** | run 037 |
+| Static IR drop 2.5% at the top | 2.524%, **missed** (run 032: 2.47%) | run 037 |
+| Verdict within 9 cycles | 6 cycles, bench on RTL and netlist simulation | bench (run 031's sign-off); `netlist_latency_sim` (runs 031, 032 and 036) |
 | Merged row within 5 cycles of the fill | 3 cycles, same | same |
 | Passing bus exactly two cycles | 2 cycles, same | same |
 | One store row and one merged row per cycle | 1.0 and 1.0 rows per cycle over the workload | bench |
@@ -147,10 +147,10 @@ extraction on the read rows' repeater segments.
 | Channels between slices at most 12 um | 9.72 um | top floorplan, run 007 |
 | Outline about 1.6 times taller than wide | 142.722 x 664.470 um, ratio 4.66, **missed** | runs 005, 006 |
 | Slices route M1 to M5 | M2 to M5, 0 DRC violations; sign-off drc, routing and LVS pass | run 033 |
-| Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 1,106 top pins over at SS, worst 0.808 ns, **missed** | runs 033, 032 |
+| Slew at most 0.32 ns (Liberty) | 37 slice pins over at SS, worst 0.551 ns; 1,046 top pins over at SS, worst 1.188 ns, **missed** | runs 033, 037 |
 | Static IR drop 0.5% in a slice (3% shared with the top) | 0.383% | run 033 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, runs 033 and 032 |
-| About 115,000 cells and 41 SRAMs | 177,139 cells (4 x 27,814 + 65,883 in run 032's final top), 41 SRAMs, **over** (+54.0%) | `area_check`, runs 033 and 032 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | `slvt_share`, runs 033 and 037 |
+| About 115,000 cells and 41 SRAMs | 177,214 cells (4 x 27,814 + 65,958 in run 037's final top), 41 SRAMs, **over** (+54.1%) | `area_check`, runs 033 and 037 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
 `bash .ci/run` passed from a clean clone of commit 36420d9 with an empty
@@ -203,38 +203,39 @@ behaviour the bench shows unchanged.
   threshold swaps cannot give. The last repair round meets +7.8 ps of
   setup on the previous route's parasitics, and its own reroute of every
   signal net moves setup by about 43 ps (row `eco_full_route`).
-- Top of the present RTL (run 036): its detailed route did not finish
-  (7 M7 shorts left in its 58th iteration), so it is not finished or
-  signed off; it is unrepaired after its clock tree stage, so more
-  setup and slew misses than run 032's are to be expected (the global
-  route's worst path is a slice's `occupancy` output, 636 ps clock to
-  output into 38 fF). The figures of the next item are run 032's, whose
-  RTL lacks the second configuration handshake repair.
-- Top (run 032, whole sign-off run, SIGNOFF OPEN): setup at SS -226.8
-  ps over 408 endpoints, the slices' rows into the forward register and
-  the drain output register (rows `read_row_path`, `top_grt_estimate`);
-  hold at FF -14.1 ps over 105 endpoints, 60 of them store rows into the
-  slices, since the top was built on the slice's clock tree stage views,
-  whose input hold at FF is 26 ps less on average than the routed
-  slice's, and the hold swaps found no LVT cell on those paths; shift
-  hold -27.6 ps; port-register skew 63.2 ps at SS; 1,106 slew pins. These
-  need delay buffers and slew repair with a new route of their nets, or
-  the top built again on the final slice views. The levels check finds no
-  sign-off run of the slice GDS copied into the top's build folder. The
-  top's detailed route needs 36 GB and cannot run beside another large
-  job (row `top_route_memory`).
+- Top of the present RTL (run 037, sign-off run): the detailed route
+  is capped after its 18th iteration and leaves 51 violations in two
+  spots over the west edge of slices 1 and 2 (rows `tsb:routing`,
+  `tsb:lvs`). Less M7 capacity over that band made
+  the global route overflow on M6 (runs 037a, 037b), and the clearance
+  stage (`TOP_ROUTE_CLEAR=1`) reworks the whole die in its first pass, so
+  the cure is still to be found: fewer upright nets over that edge (the
+  west column's long buffered nets start at its east edge in the channel
+  between slices 1 and 2) or a wider west column. Setup at SS -162.9 ps
+  over 451 endpoints (worst a slice's `occupancy` output, 38 fF of wire
+  with no repair after the clock tree stage; rows `tsb:slack`,
+  `read_row_path`, `top_grt_estimate`); hold at FF -26.8 ps over 135
+  endpoints (store rows into slice 0; the top is built on the slice's
+  clock tree stage views); port-register skew 80.0 ps at SS; 1,046 slew
+  pins; IR drop 2.524% against 2.5% (row `tsb:ir`, not analysed). The top's
+  detailed route needs 40 GB and cannot run beside another large job (row
+  `top_route_memory`).
+- Top of run 032 (RTL without the second handshake repair, whole
+  sign-off run, SIGNOFF OPEN): routed with 0 violations, setup at SS
+  -226.8 ps over 408 endpoints, hold at FF -14.1 ps, shift hold -27.6 ps,
+  port-register skew 63.2 ps at SS, 1,106 slew pins.
 - Run 032's sign-off finds every switching top port buffered, `scan_in[16]`
   included, and no hold miss at a register file; flat timing has not
   measured the register files' hold margin (row `top_regfile_hold`).
-- Flat timing on run 032's top and run 033's slices misses setup by
-  237.6 ps at SS and hold by 16.7 ps at FF (27.1 ps in shift mode), and
-  9,558 port-register pairs are skewed over 30 ps (worst 179.9 ps). The
-  scan shift and netlist latency simulations ran on run 031's slice with the netlist of run 032's global
-  route stage: every one of the 20 chains shifts with 0 misses (35 min in
-  Icarus), and the verdict takes 6 cycles, the merge 3 and the passing
-  bus 2; they were not run again on the final top. The area and SLVT
-  checks on run 032's final top count 177,139 cells (+54.0% over about
-  115,000) and 0% SLVT.
+- Flat timing on run 037's top and run 033's slices misses setup by
+  172.5 ps at SS and hold by 27.3 ps at FF (functional and shift mode),
+  and 8,569 port-register pairs are skewed over 30 ps (worst 157.0 ps).
+  The scan shift and netlist latency simulations ran on run 033's slice
+  with the netlist of run 036's global route stage, which run 037's final
+  netlist changes only by fill: every one of the 20 chains shifts with 0
+  misses, and the verdict takes 6 cycles, the merge 3 and the passing bus
+  2. The area and SLVT checks on run 037's final top count 177,214 cells
+  (+54.1% over about 115,000) and 0% SLVT.
 - `make signoff` has not been run from an empty build folder: the slice's
   part takes about 5 hours and the top's about 7 more here (run 032's
   detailed route alone took over 3 hours at 14 threads), longer than a
@@ -277,4 +278,4 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 
 `runs/signoff.csv` is written by `signoff run ... --record` (`make signoff
 SIGNOFF_RECORD=--record`) and holds the figures of the last recorded run
-of each level (the slice: run 033; the top: run 032).
+of each level (the slice: run 033; the top: run 037).
