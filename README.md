@@ -19,8 +19,8 @@ The slice of run 033 (commit 1896a2b, in the main build folder) is run
 031's routed slice (commit d1935f8, from an empty build folder) finished
 again with six clock buffers swapped from RVT to LVT
 (`flow/scripts/slice_final_vt.tcl`). Its whole sign-off run, repeated at
-commit dd06a0e on the GDS that the main build folder now holds, ends
-SIGNOFF OPEN: 26 checks pass, every layout, equivalence, bench, coverage,
+commits dd06a0e and 2e0b957 on the GDS that the main build folder now
+holds, ends SIGNOFF OPEN: 26 checks pass, every layout, equivalence, bench, coverage,
 gate simulation, IR, power, clock and mutant check among them (port-register
 skew 47.0 ps at SS against 55.6 ps), and slack and electrical stay open as
 their pending rows say: setup at SS misses by 36.6 ps over 53 endpoints,
@@ -41,8 +41,10 @@ the same guides still held 7 of them after six hours. The route is
 finished as it is, to GDS, with a whole sign-off run that ends SIGNOFF
 FAIL: routing (51 rule violations, 33 shorts) and LVS (16 shorts) fail
 on those spots (drc passes on the 201 of 1,005 windows that it samples),
-IR drop reads 2.524% against 2.5%, and the levels check finds the
-slice's sign-off run older than a change of `rtl/top/tsb_config.sv`; setup at SS
+IR drop reads 2.524% against 2.5%, and the levels check found the
+slice's sign-off run older than a change of `rtl/top/tsb_config.sv` (the
+slice's run repeated at commit 2e0b957 gives run 033's figures again, and
+the levels check alone then stays open because the slice is open); setup at SS
 misses by 162.9 ps over 451 endpoints, hold at FF by 26.8 ps over 135
 (store rows into slice 0), port-register skew reads 80.0 ps at SS against
 55.6 ps, and 1,046 pins are over the slew limit. 22 checks pass, bench,
@@ -153,10 +155,10 @@ extraction on the read rows' repeater segments.
 | About 115,000 cells and 41 SRAMs | 177,214 cells (4 x 27,814 + 65,958 in run 037's final top), 41 SRAMs, **over** (+54.1%) | `area_check`, runs 033 and 037 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
-`bash .ci/run` passed from a clean clone of commit 36420d9 with an empty
-HOME and no environment beyond PATH, in about 11 minutes beside run 036's
-global route; the commits after it change `route_again.tcl`'s early exit
-(not run by CI), `signoff/pending`, run records and this README. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+`bash .ci/run` passed from a clean clone of commit 2e0b957 with an empty
+HOME and no environment beyond PATH, in about 14 minutes beside the
+slice's sign-off run; the commit after it changes `signoff/pending` and
+this README. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
