@@ -113,7 +113,10 @@ SS (766 registers over 55.6 ps), electrical at 1,046 slew pins at SS
 (worst 1.188 ns at ``u_slice1/drain_done_slot[0]``), and levels because
 the slice's sign-off run is older than a change of
 ``rtl/top/tsb_config.sv``. Its verdict lines are in
-``037/signoff_tsb.txt``.
+``037/signoff_tsb.txt``. The slice's sign-off run, repeated at commit
+2e0b957 on the same slice GDS, gave run 033's figures again (SIGNOFF
+OPEN, 25 checks pass), and the levels check run alone after it stays
+open because the slice is open.
 
 Beside it, ``make flat-timing`` read functional setup at SS -172.5 ps
 (754 endpoints) and hold at FF -27.3 ps (101; 106 in shift mode), and
