@@ -20,7 +20,7 @@ The slice of run 033 (commit 1896a2b, in the main build folder) is run
 again with six clock buffers swapped from RVT to LVT
 (`flow/scripts/slice_final_vt.tcl`). Its whole sign-off run, repeated at
 commits dd06a0e and 2e0b957 on the GDS that the main build folder now
-holds, ends SIGNOFF OPEN: 26 checks pass, every layout, equivalence, bench, coverage,
+holds, ends SIGNOFF OPEN: 26 checks pass (25 in the run at 2e0b957), every layout, equivalence, bench, coverage,
 gate simulation, IR, power, clock and mutant check among them (port-register
 skew 47.0 ps at SS against 55.6 ps), and slack and electrical stay open as
 their pending rows say: setup at SS misses by 36.6 ps over 53 endpoints,
