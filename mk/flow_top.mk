@@ -85,9 +85,10 @@ $(TOP_RESULTS)/5_1_grt.done: $(TOP_RESULTS)/5_1_grt_repaired.odb \
 # worker at a time, up to 31 minutes each, on M7 over the slices' west
 # edge, where the guides take every track: it still had 7 shorts in its
 # 58th iteration, six hours in, and a working session ended it. What the
-# stage leaves is listed in its 5_route_drc.rpt, and the top-eco stage
-# routes it again. The limit is part of the stage's stamp; empty gives
-# the router's own.
+# stage leaves is listed in its 5_route_drc.rpt; the top-eco stage routes
+# it again only with TOP_ROUTE_CLEAR=1, and by default finishes it as it
+# is. The limit is part of the stage's stamp; empty gives the router's
+# own.
 TOP_ROUTE_END_ITERATION ?= 18
 top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.done \
