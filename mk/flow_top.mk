@@ -105,8 +105,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.done \
 # By default (TOP_ROUTE_CLEAR=1, no repair round) the stage routes the
 # nets of the detailed route's violations again with every other net held
 # in place, in up to TOP_CLEAR_ROUNDS rounds (flow/tsb/route_clear.sh), and
-# the last round's database is the stage's result. With TOP_ROUTE_REPAIR=1
-# it first repairs slew, load and hold on the routed database and takes the
+# the last round's database is the stage's result if its report is empty;
+# with violations left the stage fails, so that no GDS is written from it.
+# With TOP_ROUTE_REPAIR=1 it first repairs slew, load and hold on the routed database and takes the
 # wires of the nets that the repairs touched (flow/tsb/repair_routed.tcl),
 # and the rounds route those too. On the slice's routed database (run 038)
 # the round of its 637 touched nets did not converge (807 violations at
@@ -123,7 +124,7 @@ TOP_CLEAR_START := $(if $(filter 1,$(TOP_ROUTE_REPAIR)),5_5_repaired.odb,5_route
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb \
 		$(call content_stamp,top-eco,flow/scripts/eco_repair.tcl flow/scripts/drc_clear.tcl flow/tsb/route_global.tcl \
-			flow/tsb/repair_routed.tcl flow/tsb/extract_routed.tcl flow/tsb/route_clear.tcl flow/tsb/route_clear.sh flow/tsb/route_hold.py,\
+			flow/tsb/repair_routed.tcl flow/tsb/extract_routed.tcl flow/tsb/route_clear.tcl flow/tsb/route_clear.sh flow/tsb/route_hold.py flow/tsb/route_targets.tcl,\
 			TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ROUTE_CLEAR=$(TOP_ROUTE_CLEAR) TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
 			TOP_CLEAR_ROUNDS=$(TOP_CLEAR_ROUNDS))
 ifneq ($(TOP_ECO_ROUNDS),0)

@@ -7,12 +7,14 @@
 # Round 1 reads RESULTS/DATABASE, the routed database (5_route.odb) or the
 # repaired one (repair_routed.tcl), and routes again the signal nets named
 # in REPORTS/5_route_drc.rpt, the detailed route's report, and the nets
-# without wires, with every other net held (route_hold.py, then
-# route_clear.tcl in the flow's session, run by the ORFS_RUN command line);
-# each later round does the same with the last round's report and
-# database, up to ROUNDS rounds or until a report is empty. The last
-# database becomes RESULTS/6_1_fill.odb. A round that fails stops the
-# script with its exit code.
+# without wires, with every other net held (route_targets.tcl reads the
+# report, route_hold.py holds the other nets, and route_clear.tcl routes in
+# the flow's session, run by the ORFS_RUN command line); each later round
+# does the same with the last round's report and database, up to ROUNDS
+# rounds or until a report is empty. The last database becomes
+# RESULTS/6_1_fill.odb only if its report is empty: with violations left
+# the script fails, and the finishing stages get nothing to turn into a
+# GDS. A round that fails stops the script with its exit code.
 set -euo pipefail
 results=$1
 reports=$2
@@ -20,28 +22,39 @@ rounds=$3
 database=$results/$4
 shift 4
 here=$(cd "$(dirname "$0")" && pwd)
+targets=$results/5_6_targets.txt
+
+# Writes $targets from the report $1 and prints its violation count.
+count_violations() {
+  rm -f "$targets"
+  CLEAR_DRC_REPORT=$1 CLEAR_TARGETS=$targets openroad -no_splash -exit "$here/route_targets.tcl" >&2 || return 1
+  sed -n '1s/^violations \([0-9][0-9]*\)$/\1/p' "$targets" | grep . || {
+    echo "route_clear.sh: no count in $targets" >&2
+    return 1
+  }
+}
 
 report=$reports/5_route_drc.rpt
 [ -f "$database" ] || { echo "route_clear.sh: no $database" >&2; exit 1; }
-[ -f "$report" ] || { echo "route_clear.sh: no $report" >&2; exit 1; }
+rm -f "$results/6_1_fill.odb"
 for ((round = 1; round <= rounds; round++)); do
-  violations=$(grep -c '^violation type:' "$report" || true)
-  if [ "$violations" -eq 0 ]; then
-    [ -s "$report" ] && { echo "route_clear.sh: $report has no violation line but is not empty" >&2; exit 1; }
-    # The routed database with an empty report has nothing to route; a
-    # repaired one has its touched nets.
-    [ "$round" -eq 1 ] && [ "$database" != "$results/5_route.odb" ] || break
+  violations=$(count_violations "$report")
+  # The routed database with an empty report has nothing to route; a
+  # repaired one has its touched nets.
+  if [ "$violations" -eq 0 ] && { [ "$round" -gt 1 ] || [ "$database" = "$results/5_route.odb" ]; }; then
+    break
   fi
   echo "route_clear.sh: round $round on $(basename "$database") with $violations violations of $(basename "$report")"
-  openroad -python -no_splash -exit "$here/route_hold.py" "$database" "$report" "$results/5_6_held.odb"
+  openroad -python -no_splash -exit "$here/route_hold.py" "$database" "$targets" "$results/5_6_held.odb"
   "$@" RUN_LOG_NAME_STEM="5_6_clear_$round" CLEAR_HELD=5_6_held.odb \
     CLEAR_OUTPUT="5_6_clear_$round.odb" CLEAR_REPORT="5_6_clear_${round}_drc.rpt"
   database=$results/5_6_clear_$round.odb
   report=$reports/5_6_clear_${round}_drc.rpt
 done
 rm -f "$results/5_6_held.odb"
-left=$(grep -c '^violation type:' "$report" || true)
+left=$(count_violations "$report")
 if [ "$left" -gt 0 ]; then
-  echo "route_clear.sh: $left violations left in $report after $rounds rounds"
+  echo "route_clear.sh: $left violations left in $report after $rounds rounds; $(basename "$database") is not finished" >&2
+  exit 1
 fi
 cp "$database" "$results/6_1_fill.odb"

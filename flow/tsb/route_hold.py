@@ -1,12 +1,13 @@
 # ---------------------------------------------------------------------------
 # route_hold.py  Hold every routed net but those that are to be routed again
 # ---------------------------------------------------------------------------
-# openroad -python route_hold.py ROUTED.odb DRC_REPORT HELD.odb
+# openroad -python route_hold.py ROUTED.odb TARGETS HELD.odb
 #
-# Reads the routed top and the detailed router's last violation report, and
-# writes a copy in which every signal net is held but the targets: the nets
-# that a violation names, and the nets that have no wire and two pins or
-# more (those that repair_routed.tcl touched). A held net's wire shapes
+# Reads the routed top and the nets of the detailed router's last
+# violations, as route_targets.tcl lists them in TARGETS, and writes a copy
+# in which every signal net is held but the targets: the nets that a
+# violation names, and the nets that have no wire and two pins or more
+# (those that repair_routed.tcl touched). A held net's wire shapes
 # (segments, vias and the router's patches) are copied into special wiring
 # of the same net, the net is marked special, and its global route guides
 # are dropped; the targets lose their wires. In that copy the global router
@@ -17,8 +18,8 @@
 # wire's length in entries, by which route_clear.tcl releases it and checks
 # that it is unchanged.
 #
-# A line of the report that matches none of its forms, a named net that the
-# block lacks, or no target at all stops the script.
+# A line of TARGETS that is not a net name, a named net that the block
+# lacks, or no target at all stops the script.
 import re
 import sys
 import time
@@ -36,39 +37,25 @@ def fail(message):
     sys.exit(f"route_hold: {message}")
 
 
-def read_report(path):
-    """Net names of each violation in the router's report, in order."""
+def read_targets(path):
+    """Net names that route_targets.tcl wrote after its count line."""
+    with open(path) as targets:
+        lines = [line.rstrip("\n") for line in targets]
+    if not lines or not re.fullmatch(r"violations \d+", lines[0]):
+        fail(f"{path} does not start with a 'violations N' line")
     names = []
-    have_type = False
-    with open(path) as report:
-        for number, line in enumerate(report, 1):
-            text = line.rstrip("\n")
-            if not text.strip():
-                continue
-            if re.match(r"^violation type:", text):
-                have_type = True
-            elif re.match(r"^\s*srcs:", text):
-                for source in text.split(":", 1)[1].split():
-                    kind, _, name = source.partition(":")
-                    if kind == "net" and name:
-                        names.append(name)
-                    elif kind not in ("inst", "iterm", "bterm", "obs", "blockage") or not name:
-                        fail(f"unparsed source '{source}' on line {number} of {path}")
-            elif re.match(r"^\s*comment:", text):
-                continue
-            elif re.match(r"^\s*bbox = \(\s*[-0-9.]+,\s*[-0-9.]+\)\s*-\s*\(\s*[-0-9.]+,\s*[-0-9.]+\) on Layer \S+", text):
-                if not have_type:
-                    fail(f"bbox without a violation type on line {number} of {path}")
-            else:
-                fail(f"unparsed line {number} of {path}: '{text}'")
+    for number, name in enumerate(lines[1:], 2):
+        if not name or re.search(r"\s", name):
+            fail(f"line {number} of {path} is no net name: '{name}'")
+        names.append(name)
     return names
 
 
 def main():
     if len(sys.argv) != 4:
-        fail("usage: route_hold.py ROUTED.odb DRC_REPORT HELD.odb")
-    source, report, target = sys.argv[1:]
-    names = read_report(report)
+        fail("usage: route_hold.py ROUTED.odb TARGETS HELD.odb")
+    source, targets, target = sys.argv[1:]
+    names = read_targets(targets)
 
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
@@ -91,7 +78,7 @@ def main():
                 and len(net.getITerms()) + len(net.getBTerms()) >= 2):
             routed_again[net.getName()] = net
     if not routed_again:
-        fail(f"no net of the violations of {report} and no unwired net to route again")
+        fail(f"no net of the violations in {targets} and no unwired net to route again")
 
     def previous_point(wire, index):
         """Point and layer that a patch at INDEX + 1 is drawn from, found by
