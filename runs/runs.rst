@@ -91,6 +91,11 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 038    tsb_slice  1629691  route    n/a        n/a          n/a        0         0             n/a
 038    tsb_slice  1629691  eco1     +5.4       n/a          +8.0       n/a       n/a           n/a
 038a   tsb        1629691  grt      n/a        n/a          n/a        67        n/a           n/a
+039    tsb_slice  22da3d9  route    n/a        n/a          n/a        0         0             n/a
+039    tsb_slice  22da3d9  eco1     +5.4       n/a          +8.0       n/a       n/a           n/a
+039a   tsb        22da3d9  cts      -53.6      -6,426.5     +12.9      n/a       n/a           n/a
+039b   tsb        none     cts      -73.7      -9,418.5     +14.9      n/a       n/a           n/a
+039b   tsb        none     grt      n/a        n/a          n/a        0         n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -204,4 +209,7 @@ west edge, uncommitted, in scratch folders),
 ``038_top_held_clearance.rst`` (038 the slice rebuilt from an empty main
 build folder, eco1 its first repair round on its own parasitics; 038a
 the top on the slice's placement-stage views in a scratch folder, its
-global route stopped on congestion).
+global route stopped on congestion),
+``039_wider_column_study.rst`` (039 the slice rebuilt again from an empty
+main build folder; 039a the top on the routed slice's views in a scratch
+work tree, 039b the same with a west column 8.64 um wider, uncommitted).

@@ -20,18 +20,27 @@ top routed without violations is run 032 of commit d1935f8, whose RTL
 lacks the repair of commit 0c0c7b0.
 
 Runs 037 and 033 below are given by their sign-off runs; their databases
-are no longer in the main build folder, which holds the slice of run 038,
-rebuilt from its RTL with the flow of commit 1629691 (the repairs of its first
-repair round repeat run 031's figures), with the top's flow to follow. Since run
-037 the top's flow routes the detailed route's last violations again with
-every other net held in place (commit 921306c; a draft of it took run
-037's 53 nets from 716 violations to 1), can repair slew, load and hold on
-the routed top before that (`TOP_ROUTE_REPAIR=1`, off: on the slice's
-routed database the round of its 637 touched nets did not converge, with
-1,700 violations after 27 iterations), and puts M5 straps every 2.16 um over the register files
+are no longer in the main build folder, which holds the slice of run 039,
+rebuilt again from its RTL with the slice flow of commit 1629691 (its
+detailed route and the repairs of its first repair round repeat run 031's
+figures; the rest of its stages were still running when these figures were
+written), with the top's flow to follow. Since run 037 the top's flow
+routes the detailed route's last violations again with every other net
+held in place (commit 921306c; a draft of it took run 037's 53 nets from
+716 violations to 1), and its top-eco stage fails, writing nothing to
+finish, when violations are left after its last round (commit ac16966). It
+can repair slew, load and hold on the routed top before that
+(`TOP_ROUTE_REPAIR=1`, off: on the slice's routed database the round of
+its 637 touched nets did not converge, with 1,700 violations after 27
+iterations), and puts M5 straps every 2.16 um over the register files
 (commit 1ed22ba; a drop analysis of a scratch placement reads 0.79 of the
 former drop at the mask file). None of these has yet been built into a
 routed top or signed off; `runs/038_top_held_clearance.rst` gives the
+figures. A west column 8.64 um wider, tried at the global route on the
+routed slice's views (run 039), left the slices' west 12 um as crowded on
+M7 (90% of the gcells between y 290 and 380 um at 8 guides or more, of
+8.9 tracks) and cost 20.1 ps of setup at the clock tree stage, so the
+flow keeps the 32 um column; `runs/039_wider_column_study.rst` gives the
 figures.
 
 The slice of run 033 (commit 1896a2b) is run
@@ -77,7 +86,8 @@ violations and finished on run 033's final views; its whole sign-off run
 ended SIGNOFF OPEN with drc, LVS, routing and IR (2.47%) passing, setup
 at SS -226.8 ps and hold at FF -14.1 ps.
 
-The figures come from runs 038 (commits 1629691, 921306c and 1ed22ba),
+The figures come from runs 039 (commit 22da3d9 and a scratch variant of
+it), 038 (commits 1629691, 921306c and 1ed22ba),
 037 (commits 66ef4af and 205c373), 033
 (commit 1896a2b), 032 (commit d1935f8), 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
 5116688 and b8879d2), as the table names them; their records are in
@@ -232,7 +242,9 @@ behaviour the bench shows unchanged.
   of commit 921306c, on by default, is the flow's answer and has not yet
   run on a whole top; the demand over that edge (the west column's long
   buffered nets start at its east edge in the channel between slices 1
-  and 2) is unchanged. Setup at SS -162.9 ps
+  and 2) is unchanged, and a west column 8.64 um wider did not move it
+  (run 039: the slices' west 12 um stayed at 8 or more M7 guides in 90%
+  of the gcells between y 290 and 380 um). Setup at SS -162.9 ps
   over 451 endpoints (worst a slice's `occupancy` output, 38 fF of wire
   with no repair after the clock tree stage; rows `tsb:slack`,
   `read_row_path`, `top_grt_estimate`); hold at FF -26.8 ps over 135
