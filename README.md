@@ -184,10 +184,11 @@ extraction on the read rows' repeater segments.
 | About 115,000 cells and 41 SRAMs | 177,214 cells (4 x 27,814 + 65,958 in run 037's final top), 41 SRAMs, **over** (+54.1%) | `area_check`, runs 033 and 037 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
-`bash .ci/run` passed from a clean clone of commit ef52763 with an empty
-HOME and no environment beyond PATH, in about 20 minutes beside the
-slice's repair round; the commits after it change this README, run 038's
-record, `signoff/pending` and a comment in `mk/flow_top.mk`. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+`bash .ci/run` passed from a clean clone of commit ac16966 with an empty
+HOME and no environment beyond PATH, in 16 minutes beside the slice's
+repair round; the commits after it change this README, run 039's record
+and excerpt, the run table, `signoff/pending` and add
+`scripts/guide_density.py`, which CI does not run. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
