@@ -107,9 +107,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.done \
 # in place, in up to TOP_CLEAR_ROUNDS rounds (flow/tsb/route_clear.sh), and
 # the last round's database is the stage's result if its report is empty;
 # with violations left the stage fails, so that no GDS is written from it.
-# With TOP_ROUTE_REPAIR=1 it first repairs slew, load and hold on the routed database and takes the
-# wires of the nets that the repairs touched (flow/tsb/repair_routed.tcl),
-# and the rounds route those too. On the slice's routed database (run 038)
+# With TOP_ROUTE_REPAIR=1 it first repairs slew, load and hold on the
+# routed database and takes the wires of the nets that the repairs touched
+# (flow/tsb/repair_routed.tcl), and the rounds route those too. On the slice's routed database (run 038)
 # the round of its 637 touched nets did not converge (807 violations at
 # the fewest, 1,700 after 27 iterations), so the repair stays off until it
 # has been tried on the top.

@@ -50,7 +50,7 @@ def main():
         gxa, gxb = int(a * dbu) // g, int(b * dbu) // g
         values = sorted(count.get((gx, gy), 0) for gx in range(gxa, gxb) for gy in range(gy0, gy1 + 1))
         if not values:
-            continue
+            sys.exit(f"zone {a} to {b} um holds no gcell")
         mean = sum(values) / len(values)
         p90 = values[int(0.9 * (len(values) - 1))]
         full = sum(v >= 8 for v in values) / len(values)

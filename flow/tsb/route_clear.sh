@@ -37,8 +37,8 @@ count_violations() {
 report=$reports/5_route_drc.rpt
 [ -f "$database" ] || { echo "route_clear.sh: no $database" >&2; exit 1; }
 rm -f "$results/6_1_fill.odb"
+violations=$(count_violations "$report")
 for ((round = 1; round <= rounds; round++)); do
-  violations=$(count_violations "$report")
   # The routed database with an empty report has nothing to route; a
   # repaired one has its touched nets.
   if [ "$violations" -eq 0 ] && { [ "$round" -gt 1 ] || [ "$database" = "$results/5_route.odb" ]; }; then
@@ -50,11 +50,11 @@ for ((round = 1; round <= rounds; round++)); do
     CLEAR_OUTPUT="5_6_clear_$round.odb" CLEAR_REPORT="5_6_clear_${round}_drc.rpt"
   database=$results/5_6_clear_$round.odb
   report=$reports/5_6_clear_${round}_drc.rpt
+  violations=$(count_violations "$report")
 done
 rm -f "$results/5_6_held.odb"
-left=$(count_violations "$report")
-if [ "$left" -gt 0 ]; then
-  echo "route_clear.sh: $left violations left in $report after $rounds rounds; $(basename "$database") is not finished" >&2
+if [ "$violations" -gt 0 ]; then
+  echo "route_clear.sh: $violations violations left in $report after $rounds rounds; $(basename "$database") is not finished" >&2
   exit 1
 fi
 cp "$database" "$results/6_1_fill.odb"
