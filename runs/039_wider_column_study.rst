@@ -104,8 +104,8 @@ slices, and the extra width west of it stays half used. The wider column
 also cost 20.1 ps of setup at the clock tree stage on the estimates. It is
 not taken into the flow. Try 039b's placement, drawn by ``make top-image``
 in its work tree and reduced to 1,000 pixels in height with 16 colours, is
-``tsb_placed_039b.png``; the column's cells stand densest in its east half
-between slices 1 and 3.
+``tsb_placed_039b.png``; the column's cells fill most of its width over
+most of the stack's height, and thin out near its north and south ends.
 
 3. Clearance of the last violations
 ===================================
