@@ -187,8 +187,10 @@ extraction on the read rows' repeater segments.
 `bash .ci/run` passed from a clean clone of commit ac16966 with an empty
 HOME and no environment beyond PATH, in 16 minutes beside the slice's
 repair round; the commits after it change this README, run 039's record
-and excerpt, the run table, `signoff/pending` and add
-`scripts/guide_density.py`, which CI does not run. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+and excerpt and picture, the run table and `signoff/pending`, add
+`scripts/guide_density.py`, and change `flow/tsb/route_clear.sh` (each
+report counted once) and a comment in `mk/flow_top.mk`; CI runs none of
+these. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
