@@ -96,6 +96,10 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 039a   tsb        22da3d9  cts      -53.6      -6,426.5     +12.9      n/a       n/a           n/a
 039b   tsb        none     cts      -73.7      -9,418.5     +14.9      n/a       n/a           n/a
 039b   tsb        none     grt      n/a        n/a          n/a        0         n/a           n/a
+040    tsb        649ad5d  cts      -17.0      -1,016.7     +10.9      n/a       n/a           n/a
+040    tsb        649ad5d  grt      n/a        n/a          n/a        121       n/a           n/a
+040a   tsb        none     cts      -22.7      -1,601.9     +15.0      n/a       n/a           n/a
+040a   tsb        none     grt      n/a        n/a          n/a        119       n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -212,4 +216,10 @@ the top on the slice's placement-stage views in a scratch folder, its
 global route stopped on congestion),
 ``039_wider_column_study.rst`` (039 the slice rebuilt again from an empty
 main build folder; 039a the top on the routed slice's views in a scratch
-work tree, 039b the same with a west column 8.64 um wider, uncommitted).
+work tree, 039b the same with a west column 8.64 um wider, uncommitted),
+``040_top_grt_overflow.rst`` (040 the top of commit 649ad5d on the
+slice's clock tree stage views in a scratch work tree, its global route
+stopped on congestion as in a clean checkout's ``make signoff``; 040a the
+same with the passing bus off the slices' west 8 um, uncommitted; 040b
+run 040's database routed globally again with the overflow allowed, as
+commit 023853b makes the flow).

@@ -1,0 +1,124 @@
+===============================================================
+Run 040: the top's global route ends with overflow, and goes on
+===============================================================
+
+``make signoff`` from a clean checkout of commit 649ad5d stops in the top's
+global route with GRT-0116 (routing finished with congestion): the stage
+writes ``5_1_grt-failed.odb``, make stops, and neither the top's GDS nor
+its sign-off run is made. Run 040 repeats that stage here and changes the
+flow so that ``make signoff`` goes on to the top's sign-off run, whose
+checks then judge what the route leaves.
+
+1. What was run
+===============
+
+- The slice, rebuilt from an empty main build folder by ``make slice-gds
+  slice-abstract`` at 8 threads (the slice flow of commit 649ad5d, which
+  is that of commit 1629691). It was still in its repair rounds when this
+  record was written.
+- Two scratch tops, each in a work tree of its own under ``/var/cache``
+  at 3 threads, on views written from the slice's clock tree stage
+  database (``make -o .../4_cts.odb slice-abstract
+  SLICE_ABSTRACT_STAGE=4_cts``): run 040 is the top's flow of commit
+  649ad5d as it stands, and run 040a keeps the passing bus off the
+  slices' west 8 um (its pins spread from 8 um east of the slices' west
+  edge, and its stage flops take 16 rows in turn instead of 12, so that
+  flops of one row, now 0.129 um a bit apart, do not overlap), to see
+  whether the M7 tracks that it frees there take the west column's
+  overflow.
+
+The views from the clock tree stage are not the final views that ``make
+signoff`` gives the top: their timing lacks the slice's route and repair
+rounds. The top's clock tree stage put 11,141 hold buffers in run 040
+and 11,351 in run 040a, where run 035 on run 033's final views put 9,570.
+
+2. Global route
+===============
+
+Both routes ended as the reported one did, with GRT-0116 after the
+router's 30 extra iterations (1 h 36 min and 1 h 30 min at 3 threads,
+3.0 GB):
+
+=====================================  ==============  ==============
+Figure                                 040             040a
+=====================================  ==============  ==============
+Clock tree stage, setup at SS          -17.0 ps        -22.7 ps
+Clock tree stage, TNS                  -1,016.7 ps     -1,601.9 ps
+Clock tree stage, hold                 +10.9 ps        +15.0 ps
+Overflow after 30 extra iterations     121 (71 on M6)  119 (73 on M6)
+Overflowed gcells                      85              92
+Wirelength                             2,377,969 um    2,379,031 um
+=====================================  ==============  ==============
+
+The overflow fell to its least by the 15th extra iteration (45 and 49 in
+the congestion reports that the router writes every 5th) and then rose
+again (142 and 110 at the 30th), so more iterations are not likely to
+remove it.
+By zone (``scripts/congestion_zones.py`` on the final report):
+
+- Over the slices' west 12 um (x 33.08 to 45 um), 30 horizontal gcells in
+  run 040, 16 of them with no horizontal capacity at all: over a slice M6
+  is the top's only horizontal layer, and each of the final report's 19
+  gcells of no capacity lies under an M8 strap (two straps up to 2 um wide
+  in each 6.48 um), where the via stacks down to the slice's straps take
+  every M6 track. The 16 nets through
+  those gcells are four long upright nets of the west column (buffer to
+  buffer, 133 to 154 um long, both ends at x 28.9 to 30.7 um) that the
+  router sent up M7 over the slice and back west in such a row, seven
+  nets from buffers in the west column to registers in the east column
+  (the fill stage's f2 data, the forward register's data and mask), a
+  fill-stage net from the west column to cells in the channel between
+  slices 1 and 2, three of the slices' read rows and a net of the verdict
+  logic.
+- In the east column (x 111.642 um and more), 24 horizontal gcells with
+  56 of the overflow in run 040, at the east mouths of the channels
+  between slices 0 and 1 (y 171 to 184 um) and between slices 2 and 3
+  (y 482 to 494 um), where the store rows and the east column's buffers
+  meet the passing bus's channel repeaters.
+
+Run 040a moved the passing bus out of the west 8 um, and the east column's
+share of the overflow stayed (46), the west 12 um's stayed (32 gcells),
+and the total was the same. The change is not taken into the flow.
+
+The excerpt is ``040/grt_congestion.txt``.
+
+3. Flow changes
+===============
+
+- ``mk/flow_top.mk``: the top's global route ends with the overflow that
+  its 30 extra iterations leave (``-allow_congestion``,
+  ``TOP_GRT_ALLOW_CONGESTION=1`` by default, part of the stage's stamp),
+  with the router's warning and the overflowed gcells in
+  ``build/tsb/reports/congestion.rpt``, and the flow goes on to the
+  detailed route; ``TOP_GRT_ALLOW_CONGESTION=0`` stops on overflow as
+  before. The overflow stays a miss (``signoff/pending``, row
+  ``top_grt_overflow``), and sign-off's routing and LVS checks judge what
+  the detailed route and the clearance rounds make of it.
+- ``flow/tsb/route_clear.sh``: violations left after the last clearance
+  round no longer stop the top-eco stage. The last round's database
+  becomes ``6_1_fill.odb``, as the slice's clearance stage makes its own,
+  and the script names the count and the report. Tried on run 037's report
+  excerpt with no rounds (51 violations: a warning and the database
+  copied), on an empty report (copied, no warning) and on a missing report
+  (the script fails and copies nothing).
+
+Run 040b is run 040's clock tree stage database routed globally again
+with the changed ``mk/flow_top.mk`` (the same work tree, ``make top-grt``
+at 3 threads); see section 4.
+
+4. Run 040b
+===========
+
+Run 040b started at 14:17 and was in its 24th extra iteration at 15:46,
+more slowly than run 040 beside the slice's repair round and a CI run;
+its end is not recorded here.
+
+Not run
+=======
+
+No top was routed in detail and no sign-off run was made: the slice's
+repair rounds alone end about six hours after the start of its rebuild,
+and the top's flow takes about five hours more. So ``make signoff`` from an
+empty build folder has not yet been seen to reach the top's sign-off run
+with these changes, and the top's routing, LVS, IR, hold, slew and
+port-register skew figures are still run 037's.

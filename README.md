@@ -20,23 +20,30 @@ top routed without violations is run 032 of commit d1935f8, whose RTL
 lacks the repair of commit 0c0c7b0.
 
 Runs 037 and 033 below are given by their sign-off runs; their databases
-are no longer in the main build folder, which holds the slice of run 039,
-rebuilt again from its RTL with the slice flow of commit 1629691 (its
-detailed route and the repairs of its first repair round repeat run 031's
-figures; the rest of its stages were still running when these figures were
-written), with the top's flow to follow. Since run 037 the top's flow
-routes the detailed route's last violations again with every other net
-held in place (commit 921306c; a draft of it took run 037's 53 nets from
-716 violations to 1), and its top-eco stage fails, writing nothing to
-finish, when violations are left after its last round (commit ac16966). It
-can repair slew, load and hold on the routed top before that
-(`TOP_ROUTE_REPAIR=1`, off: on the slice's routed database the round of
+are no longer in the main build folder, which holds the slice of run 040,
+rebuilt again from its RTL with the slice flow of commit 1629691 (it was
+in its repair rounds when these figures were written). The top's global
+route does not converge on the slice's clock tree stage views: 121
+overflows, 71 on M6, after its 30 extra iterations (run 040, row
+`top_grt_overflow`; on run 033's final views run 036's route had none).
+The flow goes on with that overflow (`TOP_GRT_ALLOW_CONGESTION=1`, commit
+023853b) to the detailed route, which stops after its 18th iteration,
+routes the route's last violations again with every other net held in
+place (commit 921306c; a draft of it took run 037's 53 nets from 716
+violations to 1), and finishes the last round's database with whatever
+violations remain, for sign-off's routing and LVS checks to judge.
+No top has yet been routed in detail from such a route,
+and `make signoff` has not yet been seen to reach the top's sign-off run
+from an empty build folder. The flow can repair slew, load and hold on
+the routed top before the clearance rounds (`TOP_ROUTE_REPAIR=1`, off: on the slice's routed database the round of
 its 637 touched nets did not converge, with 1,700 violations after 27
 iterations), and puts M5 straps every 2.16 um over the register files
 (commit 1ed22ba; a drop analysis of a scratch placement reads 0.79 of the
 former drop at the mask file). None of these has yet been built into a
 routed top or signed off; `runs/038_top_held_clearance.rst` gives the
-figures. A west column 8.64 um wider, tried at the global route on the
+figures. A passing bus kept off the slices' west 8 um left the global
+route's overflow as it was (119, run 040a), and a west column 8.64 um
+wider, tried at the global route on the
 routed slice's views (run 039), left the slices' west 12 um as crowded on
 M7 (90% of the gcells between y 290 and 380 um at 8 guides or more, of
 8.9 tracks) and cost 20.1 ps of setup at the clock tree stage, so the
@@ -86,7 +93,8 @@ violations and finished on run 033's final views; its whole sign-off run
 ended SIGNOFF OPEN with drc, LVS, routing and IR (2.47%) passing, setup
 at SS -226.8 ps and hold at FF -14.1 ps.
 
-The figures come from runs 039 (commit 22da3d9 and a scratch variant of
+The figures come from runs 040 (commit 649ad5d, a scratch variant of
+it, and commit 023853b), 039 (commit 22da3d9 and a scratch variant of
 it), 038 (commits 1629691, 921306c and 1ed22ba),
 037 (commits 66ef4af and 205c373), 033
 (commit 1896a2b), 032 (commit d1935f8), 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
@@ -184,13 +192,11 @@ extraction on the read rows' repeater segments.
 | About 115,000 cells and 41 SRAMs | 177,214 cells (4 x 27,814 + 65,958 in run 037's final top), 41 SRAMs, **over** (+54.1%) | `area_check`, runs 033 and 037 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
-`bash .ci/run` passed from a clean clone of commit ac16966 with an empty
-HOME and no environment beyond PATH, in 16 minutes beside the slice's
-repair round; the commits after it change this README, run 039's record
-and excerpt and picture, the run table and `signoff/pending`, add
-`scripts/guide_density.py`, and change `flow/tsb/route_clear.sh` (each
-report counted once) and a comment in `mk/flow_top.mk`; CI runs none of
-these. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+`bash .ci/run` passed from a clean clone of commit 023853b with an empty
+HOME and no environment beyond PATH, in 24 minutes beside the slice's
+repair round; the commits after it change this README, the run table and
+`signoff/pending`, and add run 040's record and excerpt and
+`scripts/congestion_zones.py`; CI runs none of these. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
@@ -247,7 +253,11 @@ behaviour the bench shows unchanged.
   buffered nets start at its east edge in the channel between slices 1
   and 2) is unchanged, and a west column 8.64 um wider did not move it
   (run 039: the slices' west 12 um stayed at 8 or more M7 guides in 90%
-  of the gcells between y 290 and 380 um). Setup at SS -162.9 ps
+  of the gcells between y 290 and 380 um). On the slice's clock tree
+  stage views the global route itself ends with 121 overflows (run 040:
+  30 gcells over the slices' west 12 um, 24 at the east mouths of two
+  channels between slices), and a passing bus kept off the slices' west
+  8 um left 119 (run 040a). Setup at SS -162.9 ps
   over 451 endpoints (worst a slice's `occupancy` output, 38 fF of wire
   with no repair after the clock tree stage; rows `tsb:slack`,
   `read_row_path`, `top_grt_estimate`); hold at FF -26.8 ps over 135
@@ -275,10 +285,14 @@ behaviour the bench shows unchanged.
   misses, and the verdict takes 6 cycles, the merge 3 and the passing bus
   2. The area and SLVT checks on run 037's final top count 177,214 cells
   (+54.1% over about 115,000) and 0% SLVT.
-- `make signoff` has not been run from an empty build folder: the slice's
-  part takes about 5 hours and the top's about 7 more here (run 032's
-  detailed route alone took over 3 hours at 14 threads), longer than a
-  working session.
+- `make signoff` from an empty build folder has not been run to its end
+  here: the slice's part takes about 5 hours and the top's about 7 more
+  (run 032's detailed route alone took over 3 hours at 14 threads), longer
+  than a working session. The top's global route leaves overflow (row
+  `top_grt_overflow`), and the top's flow goes on past it and past
+  violations left by the clearance rounds, which sign-off's routing and
+  LVS checks then judge; that path has not yet been run through a
+  detailed route.
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
@@ -308,7 +322,7 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 | `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
 | `make signoff` | both levels from RTL to GDS (the slice's repair and clearance stages included), both levels' abstracts, both sign-off runs and every own check; the slice's sign-off run goes beside the top's flow, and the own checks beside the top's sign-off run |
 | `make model` | both Murphi models (outside CI) |
-| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; the top's detailed route stops after its 18th iteration and its last violations are routed again with every other net held (`TOP_ROUTE_CLEAR=1`), with a slew, load and hold repair first only if `TOP_ROUTE_REPAIR=1` |
+| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; the top's global route goes on with the overflow that it leaves (`TOP_GRT_ALLOW_CONGESTION=1`), its detailed route stops after its 18th iteration, and its last violations are routed again with every other net held (`TOP_ROUTE_CLEAR=1`), with a slew, load and hold repair first only if `TOP_ROUTE_REPAIR=1`; what the last round leaves is finished as it is, for sign-off to judge |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
 | `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
 | `make top-abstract` | LEF and per-corner Liberty of the final top, for hand-off |
