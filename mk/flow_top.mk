@@ -54,6 +54,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top-ct
 		flow/scripts/slice_cts_scan.tcl)
 	$(TOP_ORFS) do-cts
 
+# The stage's script is route_first.tcl, since the stock step's second,
+# incremental route stops on overflow whatever the first allowed.
 # By default (TOP_GRT_ALLOW_CONGESTION=1) the global route ends with the
 # overflow that its 30 extra iterations leave, with the router's warning
 # and the overflowed gcells in reports/congestion.rpt, and the flow goes on
@@ -81,9 +83,10 @@ TOP_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbos
 	$(if $(filter 1,$(TOP_GRT_ALLOW_CONGESTION)),-allow_congestion)
 top-grt: $(TOP_RESULTS)/5_1_grt.done
 $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/4_cts.odb \
-		$(call content_stamp,top-grt,flow/tsb/route_global.tcl flow/tsb/route_repair.tcl,\
+		$(call content_stamp,top-grt,flow/tsb/route_first.tcl flow/tsb/route_global.tcl flow/tsb/route_repair.tcl,\
 			TOP_GRT_REPAIR=$(TOP_GRT_REPAIR) TOP_GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION))
-	$(TOP_ORFS) do-5_1_grt TOP_GRT_REPAIR=$(TOP_GRT_REPAIR) GLOBAL_ROUTE_ARGS='$(strip $(TOP_GRT_ARGS))'
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tsb/route_first.tcl RUN_LOG_NAME_STEM=5_1_grt \
+		TOP_GRT_REPAIR=$(TOP_GRT_REPAIR) GLOBAL_ROUTE_ARGS='$(strip $(TOP_GRT_ARGS))'
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 $(TOP_RESULTS)/5_1_grt.done: $(TOP_RESULTS)/5_1_grt_repaired.odb \
