@@ -103,15 +103,27 @@ The excerpt is ``040/grt_congestion.txt``.
   (the script fails and copies nothing).
 
 Run 040b is run 040's clock tree stage database routed globally again
-with the changed ``mk/flow_top.mk`` (the same work tree, ``make top-grt``
-at 3 threads); see section 4.
+with that ``mk/flow_top.mk`` (the same work tree, ``make top-grt`` at 3
+threads); see section 4.
 
-4. Run 040b
-===========
+4. Runs 040b and 040c
+=====================
 
-Run 040b started at 14:17 and was in its 24th extra iteration at 15:46,
-more slowly than run 040 beside the slice's repair round and a CI run;
-its end is not recorded here.
+Run 040b (1 h 54 min at 3 threads) also ended with GRT-0116, but not
+in its first route: that route, with ``-allow_congestion``, ended with the
+same 121 overflows and the router's warning (GRT-0115), and the stock
+step's next call, an incremental route after its power recovery (none
+here), stopped on them (``global_route -end_incremental``, which takes no
+``GLOBAL_ROUTE_ARGS``). So commit 023853b alone does not let the flow go
+on. The top-grt stage now runs a script of its own,
+``flow/tsb/route_first.tcl``: the stock step's steps for the top's
+settings (its layer adjustments, pin access, one global route with
+``GLOBAL_ROUTE_ARGS``, the antenna repair, the guides, the
+``POST_GLOBAL_ROUTE_TCL`` hook and the database), without the incremental
+call; it stops if the settings ask for the repairs or the power recovery
+that it does not run. Run 040c is run 040's clock tree stage database
+routed by that stage in the same work tree at 4 threads; it started at
+16:17 and had not ended when this record was written.
 
 Not run
 =======

@@ -26,8 +26,12 @@ in its repair rounds when these figures were written). The top's global
 route does not converge on the slice's clock tree stage views: 121
 overflows, 71 on M6, after its 30 extra iterations (run 040, row
 `top_grt_overflow`; on run 033's final views run 036's route had none).
-The flow goes on with that overflow (`TOP_GRT_ALLOW_CONGESTION=1`, commit
-023853b) to the detailed route, which stops after its 18th iteration,
+The flow goes on with that overflow (`TOP_GRT_ALLOW_CONGESTION=1`,
+commits 023853b and cfb65b6: the top-grt stage routes once, with
+`flow/tsb/route_first.tcl`, since the stock step's second, incremental
+route stops on any overflow; its first try, run 040c, had not ended when
+these figures were written) to the detailed route, which stops after its
+18th iteration,
 routes the route's last violations again with every other net held in
 place (commit 921306c; a draft of it took run 037's 53 nets from 716
 violations to 1), and finishes the last round's database with whatever
@@ -94,7 +98,7 @@ ended SIGNOFF OPEN with drc, LVS, routing and IR (2.47%) passing, setup
 at SS -226.8 ps and hold at FF -14.1 ps.
 
 The figures come from runs 040 (commit 649ad5d, a scratch variant of
-it, and commit 023853b), 039 (commit 22da3d9 and a scratch variant of
+it, and commits 023853b and cfb65b6), 039 (commit 22da3d9 and a scratch variant of
 it), 038 (commits 1629691, 921306c and 1ed22ba),
 037 (commits 66ef4af and 205c373), 033
 (commit 1896a2b), 032 (commit d1935f8), 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
@@ -195,8 +199,9 @@ extraction on the read rows' repeater segments.
 `bash .ci/run` passed from a clean clone of commit 023853b with an empty
 HOME and no environment beyond PATH, in 24 minutes beside the slice's
 repair round; the commits after it change this README, the run table and
-`signoff/pending`, and add run 040's record and excerpt and
-`scripts/congestion_zones.py`; CI runs none of these. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+`signoff/pending`, add run 040's record and excerpt and
+`scripts/congestion_zones.py`, and give the top-grt stage its own script
+(`flow/tsb/route_first.tcl`, commit cfb65b6); CI runs none of these. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
@@ -322,7 +327,7 @@ rumur for `make model`. `build/` may be a link to a cache folder.
 | `make ci` | reference model self-test, documents, four-state reset check, sign-off of RTL, bench, coverage and mutants, slice flow through placement with its checks, both levels' early sign-off |
 | `make signoff` | both levels from RTL to GDS (the slice's repair and clearance stages included), both levels' abstracts, both sign-off runs and every own check; the slice's sign-off run goes beside the top's flow, and the own checks beside the top's sign-off run |
 | `make model` | both Murphi models (outside CI) |
-| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; the top's global route goes on with the overflow that it leaves (`TOP_GRT_ALLOW_CONGESTION=1`), its detailed route stops after its 18th iteration, and its last violations are routed again with every other net held (`TOP_ROUTE_CLEAR=1`), with a slew, load and hold repair first only if `TOP_ROUTE_REPAIR=1`; what the last round leaves is finished as it is, for sign-off to judge |
+| `make slice-gds`, `make top-gds` | the flows to GDS, restarting from the first stage whose sources' content changed (sums in `build/stamps/`) or whose input database is newer; the top's global route (`flow/tsb/route_first.tcl`) goes on with the overflow that it leaves (`TOP_GRT_ALLOW_CONGESTION=1`), its detailed route stops after its 18th iteration, and its last violations are routed again with every other net held (`TOP_ROUTE_CLEAR=1`), with a slew, load and hold repair first only if `TOP_ROUTE_REPAIR=1`; what the last round leaves is finished as it is, for sign-off to judge |
 | `make slice-check`, `make slice-check-bad` | floorplan and scan check of the placed slice, and the same check on planted faults |
 | `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
 | `make top-abstract` | LEF and per-corner Liberty of the final top, for hand-off |
