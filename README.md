@@ -196,12 +196,11 @@ extraction on the read rows' repeater segments.
 | About 115,000 cells and 41 SRAMs | 177,214 cells (4 x 27,814 + 65,958 in run 037's final top), 41 SRAMs, **over** (+54.1%) | `area_check`, runs 033 and 037 |
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
-`bash .ci/run` passed from a clean clone of commit 023853b with an empty
-HOME and no environment beyond PATH, in 24 minutes beside the slice's
-repair round; the commits after it change this README, the run table and
-`signoff/pending`, add run 040's record and excerpt and
-`scripts/congestion_zones.py`, and give the top-grt stage its own script
-(`flow/tsb/route_first.tcl`, commit cfb65b6); CI runs none of these. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+`bash .ci/run` passed from a clean clone of commit e4016e6 with an empty
+HOME and no environment beyond PATH, in 19 minutes beside the slice's
+repair round and a scratch top's global route (and from a clean clone of
+commit 023853b in 24 minutes); the commit after e4016e6 changes only
+this paragraph. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
