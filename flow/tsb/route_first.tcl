@@ -8,10 +8,14 @@
 # route allowed it. This script takes the stock step's other steps for the
 # top's settings: the stage's layer adjustments (PRE_GLOBAL_ROUTE_TCL),
 # pin access, one global route with GLOBAL_ROUTE_ARGS, resistance-aware
-# where ENABLE_RESISTANCE_AWARE is 1, the antenna repair, the guides, the
-# POST_GLOBAL_ROUTE_TCL hook and the stage's database. The top runs no
-# repair and no power recovery in this stage, and the script stops if its
-# settings ask for either.
+# where ENABLE_RESISTANCE_AWARE is 1, the guides, the POST_GLOBAL_ROUTE_TCL
+# hook and the stage's database. The top runs no repair and no power
+# recovery in this stage, and the script stops if its settings ask for
+# either. It runs no antenna repair either: the platform has no antenna
+# diode cell, so the stock step's repair inserts nothing (GRT-0246), and
+# sign-off's antenna check judges the route; run after this script's one
+# route (run 040c), the repair left the parasitics estimate after it no
+# global route to read (EST-0005).
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -44,13 +48,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-if {!$::env(SKIP_ANTENNA_REPAIR) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
-  log_cmd repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-}
-
-log_cmd estimate_parasitics -global_routing
 report_metrics 5 "global route"
 source [file join $::env(SCRIPTS_DIR) write_ref_sdc.tcl]
 
