@@ -115,15 +115,29 @@ same 121 overflows and the router's warning (GRT-0115), and the stock
 step's next call, an incremental route after its power recovery (none
 here), stopped on them (``global_route -end_incremental``, which takes no
 ``GLOBAL_ROUTE_ARGS``). So commit 023853b alone does not let the flow go
-on. The top-grt stage now runs a script of its own,
+on. Since commit cfb65b6 the top-grt stage runs a script of its own,
 ``flow/tsb/route_first.tcl``: the stock step's steps for the top's
 settings (its layer adjustments, pin access, one global route with
-``GLOBAL_ROUTE_ARGS``, the antenna repair, the guides, the
-``POST_GLOBAL_ROUTE_TCL`` hook and the database), without the incremental
-call; it stops if the settings ask for the repairs or the power recovery
-that it does not run. Run 040c is run 040's clock tree stage database
-routed by that stage in the same work tree at 4 threads; it started at
-16:17 and had not ended when this record was written.
+``GLOBAL_ROUTE_ARGS``, in commit cfb65b6 the antenna repair, the guides,
+the ``POST_GLOBAL_ROUTE_TCL`` hook and the database), without the
+incremental call; it stops if the settings ask for the repairs or the
+power recovery that it does not run. Run 040c is run 040's clock tree
+stage database routed by the stage of commit cfb65b6 in the same work
+tree at 4 threads. Its one route,
+resistance-aware and with ``-allow_congestion``, ended as run 040's did
+(121 overflows, 71 on M6, 2,377,969 um) with the router's warning, in
+1 h 19 min; the antenna repair that the stock step runs next found no
+violation and had no diode cell to insert (GRT-0246), and the parasitics
+estimate after it then found no global route (EST-0005), so the stage
+failed without a database. Commit 605aba5 drops the antenna repair from
+``route_first.tcl``: the platform has no diode cell, so the
+repair inserts nothing, and sign-off's antenna check judges the route.
+That script was tried with no extra iterations (``GLOBAL_ROUTE_ARGS``
+``-congestion_iterations 0 -verbose -allow_congestion``, 16 min at 8
+threads, 158,887 overflows, run 040d): it wrote the stage's database and
+guides and exited 0, and the database read in a new session has global
+routes (``grt::have_routes`` 1), which the detailed route needs. The
+whole stage with its 30 extra iterations has not been run with it.
 
 Not run
 =======

@@ -100,6 +100,8 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 040    tsb        649ad5d  grt      n/a        n/a          n/a        121       n/a           n/a
 040a   tsb        none     cts      -22.7      -1,601.9     +15.0      n/a       n/a           n/a
 040a   tsb        none     grt      n/a        n/a          n/a        119       n/a           n/a
+040c   tsb        cfb65b6  grt      n/a        n/a          n/a        121       n/a           n/a
+040d   tsb        605aba5  grt      n/a        n/a          n/a        158,887   n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -222,4 +224,7 @@ slice's clock tree stage views in a scratch work tree, its global route
 stopped on congestion as in a clean checkout's ``make signoff``; 040a the
 same with the passing bus off the slices' west 8 um, uncommitted; 040b
 run 040's database routed globally again with the overflow allowed, as
-commit 023853b makes the flow).
+commit 023853b makes the flow, stopped by the stock step's incremental
+route; 040c the same with route_first.tcl of commit cfb65b6, stopped
+after its antenna repair; 040d route_first.tcl of commit 605aba5 with no
+extra iterations, which wrote its database).

@@ -27,11 +27,13 @@ route does not converge on the slice's clock tree stage views: 121
 overflows, 71 on M6, after its 30 extra iterations (run 040, row
 `top_grt_overflow`; on run 033's final views run 036's route had none).
 The flow goes on with that overflow (`TOP_GRT_ALLOW_CONGESTION=1`,
-commits 023853b and cfb65b6: the top-grt stage routes once, with
-`flow/tsb/route_first.tcl`, since the stock step's second, incremental
-route stops on any overflow; its first try, run 040c, had not ended when
-these figures were written) to the detailed route, which stops after its
-18th iteration,
+commits 023853b, cfb65b6 and 605aba5: the top-grt stage routes once,
+with `flow/tsb/route_first.tcl`, since the stock step's second,
+incremental route stops on any overflow; that stage has been run whole
+only in a form with the stock antenna repair, which then failed (run
+040c), and without it only with no extra iterations, where it wrote its
+database with global routes, run 040d) to the detailed route, which stops
+after its 18th iteration,
 routes the route's last violations again with every other net held in
 place (commit 921306c; a draft of it took run 037's 53 nets from 716
 violations to 1), and finishes the last round's database with whatever
@@ -98,7 +100,7 @@ ended SIGNOFF OPEN with drc, LVS, routing and IR (2.47%) passing, setup
 at SS -226.8 ps and hold at FF -14.1 ps.
 
 The figures come from runs 040 (commit 649ad5d, a scratch variant of
-it, and commits 023853b and cfb65b6), 039 (commit 22da3d9 and a scratch variant of
+it, and commits 023853b, cfb65b6 and 605aba5), 039 (commit 22da3d9 and a scratch variant of
 it), 038 (commits 1629691, 921306c and 1ed22ba),
 037 (commits 66ef4af and 205c373), 033
 (commit 1896a2b), 032 (commit d1935f8), 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
@@ -199,8 +201,10 @@ extraction on the read rows' repeater segments.
 `bash .ci/run` passed from a clean clone of commit e4016e6 with an empty
 HOME and no environment beyond PATH, in 19 minutes beside the slice's
 repair round and a scratch top's global route (and from a clean clone of
-commit 023853b in 24 minutes); the commit after e4016e6 changes only
-this paragraph. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+commit 023853b in 24 minutes); the commits after e4016e6 change this
+README, run 040's record, `signoff/pending` and
+`flow/tsb/route_first.tcl` (no antenna repair, commit 605aba5), which CI
+does not run. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
