@@ -80,7 +80,12 @@ Run 040a moved the passing bus out of the west 8 um, and the east column's
 share of the overflow stayed (46), the west 12 um's stayed (32 gcells),
 and the total was the same. The change is not taken into the flow.
 
-The excerpt is ``040/grt_congestion.txt``.
+The excerpt is ``040/grt_congestion.txt``. Run 040's placement, drawn by
+``make top-image`` in its work tree and reduced to 1,000 pixels in height
+with 16 colours, is ``tsb_placed_040.png``: the west column's cells fill
+most of its width over the stack's height, the passing bus's repeaters
+line the three channels between slices, and the east column's logic lies
+around and between the nine register files along the east edge.
 
 3. Flow changes
 ===============
