@@ -202,9 +202,9 @@ extraction on the read rows' repeater segments.
 HOME and no environment beyond PATH, in 19 minutes beside the slice's
 repair round and a scratch top's global route (and from a clean clone of
 commit 023853b in 24 minutes); the commits after e4016e6 change this
-README, run 040's record, `signoff/pending` and
-`flow/tsb/route_first.tcl` (no antenna repair, commit 605aba5), which CI
-does not run. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+README, run 040's record, picture and run table rows, `signoff/pending`
+and `flow/tsb/route_first.tcl` (no antenna repair, commit 605aba5), which
+CI does not run. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
