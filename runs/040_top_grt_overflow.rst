@@ -135,8 +135,10 @@ resistance-aware and with ``-allow_congestion``, ended as run 040's did
 violation and had no diode cell to insert (GRT-0246), and the parasitics
 estimate after it then found no global route (EST-0005), so the stage
 failed without a database. Commit 605aba5 drops the antenna repair from
-``route_first.tcl``: the platform has no diode cell, so the
-repair inserts nothing, and sign-off's antenna check judges the route.
+``route_first.tcl``. The kit has no antenna rules and no diode cell, so
+the repair could insert nothing, and no antenna check is run on the top
+either: sign-off marks its antenna check not applicable ("the kit has no
+antenna rules", run 037's sign-off run).
 That script was tried with no extra iterations (``GLOBAL_ROUTE_ARGS``
 ``-congestion_iterations 0 -verbose -allow_congestion``, 16 min at 8
 threads, 158,887 overflows, run 040d): it wrote the stage's database and

@@ -1,21 +1,12 @@
 # ---------------------------------------------------------------------------
 # route_first.tcl  First global route of the top
 # ---------------------------------------------------------------------------
-# The top-grt stage's script in place of the stock global route step. The
-# stock step routes incrementally once more after its power recovery, and
-# that call takes no arguments from GLOBAL_ROUTE_ARGS, so it stops on any
-# overflow that the first route leaves (GRT-0116) even where the first
-# route allowed it. This script takes the stock step's other steps for the
-# top's settings: the stage's layer adjustments (PRE_GLOBAL_ROUTE_TCL),
-# pin access, one global route with GLOBAL_ROUTE_ARGS, resistance-aware
-# where ENABLE_RESISTANCE_AWARE is 1, the guides, the POST_GLOBAL_ROUTE_TCL
-# hook and the stage's database. The top runs no repair and no power
-# recovery in this stage, and the script stops if its settings ask for
-# either. It runs no antenna repair either: the platform has no antenna
-# diode cell, so the stock step's repair inserts nothing (GRT-0246), and
-# sign-off's antenna check judges the route; run after this script's one
-# route (run 040c), the repair left the parasitics estimate after it no
-# global route to read (EST-0005).
+# Stands in for the stock global route step. Its second, incremental route
+# after power recovery ignores GLOBAL_ROUTE_ARGS and stops on any overflow
+# that the first route was allowed to leave, so this script routes once and
+# stops if the settings ask for the repair or recovery that it leaves out.
+# The kit has no antenna rules and no diode cell, so no antenna repair or
+# antenna check is run on the top.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
