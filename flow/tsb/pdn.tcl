@@ -61,10 +61,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ---------------------------------------------------------------------------
 # Each slice's M5 straps are its supply pins and meet every M8 strap that
-# crosses them.
+# crosses them. Over a slice M6 is the top's only horizontal layer, and an
+# eight-row landing (600 nm) closes it across a whole gcell row at each
+# stack, so these stacks are four rows tall.
 define_pdn_grid -macro -name slices -cells [masters_named tsb_slice] \
   -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # ---------------------------------------------------------------------------
 # Register files
