@@ -102,6 +102,17 @@ Run    Level      Commit   Stage    WNS (ps)   TNS (ps)     Hold (ps)  Overflow 
 040a   tsb        none     grt      n/a        n/a          n/a        119       n/a           n/a
 040c   tsb        cfb65b6  grt      n/a        n/a          n/a        121       n/a           n/a
 040d   tsb        605aba5  grt      n/a        n/a          n/a        158,887   n/a           n/a
+041    tsb_slice  1629691  signoff  -36.6      -330.7       +0.4       0         0             27,814
+041a   tsb        c2ba0d5  cts      -37.1      -1,932.9     +12.1      n/a       n/a           n/a
+041a   tsb        c2ba0d5  grt      n/a        n/a          n/a        86        n/a           n/a
+041b   tsb        d8fab84  cts      -37.1      -1,932.9     +12.1      n/a       n/a           n/a
+041b   tsb        d8fab84  grt      n/a        n/a          n/a        0         n/a           n/a
+041c   tsb        none     cts      -84.9      -15,086.7    +13.7      n/a       n/a           n/a
+041c   tsb        none     grt      n/a        n/a          n/a        0         n/a           n/a
+041d   tsb        none     cts      -46.7      -3,204.0     +15.0      n/a       n/a           n/a
+041d   tsb        none     grt      n/a        n/a          n/a        60        n/a           n/a
+041    tsb        d8fab84  cts      -22.9      -4,606.1     +13.7      n/a       n/a           n/a
+041    tsb        d8fab84  grt      n/a        n/a          n/a        80        n/a           n/a
 =====  =========  =======  =======  =========  ===========  =========  ========  ============  ======
 
 Cells are placed cells with buffers for placement runs (taps excluded at the
@@ -227,4 +238,10 @@ run 040's database routed globally again with the overflow allowed, as
 commit 023853b makes the flow, stopped by the stock step's incremental
 route; 040c the same with route_first.tcl of commit cfb65b6, stopped
 after its antenna repair; 040d route_first.tcl of commit 605aba5 with no
-extra iterations, which wrote its database).
+extra iterations, which wrote its database),
+``041_stack_rows.rst`` (041 the slice of run 040 finished and signed off
+in the main build folder, and the top of commit d8fab84 on its final
+views there; 041a to 041d scratch tops on the views of the slice's first
+repair round: the flow as it stood, four-row stacks over the slices, the
+same with a wider west column, and with the passing bus's legs in a lane
+east of the slices' west 20 um).

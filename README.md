@@ -13,48 +13,34 @@ carries two register stages of the L2's 544-bit passing bus.
 
 ## Status
 
-The design is **not signed off**. The present RTL has no top routed
-without violations: run 037's GDS holds the shorts of its capped route
-(rows `tsb:routing` and `tsb:lvs`) and is not for hand-off, and the last
-top routed without violations is run 032 of commit d1935f8, whose RTL
-lacks the repair of commit 0c0c7b0.
+The design is **not signed off**.
 
-Runs 037 and 033 below are given by their sign-off runs; their databases
-are no longer in the main build folder, which holds the slice of run 040,
-rebuilt again from its RTL with the slice flow of commit 1629691 (it was
-in its repair rounds when these figures were written). The top's global
-route does not converge on the slice's clock tree stage views: 121
-overflows, 71 on M6, after its 30 extra iterations (run 040, row
-`top_grt_overflow`; on run 033's final views run 036's route had none).
-The flow goes on with that overflow (`TOP_GRT_ALLOW_CONGESTION=1`,
-commits 023853b, cfb65b6 and 605aba5: the top-grt stage routes once,
-with `flow/tsb/route_first.tcl`, since the stock step's second,
-incremental route stops on any overflow; that stage has been run whole
-only in a form with the stock antenna repair, which then failed (run
-040c), and without it only with no extra iterations, where it wrote its
-database with global routes, run 040d) to the detailed route, which stops
-after its 18th iteration,
-routes the route's last violations again with every other net held in
-place (commit 921306c; a draft of it took run 037's 53 nets from 716
-violations to 1), and finishes the last round's database with whatever
-violations remain, for sign-off's routing and LVS checks to judge.
-No top has yet been routed in detail from such a route,
-and `make signoff` has not yet been seen to reach the top's sign-off run
-from an empty build folder. The flow can repair slew, load and hold on
-the routed top before the clearance rounds (`TOP_ROUTE_REPAIR=1`, off: on the slice's routed database the round of
-its 637 touched nets did not converge, with 1,700 violations after 27
-iterations), and puts M5 straps every 2.16 um over the register files
-(commit 1ed22ba; a drop analysis of a scratch placement reads 0.79 of the
-former drop at the mask file). None of these has yet been built into a
-routed top or signed off; `runs/038_top_held_clearance.rst` gives the
-figures. A passing bus kept off the slices' west 8 um left the global
-route's overflow as it was (119, run 040a), and a west column 8.64 um
-wider, tried at the global route on the
-routed slice's views (run 039), left the slices' west 12 um as crowded on
-M7 (90% of the gcells between y 290 and 380 um at 8 guides or more, of
-8.9 tracks) and cost 20.1 ps of setup at the clock tree stage, so the
-flow keeps the 32 um column; `runs/039_wider_column_study.rst` gives the
-figures.
+- The present RTL (with the handshake repair of commit 0c0c7b0) has no
+  top routed without violations. Run 037's GDS holds the shorts of its
+  capped route (rows `tsb:routing` and `tsb:lvs`), and it and any GDS
+  that the flow finishes with route violations left are not for
+  hand-off. The last top routed without violations is run 032 of commit
+  d1935f8, whose RTL lacks that repair.
+- `make signoff` from an empty build folder has not been seen to reach
+  its end. In run 041 its slice part built the slice to GDS and abstract
+  and signed it off as run 033 (SIGNOFF OPEN, slack and electrical
+  open), and its top part (commit d8fab84, 12 threads) reached the
+  detailed route after a global route with 80 overflows (43 on M6, row
+  `top_grt_overflow`). That detailed route had not ended when these
+  figures were written, so no top GDS, abstract or sign-off run comes
+  from it.
+- The top's global route goes on past overflow
+  (`TOP_GRT_ALLOW_CONGESTION=1`, one route in `flow/tsb/route_first.tcl`),
+  and the top-eco stage finishes the last clearance round's database with
+  whatever violations are left, so that sign-off's routing and LVS checks
+  judge them. The kit has no antenna rules and no diode cell, so no
+  antenna repair or antenna check is run on the top.
+- Commit d8fab84 makes the stacks from the M8 straps to the slices' M5
+  straps four rows tall. On views of the slice's first repair round the
+  global route then ended without overflow (86 before, runs 041a and
+  041b), but on the final views it left 80, where run 036 with eight-row
+  stacks had none on the same clock tree stage database.
+  `runs/041_stack_rows.rst` gives the figures.
 
 The slice of run 033 (commit 1896a2b) is run
 031's routed slice (commit d1935f8, from an empty build folder) finished
@@ -99,13 +85,14 @@ violations and finished on run 033's final views; its whole sign-off run
 ended SIGNOFF OPEN with drc, LVS, routing and IR (2.47%) passing, setup
 at SS -226.8 ps and hold at FF -14.1 ps.
 
-The figures come from runs 040 (commit 649ad5d, a scratch variant of
-it, and commits 023853b, cfb65b6 and 605aba5), 039 (commit 22da3d9 and a scratch variant of
-it), 038 (commits 1629691, 921306c and 1ed22ba),
-037 (commits 66ef4af and 205c373), 033
-(commit 1896a2b), 032 (commit d1935f8), 031 (commit d1935f8), 027 (commit 9af1c86), 026a and 022 (commits
-5116688 and b8879d2), as the table names them; their records are in
-`runs/`, and every open item is in `signoff/pending` with its figure.
+The figures come from runs 041 (commits 1629691 for the slice, c2ba0d5
+and d8fab84 for the top, and two scratch variants), 040 (commit 649ad5d
+and commits 023853b, cfb65b6 and 605aba5), 039 (commit 22da3d9), 038
+(commits 1629691, 921306c and 1ed22ba), 037 (commits 66ef4af and
+205c373), 033 (commit 1896a2b), 032 and 031 (commit d1935f8), 027
+(commit 9af1c86), 026a and 022 (commits 5116688 and b8879d2), as the
+table names them; their records are in `runs/`, and every open item is
+in `signoff/pending` with its figure.
 
 ## This layout
 
@@ -199,12 +186,11 @@ extraction on the read rows' repeater segments.
 | Uncertainty, OCV and port budgets in the constraints | slice sign-off passes sdc, constrained and exceptions | run 033 |
 
 `bash .ci/run` passed from a clean clone of commit e4016e6 with an empty
-HOME and no environment beyond PATH, in 19 minutes beside the slice's
-repair round and a scratch top's global route (and from a clean clone of
-commit 023853b in 24 minutes); the commits after e4016e6 change this
-README, run 040's record, picture and run table rows, `signoff/pending`
-and `flow/tsb/route_first.tcl` (no antenna repair, commit 605aba5), which
-CI does not run. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
+HOME and no environment beyond PATH, in 19 minutes (and from a clean
+clone of commit 023853b in 24 minutes). The later commits change
+documents, run records, `signoff/pending`, the comment of
+`flow/tsb/route_first.tcl` and the top's grid (`flow/tsb/pdn.tcl`),
+none of which CI runs, and CI was not run again on them. The top's mutant draw on the RTL of commit 0c0c7b0 catches 30 of
 30 in all and 18 of 20 in control logic, and coverage passes; run 031's
 sign-off (and run 033's) caught 29 of the slice's 30 mutants (control logic 18 of 20;
 the survivors are rows of `signoff/pending`). Both Murphi models ran
@@ -261,11 +247,11 @@ behaviour the bench shows unchanged.
   buffered nets start at its east edge in the channel between slices 1
   and 2) is unchanged, and a west column 8.64 um wider did not move it
   (run 039: the slices' west 12 um stayed at 8 or more M7 guides in 90%
-  of the gcells between y 290 and 380 um). On the slice's clock tree
-  stage views the global route itself ends with 121 overflows (run 040:
-  30 gcells over the slices' west 12 um, 24 at the east mouths of two
-  channels between slices), and a passing bus kept off the slices' west
-  8 um left 119 (run 040a). Setup at SS -162.9 ps
+  of the gcells between y 290 and 380 um). The global route itself ends with
+  80 overflows on the final views with four-row stacks (run 041) and 121
+  on the slice's clock tree stage views with eight-row stacks (run 040);
+  a route without overflow (run 041b) still puts 8 or more M7 guides in
+  92% of the gcells over the slices' west 12 um in that band. Setup at SS -162.9 ps
   over 451 endpoints (worst a slice's `occupancy` output, 38 fF of wire
   with no repair after the clock tree stage; rows `tsb:slack`,
   `read_row_path`, `top_grt_estimate`); hold at FF -26.8 ps over 135
@@ -293,14 +279,12 @@ behaviour the bench shows unchanged.
   misses, and the verdict takes 6 cycles, the merge 3 and the passing bus
   2. The area and SLVT checks on run 037's final top count 177,214 cells
   (+54.1% over about 115,000) and 0% SLVT.
-- `make signoff` from an empty build folder has not been run to its end
-  here: the slice's part takes about 5 hours and the top's about 7 more
-  (run 032's detailed route alone took over 3 hours at 14 threads), longer
-  than a working session. The top's global route leaves overflow (row
-  `top_grt_overflow`), and the top's flow goes on past it and past
-  violations left by the clearance rounds, which sign-off's routing and
-  LVS checks then judge; that path has not yet been run through a
-  detailed route.
+- `make signoff` from an empty build folder has not been run to its end:
+  the slice's part takes about 6 hours at 8 threads with its repair
+  rounds and the top's about 7 more, longer than a working session. In
+  run 041 the top's part reached its detailed route with 80 global route
+  overflows, and that route had not ended when these figures were
+  written (rows `make_signoff`, `top_grt_overflow`).
 - The outline ratio of about 1.6 and the cell count of about 115,000 are
   missed, and the bus plan's flat slack misses on every bus; causes and
   figures are in `signoff/pending`.
