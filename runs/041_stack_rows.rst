@@ -123,7 +123,8 @@ Rest of the slices (45 - 111.642)      13      14        7
 East column (111.642 - 143)            21      32        0
 =====================================  ======  ========  ===========
 
-Nine more gcells overflow vertically. So on the views that ``make
+Nine more gcells overflow vertically. The final congestion tables of this
+route and of tries 041a and 041b are in ``041/grt_congestion.txt``. So on the views that ``make
 signoff`` gives the top, the four-row stacks have not removed the
 overflow, and the route of run 036 with eight-row stacks, in the stock
 global route step of its commit, had none on the same clock tree stage
